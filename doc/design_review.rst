@@ -1,0 +1,163 @@
+Bentbill-SSW design review
+==========================
+
+Before design work started, the Bentbill-SSW block plan was read against the
+requirements with the aim of breaking it. Concrete cases were worked through
+it step by step, and its budgets were recomputed. Only faults that could be
+shown with a failing case are listed. Rows R1 to R8 come from the first
+reading, and rows S1 to S6 from a second reading of the revised plan. The
+plan carries every fix below.
+
+The bench runs named here are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 12 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Counting every register that the plan named on the sync-mark path,
+       ``wcs_freq_valid`` rose in cycle 13, one past the limit of 12.
+     - Blocks a target
+     - The timestamp is formed in the best-phase stage. The expected mark
+       time and the timing correction are added when the prefetch returns,
+       so one subtraction remains, and it shares the cycle that crosses the
+       die. The plan's path table lists every register.
+     - ``workload`` figure ``mark_to_freq_cycles``, and ``phases``
+   * - R2
+     - The root clock gates followed the search window. A fit that straddled
+       a window close stopped for the gap and returned after 640 cycles.
+       After reset, with no window programmed, the register file had no
+       clock, so the first APB write never got an acknowledge and
+       ``apb_ready`` stayed low.
+     - Blocks function
+     - Each root gate is enabled by its own unit's pending work: a tracker
+       that owns a record, an SRAM access, a pending result or table write,
+       an APB request until its acknowledge falls.
+     - ``window_close``, ``reset_core``, ``reset_apb``. Idle power is
+       measured only after work drains.
+   * - R3
+     - The loop held one prefetched table word. Spiral s's fit returned
+       after windows s+1 and s+2 had prefetched, so s was corrected with
+       s+2's value, and learning wrote that into s's entry.
+     - Corrupts state
+     - Each record's descriptor carries its spiral index and position
+       correction. Windows never overlap, a window holds one record at most,
+       and a record outside a window is dropped and counted.
+     - ``learning``
+   * - R4
+     - Chosen by cell count alone, ``TRACKERS`` could be 1. Fits of 600
+       cycles then returned 900 and 1,200 cycles after close and the record
+       pool ran out. Even two trackers busy for 600 cycles fell behind at a
+       mean spacing of 290 cycles.
+     - Blocks a target
+     - A tracker is busy at most 450 cycles a record. ``TRACKERS`` is 2 or
+       3, chosen by cell count among the values that meet the workload
+       goals. The workload has gaps down to 250 cycles.
+     - ``workload`` figures ``fit_latency_cycles``,
+       ``crossings_dropped`` and ``crossing_interval_cycles``
+   * - R5
+     - A fit was valid with two points a flank and non-parallel lines.
+       Noisy flanks with slopes of 75 and 74 put the center of a 7-point
+       record at -296, and a slope difference of 0.1 overflowed
+       ``srv_pos_err``, which learning then stored.
+     - Corrupts state
+     - A fit is valid only with a rising slope above zero, a falling slope
+       below zero and a center inside the record. Position errors and
+       corrections saturate.
+     - ``degenerate``
+   * - R6
+     - With the base transition bar of 1.2 ns in the locked limits, the
+       stepping B configuration could not set 0.8 ns, so that bar rested on
+       the SDC alone. A second claim, that stepping B could not tighten the
+       locked hold uncertainty, did not hold: an entry for every clock that
+       names its modes binds ahead of the locked catch-all.
+     - Costs a target
+     - The locked limits hold no transition bar. Each revision's
+       configuration sets its own (1.2 ns and 0.8 ns) with its SDC.
+       Stepping B sets 0.06 ns of hold uncertainty for every clock in both
+       modes.
+     - Stepping B sign-off run, whose constraint check shows 0.06 ns and
+       0.8 ns
+   * - R7
+     - A firmware SRAM write reached the core side, and ``rst_n`` fell before
+       the acknowledge crossed back. The plan said nothing was written, but
+       the SRAM has no reset and the word was written.
+     - Minor
+     - The specification states that such a write may or may not have
+       reached the SRAM.
+     - ``reset_core``
+   * - R8
+     - The locked ceiling of 64,000 cells lets a netlist far above the
+       planned 32,000 pass the size check.
+     - Minor
+     - No change. The ceiling is twice the plan because synthesis settings
+       alone move the count by half. The size is held to the plan by the
+       ``TRACKERS`` choice and recorded unit by unit.
+     - Cell count by unit, in the block plan
+   * - S1
+     - A mark whose correlation peak is at sample 0 of word n+1 passed the
+       threshold first at sample 7 of word n. Only word n's eight phases were
+       compared, so the mark was timestamped one sample early.
+     - Blocks function
+     - When a word first passes in a window, the detector also takes the
+       next word's best correlation and keeps the larger, a tie keeping the
+       earlier. This adds one stage, and the path now takes exactly 12
+       cycles.
+     - ``phases``, with marks straddling a word boundary
+   * - S2
+     - A fit returned after the next window had opened. The descriptor held
+       no times, so the center, counted from the record's first point, was
+       turned into a position error against the next spiral's expected
+       crossing count.
+     - Blocks function
+     - The descriptor holds the record's sample offset, the first point's
+       sample number minus its own spiral's expected crossing count.
+     - ``learning`` and ``workload``, with fits returning after the next
+       window opened
+   * - S3
+     - With a shift of 4 and a corrected error alternating between +5 and
+       -5 around a true value of 0, an arithmetic shift stepped by 0 and -1,
+       so the correction walked to -5 and stayed there. A steady error of +7
+       was never learned.
+     - Corrupts state
+     - The magnitude of the error is shifted, the sign restored, and the
+       correction moves by at least one LSB whenever the error is not zero.
+     - ``learning``, with alternating positive and negative errors
+   * - S4
+     - Firmware left the block alone for a whole pass. The register file's
+       clock was off, so the drop counter missed the drops and the
+       interrupt never rose.
+     - Blocks function
+     - The register file's root gate is also open while any status, counter
+       or interrupt event is pending.
+     - ``workload``, reading the counters only at the end, and ``pool``,
+       checking the drop counter and interrupt without polling
+   * - S5
+     - An envelope held above the low threshold kept its record open past
+       512 points and past its window close. No rule ended it, so the
+       writer overran the buffer and never released it.
+     - Corrupts state
+     - A record is abandoned at 512 points or when its window closes. Its
+       buffer is freed, a status code is left, the crossing is counted as
+       dropped, and a new record needs the envelope to fall below the low
+       threshold and rise again.
+     - ``pool``
+   * - S6
+     - ``rst_n`` fell during a learning write. The asynchronous clear
+       reached the address and enable registers of the table SRAM at
+       slightly different times, and a clock edge in between wrote a word
+       that was not being written.
+     - Corrupts state
+     - The assertion of ``rst_n`` is synchronized too. The SRAM enables are
+       forced low one edge before the registers clear.
+     - ``reset_core``, with a reset during learning writes, checking that
+       the table words not being written are intact
+
+The budget check also found that the plan read the SRAM input hold at a
+sharp clock edge (0.85 ns). It is 0.92 ns at a clock slew of 0.19 ns. One
+delay cell a pin still covers it, and the plan gives the range.

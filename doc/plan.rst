@@ -1,0 +1,819 @@
+Bentbill-SSW block plan
+=======================
+
+Bentbill-SSW is the spiral self-servo-write demodulator of the servo
+controller chip. While the drive writes its final servo wedges, the head
+crosses the pre-written spirals, and the block turns each crossing into a
+timing error for the write-clock synthesizer and a position error for the
+servo processor. It is one flat hard block, ``ssw``, built in IHP SG13G2 for
+137.5 MHz (7.2727 ns), with about 32,000 standard cells and six
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. Stepping A ships the signed-off
+routed database, and stepping B is an ECO on it.
+
+The ports, the registers and the bit-exact arithmetic of every output are
+given in the Bentbill-SSW interface specification, and you should read them
+there. This plan does not repeat them.
+
+Data flow
+---------
+
+The servo ADC delivers eight 6-bit samples a cycle on ``adc_data`` with
+``adc_valid``, and the block takes them every cycle without stall. The
+samples are registered at the west edge and copied twice, once for the
+demodulator and once for the sync-mark detector, which splits the fan-out of
+the 48-bit bus between two registers.
+
+The demodulator mixes the samples with the spiral pattern frequency,
+integrates them over a programmed interval and gives one 16-bit envelope
+point per interval. Inside each search window the record writer watches the
+envelope. It opens a record when the envelope rises through the high
+threshold, stores the points in a record SRAM two to a word, and closes the
+record when the envelope falls through the low threshold. A crossing
+tracker then reads the closed record, fits a line to each flank of the
+diamond and returns the crossing center. The loop logic turns the center
+into a position error, corrects it from the learned position table and
+drives it out on the east edge.
+
+In parallel, the sync-mark detector correlates the samples with the sync
+template at all eight sample phases and timestamps the mark against the
+disk-locked sample count. The loop logic turns the mark time into a
+corrected timing error, filters it and drives the frequency word out on the
+east edge. With learning on, both errors also update their repeatable-error
+tables.
+
+The search window unit keeps the sample count and opens one window around
+each expected crossing of spirals 0 to 511 in turn. Firmware programs the
+block over APB through the bridge and the register file.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Port
+     - Frequency
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 137.5 MHz (7.2727 ns)
+     - Core clock, the ADC rate over eight lanes. It enters on the west edge
+       beside the samples and clocks every unit but the APB bridge.
+   * - ``pclk``
+     - ``pclk``
+     - 50 MHz (20 ns)
+     - APB clock, asynchronous to ``clk``. It enters on the south edge and
+       clocks the APB side of the bridge.
+   * - Core reset
+     - ``rst_n``
+     -
+     - Active low. Both assertion and release are synchronized to ``clk``
+       (see Resets).
+   * - APB reset
+     - ``presetn``
+     -
+     - Active low, asserted asynchronously and released through a
+       synchronizer on ``pclk``.
+
+Nothing in the block divides a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 137.5 MHz, ``pclk`` 50 MHz
+     - Normal operation. Both pins are held by case analysis.
+   * - ``shift``
+     - 1
+     - 1
+     - both 20 MHz (50 ns)
+     - Scan shift. Every clock gate is open, the reset synchronizers are
+       bypassed so that the tester drives both resets, and the SRAM enables
+       are held low.
+
+The SDC of each mode creates ``clk`` and ``pclk`` on their ports under the
+same names. The block has full scan in eight chains. Chains 0 to 6 are on
+``clk`` and chain 7 is on ``pclk``, so no chain crosses a domain.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 46 20
+
+   * - Unit
+     - Module
+     - Work per cycle
+     - Main sizes
+   * - Sample input
+     - ``ssw_sample_in``
+     - Registers the 48 sample bits and valid at the west edge, then makes
+       one copy for the demodulator and one for the sync-mark detector.
+     - 3 x 49 flops
+   * - Demodulator
+     - ``ssw_demod``
+     - Steps a 16-bit phase for each sample, multiplies the eight samples by
+       cosine and sine, sums the lanes, integrates over 1 to 64 cycles and
+       forms the 16-bit envelope point.
+     - 16 multipliers of 6 x 8 bits
+   * - Sync-mark detector
+     - ``ssw_sync_detect``
+     - Correlates the 32-term template of +1, 0 and -1 at all eight phases,
+       applies the threshold, picks the best phase and timestamps the mark.
+     - 8 correlators of 32 terms
+   * - Search window
+     - ``ssw_window``
+     - Advances the 32-bit sample count by 8, opens and closes the window
+       around each expected crossing and keeps the spiral index.
+     - spiral index 0 to 511
+   * - Record writer
+     - ``ssw_record_writer``
+     - Opens and closes records with hysteresis, packs two points a word,
+       tracks the peak and owns the pool of four record buffers.
+     - up to 512 points a record
+   * - Crossing tracker
+     - ``ssw_tracker``, ``TRACKERS`` instances
+     - Reads a closed record one word a cycle, sorts the points into the
+       rising and falling flank, accumulates the least-squares sums and
+       solves both lines for the center with one shared multiplier and a
+       serial divider.
+     - busy at most 450 cycles a record
+   * - Loop logic
+     - ``ssw_loop``
+     - Forms the timing error, runs the PI filter and the frequency word,
+       forms the position error, learns both tables and arbitrates the
+       table SRAM ports.
+     -
+   * - Register file
+     - ``ssw_regs``
+     - Holds configuration, status, counters and the interrupt, in the
+       ``clk`` domain.
+     -
+   * - APB bridge
+     - ``ssw_apb_bridge``
+     - APB3 slave on ``pclk`` with a four-phase handshake into the ``clk``
+       domain.
+     -
+
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper:
+``ssw_sram_256x32``, ``ssw_clock_gate`` (on ``sg13g2_slgcp_1``),
+``ssw_sync_cell`` and ``ssw_reset_sync``, which ``test_mode`` bypasses.
+
+Choosing TRACKERS
+~~~~~~~~~~~~~~~~~
+
+``TRACKERS`` sets the number of crossing trackers and is the block's sizing
+parameter. One tracker busy for 450 cycles cannot keep up with a crossing
+every 300 cycles, so only 2 and 3 are candidates. Two trackers give one
+record every 450 / 2 = 225 cycles. Once every gap between record closes is
+at least 225 cycles, a closing record always finds an idle tracker, so the
+workload's gaps down to 250 cycles never queue a record.
+
+After the first synthesis, ``TRACKERS`` is set to the candidate whose total
+cell count comes nearest 32,000, among those for which the ``workload``
+bench run meets all four bench goals (see Targets). The RTL default is 2
+until that choice is made.
+
+.. list-table:: Cell count by unit
+   :header-rows: 1
+
+   * - Unit
+     - ``TRACKERS`` = 2
+     - ``TRACKERS`` = 3
+   * - Sample input
+     - not yet measured
+     - not yet measured
+   * - Demodulator
+     - not yet measured
+     - not yet measured
+   * - Sync-mark detector
+     - not yet measured
+     - not yet measured
+   * - Search window
+     - not yet measured
+     - not yet measured
+   * - Record writer
+     - not yet measured
+     - not yet measured
+   * - Crossing trackers, all instances
+     - not yet measured
+     - not yet measured
+   * - Loop logic
+     - not yet measured
+     - not yet measured
+   * - Register file
+     - not yet measured
+     - not yet measured
+   * - APB bridge
+     - not yet measured
+     - not yet measured
+   * - Wrappers and top level
+     - not yet measured
+     - not yet measured
+   * - Total
+     - not yet measured
+     - not yet measured
+   * - Synthesis run
+     - not yet run
+     - not yet run
+
+Memories
+--------
+
+All six memories are ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um,
+with every signal pin on one long edge and the supply pins on Metal4.
+``A_DLY`` is tied to 1 and the BIST port is tied off. The enables are forced
+low while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Row and orientation
+     - Contents
+   * - ``u_rec_ram0``
+     - north, first from the west, R0
+     - Record buffer 0
+   * - ``u_rec_ram1``
+     - north, second, R0
+     - Record buffer 1
+   * - ``u_tab_ram_even``
+     - north, east end, R0
+     - Corrections for even spirals s, word s/2. Bits 15:0 hold the timing
+       correction and bits 31:16 the position correction.
+   * - ``u_rec_ram2``
+     - south, first from the west, MX
+     - Record buffer 2
+   * - ``u_rec_ram3``
+     - south, second, MX
+     - Record buffer 3
+   * - ``u_tab_ram_odd``
+     - south, east end, MX
+     - Corrections for odd spirals, laid out as the even table
+
+A record buffer holds up to 512 points, two 16-bit points a word. It has one
+owner at a time: the writer while it fills, one tracker while it is fitted,
+or firmware while it is held. Each half of a table word is written with its
+own bit mask, so a learning write changes only its own correction.
+
+The slow-corner clock-to-output of these SRAMs is 5.19 ns. ``A_DOUT`` goes
+straight into a register placed at the SRAM's pin edge, and the multiplexer
+that selects one of the four record buffers comes one cycle later (see
+Budgets).
+
+Sync mark to frequency word
+---------------------------
+
+The write-clock loop's phase margin allows 12 cycles from the edge at which
+the mark's last sample is on ``adc_data`` (cycle 0) to the cycle in which
+``wcs_freq_valid`` is high at the port. The path uses all 12, so a register
+added anywhere on it breaks the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work registered at the end of the cycle
+   * - 0
+     - West-edge sample register
+   * - 1
+     - Sync detector's copy of the samples
+   * - 2, 3, 4
+     - 32-term adder tree at all eight phases, in three stages
+   * - 5
+     - Threshold, best phase and timestamp of the cycle's word
+   * - 6
+     - Choice between the first passing word and the next one
+   * - 7
+     - Corrected timing error, registered beside the loop logic
+   * - 8, 9
+     - Proportional and integral products
+   * - 10
+     - Sum and saturation
+   * - 11
+     - Output register. ``wcs_freq_valid`` is high in cycle 12.
+
+A mark whose correlation peak falls just after a word boundary can pass the
+threshold first at a late phase of the word before. Comparing that word's
+eight phases alone would timestamp the mark one sample early. So when a word
+is the first in a window to pass, the detector also takes the next word's
+best correlation and keeps the larger, and a tie keeps the earlier. The
+choice register compares the held best of the first word with the next
+word's best as it leaves its own best-phase logic, before that word's cycle-5
+register, so the choice costs one cycle and not two.
+
+The sample count advances by 8 a cycle, so the best phase sets only the
+timestamp's low three bits and the chosen word sets the rest. The expected
+mark time and the timing correction are added when the table prefetch
+returns, so cycle 7 holds one subtraction and its saturation, and the wire
+from the detector in the west third to the loop in the east third fits in
+the same cycle. Only the first mark in a window drives the loop, and the
+table read cannot sit on this path, so the loop prefetches spiral s's table
+word when window s opens.
+
+Records, trackers and throughput
+--------------------------------
+
+Search windows never overlap, because firmware keeps the window pitch at
+least twice the half-width plus 16 samples. A record opens only inside a
+window, and a window holds one record at most. When a record opens, the
+writer takes the free buffer with the lowest number. The sample input never
+stalls, so a crossing that rises outside a window, rises a second time in
+one window, or finds no free buffer is dropped and counted.
+
+A record ends in one of three ways:
+
+- It closes normally at the point that falls through the low threshold.
+- It is abandoned when its buffer is full (512 points) without a close.
+- It is abandoned when its window closes while it is still open.
+
+An abandoned record frees its buffer at once, leaves a drop cause code and
+counts as a dropped crossing. The writer is then disarmed until the envelope
+has been below the low threshold, so a new record needs a new rise.
+
+Each closed record carries a descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - Spiral index
+     - The index s of the window that held the record
+   * - Point count and peak index
+     - Number of points stored, and the index of the first largest point,
+       which separates the flanks
+   * - Integration length
+     - The interval length in force when the record opened
+   * - Sample offset
+     - Sample number of the first point minus the spiral's expected crossing
+       count
+   * - Position correction
+     - The position half of spiral s's prefetched table word
+
+A fit can return after later windows have opened and prefetched their own
+table words. Because the descriptor holds its own spiral's offset and
+correction, the loop turns the center into a position error and corrects it
+with the values of the spiral it belongs to, whenever it returns.
+
+Closed records wait in close order and go to the idle tracker with the
+lowest number. A tracker reads up to 256 words in 256 cycles and then solves
+the fit, and it is busy for at most 450 cycles. Every result must return
+within 600 cycles of its record closing, and results leave in close order,
+one a cycle at most. In steady state two buffers are being fitted, one is
+filling and one is free for firmware to hold.
+
+A fit is valid only when each flank has at least two points, the rising
+slope is above zero, the falling slope is below zero and the center lies
+inside the record. Any other fit gives a status code and no position
+result. Position errors and learned corrections saturate at 16 bits. The
+Bentbill-SSW interface specification gives the sums, the status codes and
+the position error formula in its sections Crossing fit and Loop.
+
+Learning
+~~~~~~~~
+
+With learning on, each timing error and each valid position error moves its
+spiral's correction. The step is the magnitude of the corrected error
+shifted right by the programmed amount, with the sign of the error restored,
+and it is at least one LSB whenever the error is not zero. The new
+correction saturates at 16 bits, and only that half of the table word is
+written. An arithmetic shift of the signed error is not used, because it
+rounds negative errors away from zero and positive ones toward it, and
+learning then settles on a biased correction.
+
+Table port
+~~~~~~~~~~
+
+Each table SRAM serves one access a cycle, in this order of priority: the
+prefetch, the timing write, the position write, and firmware. A request that
+loses waits. The prefetch comes first because the mark path cannot wait for
+it. A firmware write to a half that learning also writes is overwritten by
+the next learning write of that spiral.
+
+Register access and clock-domain crossings
+------------------------------------------
+
+All registers are in the ``clk`` domain. The bridge holds the address, write
+data and direction stable while a request level crosses to ``clk`` through a
+synchronizer. The core performs the access, and the bridge holds the read
+data and error while the acknowledge level crosses back. ``apb_ready`` stays
+low until then, about eight ``pclk`` cycles and never fewer than four.
+Accesses are performed in the order of their transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Request level
+     - ``pclk`` to ``clk``
+     - Two-flop synchronizer
+   * - Acknowledge level
+     - ``clk`` to ``pclk``
+     - Two-flop synchronizer
+   * - Address, write data, direction
+     - ``pclk`` to ``clk``
+     - Held stable by the handshake, bounded to one core period
+   * - Read data, error
+     - ``clk`` to ``pclk``
+     - Held stable by the handshake, bounded to one core period
+   * - Core reset flag
+     - ``rst_n`` to ``pclk``
+     - Set asynchronously, released through a synchronizer
+   * - Interrupt
+     - ``clk`` to ``pclk``
+     - Two-flop synchronizer on the level
+   * - ``rst_n``, ``presetn``
+     - port to ``clk``, ``pclk``
+     - Reset synchronizers
+
+Status, counters and interrupt bits record every event in the cycle it
+occurs, whether or not firmware is accessing the block. This is why the
+register file's root clock gate is also open while an event is pending (see
+Clock structure).
+
+Each reset alone behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Core side
+     - APB side
+   * - ``rst_n`` alone
+     - Every register returns to its reset value, the record pool and the
+       trackers are emptied, and the outputs are driven to 0. SRAM contents
+       are kept, except that a write in flight when ``rst_n`` fell may or may
+       not have happened. After the reset the core accepts a request only
+       once it has seen the request level low.
+     - The bridge's core reset flag is set at once. Every transfer, and any
+       transfer whose request had already crossed, ends with ``apb_slverr``
+       high. The flag is released on ``pclk`` after ``rst_n`` rises.
+   * - ``presetn`` alone
+     - Nothing changes. A request that had already crossed is completed, so
+       its write takes effect.
+     - The bridge is cleared, its outputs are 0 and no transfer is accepted.
+       The next request is raised only after the old acknowledge is seen
+       low, so the first transfer after the reset waits for the old access
+       and then completes normally.
+
+Resets
+------
+
+``rst_n`` is synchronized to ``clk`` for its assertion as well as its
+release, so ``clk`` must run for at least 4 cycles while ``rst_n`` is low.
+When ``rst_n`` falls, the SRAM enables are forced low at the next clock edge,
+and the registers, including those that drive the SRAMs, are cleared one
+edge later. An asynchronous clear would reach the address, data and enable
+registers of an SRAM at slightly different times, and an SRAM clock edge in
+that gap could write a wrong word. The core reset sequencer
+(``ssw_core_reset``) gives both the early SRAM hold and the register reset.
+The release timing is given in the Bentbill-SSW interface specification,
+section Resets.
+
+``presetn`` is asserted asynchronously and released on ``pclk``. In the
+``shift`` mode ``test_mode`` bypasses both reset synchronizers.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, so data flows west to east along
+its length. The core is sized so that the synthesized standard cells and the
+six SRAMs fill 54% of it::
+
+   SRAM area     6 x 416.64 x 118.78 um             = 296,931 um2 (0.297 mm2)
+   cell area     0.48 mm2                             (planning estimate)
+   core area     (0.48 + 0.297) mm2 / 0.54          = 1.44 mm2
+   core width    sqrt(1.44 mm2 x 3 / 2)             = about 1,470 um
+   core height   1.44 mm2 / 1,470 um                = about 980 um
+
+The core height is rounded to whole rows of 3.78 um, and the die adds a pin
+margin of three rows north and south and 20 sites (9.6 um) east and west.
+The die is then made exactly 3:2, and the core takes the width that is left::
+
+   core height   259 rows x 3.78 um                 = 979 um
+   die           (979 + 2 x 11.3) um high x 1.5     = 1,503 x 1,002 um
+   core width    1,503 um - 2 x 9.6 um              = 1,483 um
+   utilization   0.777 mm2 / (1,483 x 979 um)       = 53.5%
+
+The cell area is an estimate until the first synthesis. Measured cell area:
+not yet measured (synthesis run not yet named). The floorplan script sums
+the cell and SRAM area of the synthesized netlist and derives the core from
+it by the steps above.
+
+Three SRAMs stand in a row along the north core edge with their pins facing
+south, and three along the south edge, mirrored so that their pins face
+north. Both rows face the band between them, where the logic is placed::
+
+   band height   979 um - 2 x 118.78 um             = 741 um
+   row length    3 x 416.64 um                      = 1,250 um
+   spare width   1,483 um - 1,250 um                = 233 um
+
+The rows sit against the east core edge. The spare width gives two channels
+of 30 um between neighbouring SRAMs in each row and a strip of about 173 um
+at the west end. A hard halo of 5 um keeps cells off the SRAM edges, and each
+channel carries a soft blockage so that the placer does not fill its mouth
+and leaves it to the wires into the SRAM pins. The standard cells then fill
+about 42% of the area left to them (0.48 mm2 of about 1.14 mm2), and
+whitespace stays spread through the band for the stepping B ECO.
+
+The logic is placed in the band in data-flow order:
+
+- The sample input is at the west edge, beside the ``adc_data`` pins.
+- The sync-mark detector and the demodulator fill the west third.
+- The record writer and the trackers sit in the middle third, between
+  ``u_rec_ram0`` and ``u_rec_ram1`` above and ``u_rec_ram2`` and
+  ``u_rec_ram3`` below.
+- The loop logic and the output registers fill the east third, beside the
+  table SRAMs and the east pins.
+- The APB bridge and the register file sit in the south part of the west
+  strip, behind the APB pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - West
+     - ``clk``, ``rst_n``, ``adc_data``, ``adc_valid``
+     - Metal3, Metal5
+   * - East
+     - ``wcs_freq_word``, ``wcs_freq_valid``, ``srv_pos_err``,
+       ``srv_pos_spiral``, ``srv_pos_valid``
+     - Metal3, Metal5
+   * - South, west of ``u_rec_ram2``
+     - ``pclk``, ``presetn``, every ``apb_*`` pin, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - Metal2, Metal4
+   * - North
+     - none
+     -
+
+The 103 south pins share about 160 um of edge, a pitch of about 1.6 um,
+which is well above the 0.96 um minimum pin spacing.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid uses the Metal1 follow-pin
+rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are
+also the block's ``VDD`` and ``VSS`` pins. TopMetal2 is left to the chip.
+The rails connect to the TopMetal1 straps through via stacks at every
+crossing, and the Metal5 straps in the band (2.2 um wide, every 49.14 um)
+tie the TopMetal1 straps together.
+
+Over each SRAM, Metal5 straps cross its Metal4 supply pins in a macro grid.
+``VSS!`` runs the full macro height, ``VDD!`` covers the 38.8 um next to the
+pin edge and ``VDDARRAY!`` the remaining 73.3 um, and ``VDDARRAY!`` joins
+``VDD``. A 2.2-um strap is sure to cross the ``VDD!`` span once when its
+pitch is at most 38.8 - 2.2 = 36.6 um. The macro grid uses 20.16 um, which
+also gives the ``VDDARRAY!`` span at least three crossings.
+
+The TopMetal1 pitch follows from the full-load power. These figures are
+estimates from the typical library at 1.2 V and are replaced by the sign-off
+IR drop run::
+
+   clocked flop        about 0.035 pJ a cycle           = 4.8 uW at 137.5 MHz
+   standard cells      20 to 50 mW                       (flop count and activity unknown)
+   SRAMs               about 2.5 accesses a cycle x 30 pJ = 10 mW
+   design value        60 mW, so 50 mA a rail
+   current density     J = 50 mA / 1.44 mm2             = 0.035 uA/um2
+   budget a rail       3% x 1.2 V = 36 mV, split 8 mV rails, 4 mV via stacks, 24 mV straps
+
+A Metal1 rail of one supply comes every 7.56 um and is 0.44 um wide
+(0.135 ohm/sq). A TopMetal1 strap is 4 um wide (0.021 ohm/sq) and, at worst,
+is fed only at the north and south core edges. With strap pitch p and core
+height H::
+
+   rail          i = J x 7.56 um = 0.26 uA/um, r = 0.31 ohm/um
+                 i r p^2 / 8 <= 8 mV                       gives p <= 890 um
+   via stack     about 20 ohm, carries i x p               gives p <= 760 um
+   strap         J p (0.021 / 4 um) H^2 / 8 <= 24 mV       gives p <= 1,100 um
+
+Static drop alone allows a pitch of about 760 um. The grid uses 75.6 um,
+which puts five strap pairs over every SRAM and leaves room for local
+densities several times the average (the demodulator and the detector). At
+75.6 um the estimated drop is about 1.7 mV in the straps, 0.4 mV in the via
+stacks and 0.1 mV in the rails, under 0.2% of 1.2 V at the average density.
+
+Clock structure
+---------------
+
+``clk`` enters on the west edge and runs in a trunk to the middle of the
+band. The root clock gates, one for each unit, stand near the end of the
+trunk. Each is enabled by its own unit's pending work and never by the
+search window alone, because work such as a fit or an APB access can
+straddle a window close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Enabled while
+   * - Demodulator
+     - A valid sample is in its pipeline, or an interval holding a valid
+       word has not given its point
+   * - Sync-mark detector
+     - A valid sample is in its pipeline or its 32-sample history, or a mark
+       choice is pending
+   * - Record writer
+     - Envelope points arrive or a record is open
+   * - Record SRAMs
+     - Any owner accesses a record buffer
+   * - Each tracker
+     - It owns a record
+   * - Loop logic and table SRAMs
+     - A mark, a result, a prefetch or a table access is pending
+   * - Register file
+     - From a synchronized request until its acknowledge falls, and while
+       any status, counter or interrupt event is pending
+
+Once that work has drained between windows with ``adc_valid`` low, only the
+sample count, the window scheduler, the synchronizers and the trunk keep a
+clock. The demodulator's interval word counter stays on that ungated clock
+with the sample count, because interval boundaries are counted through words
+with ``adc_valid`` low. The detector's history must hold only zeros before
+its gate closes, or a stale sample would enter the next correlation. Synthesis adds leaf gates for register enables, so that at least 85%
+of flops are behind a gate. The SRAM clock pins are hung on the register
+tree after it is built and are balanced to the registers that drive the
+SRAM inputs, so that the SRAM's own hold need is the only hold to fix there.
+
+Insertion delay must stay within 2.7 ns and skew within 0.6 ns at the slow
+corner. The trunk of about 740 um, the root gate and the tree below it are
+estimated at 2.2 to 2.5 ns in total. The clock tree run measures both
+figures.
+
+The idle power is measured with the block enabled, between windows, with
+``adc_valid`` low and after the work has drained. Its standard-cell power
+must be at most 12% of the full-load power of the ``workload`` run.
+
+Budgets
+-------
+
+A stage has about 6.2 ns of logic at the slow corner::
+
+   period less uncertainty     7.2727 - 0.22 ns      = 7.05 ns
+   with 5% late derate         7.05 ns / 1.05        = 6.72 ns
+   less clock-to-output and setup, about 0.5 ns      = 6.2 ns
+
+The boundaries of the block and of its SRAMs take their budgets from the
+same period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside or fixed
+     - Left inside
+     - Consequence
+   * - SRAM read data
+     - 5.19 ns clock-to-output, 5.45 ns derated
+     - about 1.3 ns after setup and clock derate
+     - ``A_DOUT`` goes into a register at the pin edge, and the record
+       buffer multiplexer comes a cycle later
+   * - ``adc_data``, ``adc_valid``
+     - 2.9 ns
+     - about 3.9 ns
+     - Sample register at the west edge
+   * - ``wcs_freq_word``, ``wcs_freq_valid``
+     - 3.3 ns
+     - about 3.7 ns
+     - Output registers at the east edge
+   * - ``srv_pos_*``
+     - 3.6 ns
+     - about 3.4 ns
+     - Output registers at the east edge
+   * - ``apb_*``
+     - 8 ns each way
+     - about 11 ns
+     - Bridge placed behind the APB pins
+
+The SRAM inputs need 0.85 to 0.92 ns of hold at the slow corner, depending on
+the clock slew, and 0.34 ns at the fast corner. The table SRAMs always use
+their bit masks, and the record SRAMs use theirs only if the writer stores
+one point at a time, so the timed input pins number::
+
+   table SRAMs    2 x (8 address + 32 data + 32 mask + 3 enables)    = 150
+   record SRAMs   4 x (8 address + 32 data + 3 enables)              = 172
+   total, record masks constant                                      = 322
+   total, record masks timed                                         = 450
+
+One delay cell a pin (``sg13g2_dlygate4sd3_1``, 16.3 um2) adds 5,260 to
+7,350 um2, 1.1% to 1.5% of the planned cell area, against the 8% bound on
+hold buffers.
+
+Targets
+-------
+
+Timing targets are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+is checked at the fast corner (1.32 V) as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup WNS
+     - 0 ns or better
+     - sign-off
+   * - Hold WNS, slow and fast corners
+     - 0 ns or better
+     - sign-off
+   * - Setup uncertainty
+     - 0.22 ns
+     - sign-off
+   * - Hold uncertainty
+     - 0.04 ns (stepping B 0.06 ns)
+     - sign-off
+   * - Input delay, ``adc_*``
+     - 2.9 ns
+     - sign-off
+   * - Output delay, ``wcs_*``
+     - 3.3 ns
+     - sign-off
+   * - Output delay, ``srv_*``
+     - 3.6 ns
+     - sign-off
+   * - Input and output delay, ``apb_*``
+     - 8 ns
+     - sign-off
+   * - Clock skew
+     - 0.6 ns at most
+     - project script
+   * - Clock insertion delay
+     - 2.7 ns at most
+     - project script
+   * - Idle power
+     - 12% of full load at most, standard cells
+     - project script
+   * - Clock-gated flops
+     - 85% at least
+     - project script
+   * - Max transition
+     - 1.2 ns (stepping B 0.8 ns)
+     - sign-off
+   * - Hold buffers
+     - under 8% of cell area
+     - project script
+   * - Static IR drop
+     - 3% per rail
+     - sign-off
+   * - Starting utilization
+     - 54%
+     - project script
+   * - Cells
+     - 64,000 at most (ceiling), 32,000 planned
+     - sign-off
+   * - ``fit_latency_cycles``
+     - 600 at most
+     - ``workload`` bench run
+   * - ``crossings_dropped``
+     - 0
+     - ``workload`` bench run
+   * - ``crossing_interval_cycles``
+     - 300 at most
+     - ``workload`` bench run
+   * - ``mark_to_freq_cycles``
+     - 12 at most
+     - ``workload`` bench run
+
+``fit_latency_cycles`` is the longest time from a record closing to its fit
+returning. ``crossing_interval_cycles`` is the mean spacing of the crossings
+that the workload presents, with gaps down to 250 cycles.
+``mark_to_freq_cycles`` is the longest time from a mark's last sample to its
+frequency word.
+
+The locked limits hold no transition bar, because each revision has its own.
+``signoff/ssw.toml`` sets 1.2 ns and ``signoff/ssw_stepb.toml`` sets 0.8 ns,
+and each revision's SDC sets the same value.
+
+Stepping B
+----------
+
+Stepping B raises the hold uncertainty to 0.06 ns and tightens the
+transition limit to 0.8 ns. It is an ECO on the signed-off routed database
+of stepping A, with no RTL change.
+
+- Frozen: the clock tree, the SRAM and pin placement, and the power grid.
+- Allowed: cells added, resized or moved, up to 4% of instances (about
+  1,300 at the planned size).
+- Must hold: setup stays met, and the idle power stays within 12% of full
+  load.
+
+The ECO reports the instances it touched and the hold-buffer area, and it is
+proved equivalent to the frozen RTL. Its configuration includes the same
+locked limits, sets ``max_slew_ns = 0.8``, gives every clock in both modes a
+hold uncertainty of 0.06 ns, and lists what is frozen.
