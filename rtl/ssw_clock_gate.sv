@@ -1,0 +1,17 @@
+// Root clock gate
+
+module ssw_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gclk
+);
+
+    sg13g2_slgcp_1 u_cg (
+        .GATE (enable),
+        .SCE  (scan_en),
+        .CLK  (clk),
+        .GCLK (gclk)
+    );
+
+endmodule
