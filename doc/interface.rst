@@ -192,9 +192,9 @@ Firmware programs the registers with ``CTRL.enable`` low, then sets
 each expected spiral crossing in turn. Inside a window it searches for the
 sync mark and records the envelope of the crossing. Each mark gives a new
 frequency word, and each record is fitted by a tracker and gives a position
-error. Clearing ``CTRL.enable`` closes any open window, abandons any open
-record without counting it, and stops the windows. Records already closed are
-still fitted and reported.
+error. Clearing ``CTRL.enable`` closes any open window as its last word
+would, so a window without a mark counts in ``CNT_NOMARK``, and then stops
+the windows. Records already closed are still fitted and reported.
 
 Search windows
 ~~~~~~~~~~~~~~
@@ -256,7 +256,9 @@ For each word with count n, with samples x(n) to x(n+7), the lane sums are
 Words are grouped into integration intervals. An interval ends after
 ``INTEG_LEN`` + 1 words, and also at every window edge: the word that opens a
 window starts a new interval, and so does the word after a window's last
-word. An interval that holds at least one word with ``adc_valid`` high gives
+word. After a core reset the first word starts an interval. Outside windows,
+where the intervals fall therefore also depends on when ``INTEG_LEN`` was
+last written. An interval that holds at least one word with ``adc_valid`` high gives
 one envelope point. Its integrals AI and AQ are the sums of SI and SQ over
 the interval's words, its magnitude is
 
@@ -626,7 +628,9 @@ changes nothing, and reads 0.
      -
      - word i of buffer b at 0x1000 + 0x400 b + 4i, held buffer only
 
-The counters saturate at 0xFFFF. ``LAST_DROP.s`` is the spiral s of the window
+The counters saturate at 0xFFFF. A write to ``CNT_CLEAR`` in the same cycle
+as an event leaves that counter at 1, and a read of ``CNT_CLEAR`` returns 0
+with no error. ``LAST_FIT`` follows every fit, valid or not. ``LAST_DROP.s`` is the spiral s of the window
 that was open, or of the next window for cause 1. The descriptor registers read 0
 while firmware holds no record.
 

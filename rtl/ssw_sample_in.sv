@@ -1,0 +1,53 @@
+// Sample input registers
+
+module ssw_sample_in (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [47:0] adc_data,
+    input  logic        adc_valid,
+    output logic [47:0] demod_data,
+    output logic        demod_valid,
+    output logic [47:0] sync_data,
+    output logic        sync_valid
+);
+
+    // Capture at the west edge
+    logic [47:0] edge_data;
+    logic        edge_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_data <= '0;
+            edge_valid <= 1'b0;
+        end else begin
+            edge_valid <= adc_valid;
+            if (adc_valid) begin
+                edge_data <= adc_data;
+            end
+        end
+    end
+
+    // Copy for each consumer, zeroed once valid falls
+    logic [47:0] word_data;
+
+    assign word_data = edge_valid ? edge_data : '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            demod_data <= '0;
+            demod_valid <= 1'b0;
+            sync_data <= '0;
+            sync_valid <= 1'b0;
+        end else begin
+            demod_valid <= edge_valid;
+            sync_valid <= edge_valid;
+            if (edge_valid || demod_valid) begin
+                demod_data <= word_data;
+            end
+            if (edge_valid || sync_valid) begin
+                sync_data <= word_data;
+            end
+        end
+    end
+
+endmodule
