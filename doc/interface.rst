@@ -193,8 +193,8 @@ each expected spiral crossing in turn. Inside a window it searches for the
 sync mark and records the envelope of the crossing. Each mark gives a new
 frequency word, and each record is fitted by a tracker and gives a position
 error. Clearing ``CTRL.enable`` closes any open window as its last word
-would, so a window without a mark counts in ``CNT_NOMARK``, and then stops
-the windows. Records already closed are still fitted and reported.
+would, so a window without a mark counts in ``CNT_NOMARK``. It abandons an
+open record without counting it as dropped, and stops the windows. Records already closed are still fitted and reported.
 
 Search windows
 ~~~~~~~~~~~~~~
@@ -341,7 +341,7 @@ The center, in points, is Num / Den with
 which is where the two least-squares lines meet. Den is positive whenever
 statuses 1 to 3 do not apply. The center lies inside when 0 <= Num <=
 (N-1) Den, and then C = floor(16 Num / Den), a 13-bit value in sixteenths of
-a point. These values need up to 92 bits, and the tracker computes them
+a point. C is 0 for every other status. These values need up to 92 bits, and the tracker computes them
 exactly. A tracker is busy at most 450 cycles with a record, and each result
 is ready within 600 cycles of its record closing.
 
@@ -644,7 +644,10 @@ pool, ``REC_CTRL.held`` rises, and ``IRQ_STATUS.held`` is set. Firmware then
 reads the buffer and the descriptor, and frees the buffer by writing
 ``REC_CTRL`` with bit 1 set. Firmware holds one buffer at most, and an armed
 capture waits while it holds one. With a buffer held, the writer has three
-buffers for new records.
+buffers for new records. A capture write in the same cycle as a fit that
+completes leaves the capture armed for the next fit, and a release in the
+same cycle as a pending capture frees the held buffer and captures the new
+record.
 
 Counters, status and interrupts. Every event is counted and latched in the
 cycle it occurs, whether or not firmware is accessing the block.
