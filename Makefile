@@ -1,0 +1,149 @@
+# Bentbill-SSW build
+
+include tools/tools.mk
+
+DESIGN := ssw
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+FLOW := flow/$(DESIGN)
+export BUILD_DIR := $(BUILD)
+
+# Sources from design.json; override RTL_FILES to point at other sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc
+
+.PHONY: all ci synth floorplan gpl place early picture check-floorplan check-floorplan-selftest clean FORCE
+all: place
+
+# Rewrite a stamp only when the content of its inputs, or the command, changes
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $(1).new
+	@echo '$(3)' >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Run one flow stage and time it
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	  $(PNR_RUN) -log $(LOGS)/$(1).log $(FLOW)/$(2).tcl > /dev/null || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	  grep -E '^(floorplan|pdn|macros|scan|timing):|^worst slack|^tns' $(LOGS)/$(1).log || true; \
+	  echo "== $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+$(STAMPS)/1_synth.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
+	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
+
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
+	@mkdir -p $(LOGS) $(BUILD)/1_synth
+	@echo "== 1_synth"
+	@start=$$(date +%s); \
+	  $(SYNTH_RUN) $(BUILD)/1_synth $(firstword $(FUNC_SDC)) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }; \
+	  $(call check_sdc_log,$(LOGS)/1_synth.log) || { echo "synthesis: a constraint failed or matched nothing"; exit 1; }; \
+	  cp $(BUILD)/1_synth/ssw.v $@; \
+	  cat $(BUILD)/1_synth/unit_cells.txt; \
+	  echo "== 1_synth done in $$(( $$(date +%s) - start )) s"
+
+synth: $(BUILD)/1_synth.v
+
+# Floorplan stages: die, pins, SRAMs, scan flops, grid
+$(STAMPS)/2_1_floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl,$(PNR_RUN))
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
+	$(call run_stage,2_1_floorplan,floorplan)
+
+$(STAMPS)/2_2_pins.sha: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pins.tcl,$(PNR_RUN))
+$(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
+	$(call run_stage,2_2_pins,pins)
+
+$(STAMPS)/2_3_macros.sha: $(BUILD)/2_2_pins.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/macros.tcl,$(PNR_RUN))
+$(BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros.sha
+	$(call run_stage,2_3_macros,macros)
+
+$(STAMPS)/2_4_scan_replace.sha: $(BUILD)/2_3_macros.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl,$(PNR_RUN))
+$(BUILD)/2_4_scan_replace.odb: $(STAMPS)/2_4_scan_replace.sha
+	$(call run_stage,2_4_scan_replace,scan_replace)
+
+$(STAMPS)/2_5_pdn.sha: $(BUILD)/2_4_scan_replace.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl,$(PNR_RUN))
+$(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn.sha
+	$(call run_stage,2_5_pdn,pdn)
+
+floorplan: $(BUILD)/2_5_pdn.odb
+
+# Placement stages: spread, stitch the chains, legalize
+$(STAMPS)/3_1_global_place.sha: $(BUILD)/2_5_pdn.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC),$(PNR_RUN))
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sha
+	$(call run_stage,3_1_global_place,global_place)
+	@$(call check_sdc_log,$(LOGS)/3_1_global_place.log) || { echo "3_1_global_place: a constraint matched nothing"; exit 1; }
+
+$(STAMPS)/3_2_scan_stitch.sha: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC),$(PNR_RUN))
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
+	$(call run_stage,3_2_scan_stitch,scan_stitch)
+	@$(call check_sdc_log,$(LOGS)/3_2_scan_stitch.log) || { echo "3_2_scan_stitch: a constraint matched nothing"; exit 1; }
+
+gpl: $(BUILD)/3_2_scan_stitch.odb
+
+$(STAMPS)/3_3_detail_place.sha: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC),$(PNR_RUN))
+$(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sha
+	$(call run_stage,3_3_detail_place,detail_place)
+	@$(call check_sdc_log,$(LOGS)/3_3_detail_place.log) || { echo "3_3_detail_place: a constraint matched nothing"; exit 1; }
+	@cat $(BUILD)/3_3_worst_paths.txt
+
+place: $(BUILD)/3_3_detail_place.odb
+
+# Constraints and taps of the placed design
+early: $(BUILD)/3_3_detail_place.odb
+	$(SIGNOFF) run signoff/ssw.toml --early $(BUILD)/3_3_detail_place.def
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(BUILD)/3_3_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_detail_place.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW)
+
+# Show the check failing on an SRAM turned the wrong way
+CASE := tests/cases/check_floorplan
+check-floorplan-selftest:
+	@mkdir -p $(LOGS)
+	@python3 scripts/check_floorplan.py --def $(CASE)/flipped_sram.def --floorplan $(CASE)/flipped_sram.def \
+	  --flow $(FLOW) --lef $(CASE)/logic_area.lef > $(LOGS)/check_floorplan_selftest.log; \
+	  status=$$?; cat $(LOGS)/check_floorplan_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS  u_rec_ram1 orientation' $(LOGS)/check_floorplan_selftest.log; then \
+	    echo "check-floorplan-selftest: the turned SRAM was caught"; \
+	  else \
+	    echo "check-floorplan-selftest: the turned SRAM was not caught (exit $$status)"; exit 1; \
+	  fi
+
+# Placement picture
+$(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
+	@echo "== picture"
+	@PICTURE_DEF=$(BUILD)/3_3_detail_place.def PICTURE_PNG=$@ $(VIEWER_RUN) $(FLOW)/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
+	@echo "wrote $@"
+
+picture: $(BUILD)/3_3_detail_place.png
+
+# Continuous integration: sign-off's source checks, then the flow through
+# placement held to its own checks and to sign-off's early run
+ci:
+	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest early
+
+# Project checks of the placed design
+-include scripts/checks.mk
+
+# Keep the stub sources and notes that live beside the results
+clean:
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/[1-9]_*
+
+FORCE:

@@ -1,0 +1,28 @@
+# Clock margins, port electricals and crossings of both modes
+
+# Clock margins
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.04 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk pclk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n presetn adc_data[*] adc_valid apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] scan_en test_mode scan_in[*]}]
+set_load 0.02 [all_outputs]
+
+# Electrical limits
+set_max_transition 1.2 [current_design]
+
+# The APB request and acknowledge levels cross through two-flop synchronizers, and address, data and
+# status are held stable by that handshake. Bound each crossing to one core period so the held words
+# settle before the synchronized level is seen, and drop hold because the edges never line up.
+set_max_delay 7.2 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 7.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold across the asynchronous clocks has no meaning, the setup bounds above stay.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

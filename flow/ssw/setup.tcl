@@ -1,0 +1,78 @@
+# Common setup of the ssw flow
+
+set_thread_count 8
+set build_dir $::env(BUILD_DIR)
+set design ssw
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Load libraries, or the saved database of the previous stage
+proc load_stage {stage} {
+  global build_dir kit stdcell_lib sram_lib
+  read_liberty $stdcell_lib
+  read_liberty $sram_lib
+  if {$stage eq ""} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+  } else {
+    read_db $build_dir/$stage.odb
+  }
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Save the database, a DEF view and the netlist of a stage
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+  write_verilog $build_dir/$stage.v
+  puts "saved $build_dir/$stage.odb"
+}
+
+# Signals route on Metal2 to Metal5 and leave Metal1 to the cells
+set routing_layers Metal2-Metal5
+
+# SRAM columns: the east column is flush with the core's east edge and the
+# others follow westward with a channel between neighbors.
+set sram_channel 30.0
+proc sram_columns {} {
+  global sram_master sram_channel
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
+  set east [ord::dbu_to_microns [$core xMax]]
+  set columns {}
+  for {set column 2} {$column >= 0} {incr column -1} {
+    set columns [linsert $columns 0 [expr {$east - (3 - $column) * $width - (2 - $column) * $sram_channel}]]
+  }
+  return $columns
+}
+
+# Remove buffers and tie cells whose outputs drive nothing
+proc remove_unloaded {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} continue
+      foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        set again 1
+        break
+      }
+    }
+  }
+  return $removed
+}

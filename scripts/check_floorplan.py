@@ -1,0 +1,408 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed ssw"""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.01
+SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+NORTH_ROW = ["u_rec_ram0", "u_rec_ram1", "u_tab_ram_even"]
+SOUTH_ROW = ["u_rec_ram2", "u_rec_ram3", "u_tab_ram_odd"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CHAINS = 8
+APB_CHAIN = 7
+UNSCANNED = r"meta_q|u_core_reset\.stage[12]"
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'pass' if passed else 'MISS'}  {name}: {detail}", flush=True)
+        if not passed:
+            self.misses += 1
+
+
+def read_lef(paths):
+    sizes = {}
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions[macro] = {}
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif macro and words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    if SRAM_MASTER not in sizes:
+        raise CheckError(f"no LEF gives {SRAM_MASTER}")
+    return sizes, directions
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": []}
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not match:
+        raise CheckError(f"{path}: no UNITS line")
+    scale = float(match.group(1))
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not match:
+        raise CheckError(f"{path}: no rectangular DIEAREA")
+    design["die"] = [int(value) / scale for value in match.groups()]
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale,
+                               (y + (count_y - 1) * step_y) / scale))
+
+    def section(name):
+        found = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not found:
+            return None, []
+        statements = [" ".join(item.split()) for item in found.group(2).split(";") if item.strip()]
+        return int(found.group(1)), statements
+
+    count, statements = section("COMPONENTS")
+    if count is None or count != len(statements):
+        raise CheckError(f"{path}: COMPONENTS section missing or miscounted")
+    for statement in statements:
+        match = re.match(r"- (\S+) (\S+)(.*)", statement)
+        if not match:
+            raise CheckError(f"{path}: unreadable component '{statement[:60]}'")
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        location = None
+        if place:
+            location = (place.group(1), int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+        design["components"][name] = (master, location)
+
+    count, statements = section("PINS")
+    if count is None:
+        raise CheckError(f"{path}: no PINS section")
+    for statement in statements:
+        match = re.match(r"- (\S+) \+ NET \S+(.*)", statement)
+        if not match:
+            raise CheckError(f"{path}: unreadable pin '{statement[:60]}'")
+        name, rest = match.groups()
+        if "+ SPECIAL" in rest:
+            continue
+        layers = re.findall(r"\+ LAYER (\S+)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        location = (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None
+        direction = re.search(r"\+ DIRECTION (\S+)", rest)
+        design["pins"][name] = (layers, location, direction.group(1) if direction else None)
+
+    count, statements = section("BLOCKAGES")
+    for statement in statements:
+        match = re.match(r"- PLACEMENT (\+ SOFT )?.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if match:
+            box = [int(value) / scale for value in match.groups()[1:]]
+            design["blockages"].append(("soft" if match.group(1) else "hard", box))
+
+    count, statements = section("NETS")
+    if count is None or count != len(statements):
+        raise CheckError(f"{path}: NETS section missing or miscounted")
+    for statement in statements:
+        match = re.match(r"- (\S+)(.*)", statement)
+        if not match:
+            raise CheckError(f"{path}: unreadable net '{statement[:60]}'")
+        name, rest = match.groups()
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+    return design
+
+
+def read_settings(flow):
+    settings = {}
+    floorplan = (flow / "floorplan.tcl").read_text()
+    for key in ("utilization", "aspect"):
+        match = re.search(rf"^set {key} ([0-9.]+)", floorplan, re.M)
+        if not match:
+            raise CheckError(f"{flow / 'floorplan.tcl'}: no 'set {key}'")
+        settings[key] = float(match.group(1))
+    layers = []
+    for script in sorted(flow.glob("*.tcl")):
+        for line in script.read_text().splitlines():
+            for match in re.finditer(r"(?:-signal|-clock|set routing_layers) (\w+)-(\w+)", line):
+                layers += [(script.name, layer) for layer in match.groups()]
+            for match in re.finditer(r"-(?:hor|ver)_layers \{([^}]*)\}", line):
+                layers += [(script.name, layer) for layer in match.group(1).split()]
+    if not layers:
+        raise CheckError(f"{flow}: no routing layer or pin layer setting found")
+    settings["layers"] = layers
+    return settings
+
+
+def check_floorplan(report, floorplan, sizes, settings):
+    print("checking the floorplan", flush=True)
+    if not floorplan["rows"]:
+        raise CheckError("the floorplan DEF has no rows")
+    core = [min(row[0] for row in floorplan["rows"]), min(row[1] for row in floorplan["rows"]),
+            max(row[2] for row in floorplan["rows"]), max(row[3] for row in floorplan["rows"]) + 3.78]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for name, (master, _) in floorplan["components"].items():
+        if master not in sizes:
+            raise CheckError(f"no LEF size for {master} of {name}")
+        width, height = sizes[master]
+        area += width * height
+    utilization = area / core_area
+    report.check("utilization setting", settings["utilization"] == UTILIZATION,
+                 f"floorplan.tcl asks {settings['utilization']:.2f}, target {UTILIZATION:.2f}")
+    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{100 * utilization:.2f}% of a {core_area:.0f} um2 core")
+    die = floorplan["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.check("aspect setting", settings["aspect"] == ASPECT,
+                 f"floorplan.tcl asks {settings['aspect']:.2f}, target {ASPECT:.2f}")
+    report.check("die aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.4f}")
+    return core
+
+
+def check_srams(report, design, sizes, core):
+    print("checking the SRAMs", flush=True)
+    width, height = sizes[SRAM_MASTER]
+    placed = {}
+    for name, (master, location) in design["components"].items():
+        if master == SRAM_MASTER:
+            placed[name.split(".")[0]] = (name, location)
+    report.check("SRAM count", len(placed) == 6, f"{len(placed)} of {SRAM_MASTER}")
+    for row, orient, edge in ((NORTH_ROW, "N", core[3] - height), (SOUTH_ROW, "FS", core[1])):
+        xs = []
+        for wrapper in row:
+            if wrapper not in placed:
+                report.check(wrapper, False, "not found")
+                continue
+            name, location = placed[wrapper]
+            if location is None or location[0] not in ("FIXED", "PLACED"):
+                report.check(wrapper, False, f"{name} is not placed")
+                continue
+            _, x, y, orientation = location
+            facing = "south" if orient == "N" else "north"
+            report.check(f"{wrapper} orientation", orientation == orient,
+                         f"{name} is {orientation}, pins face {facing} only as {orient}")
+            report.check(f"{wrapper} row", abs(y - edge) < 0.001,
+                         f"lower edge at {y:.3f} um, core edge row at {edge:.3f} um")
+            report.check(f"{wrapper} grid", round(x * 1000) % 5 == 0 and round(y * 1000) % 5 == 0,
+                         f"origin ({x:.3f}, {y:.3f}) on the 0.005 um grid")
+            xs.append(x)
+        if len(xs) == 3:
+            report.check(f"{row[-1]} east end", xs[0] < xs[1] < xs[2] and abs(xs[2] + width - core[2]) < 0.001,
+                         f"columns at {', '.join(f'{x:.2f}' for x in xs)} um, east edge {xs[2] + width:.2f} um")
+    return placed
+
+
+def inside(box, x0, y0, x1, y1):
+    return box[0] <= x0 and box[1] <= y0 and box[2] >= x1 and box[3] >= y1
+
+
+def check_blockages(report, design, sizes, placed):
+    print("checking keep-outs", flush=True)
+    width, height = sizes[SRAM_MASTER]
+    hard = [box for kind, box in design["blockages"] if kind == "hard"]
+    soft = [box for kind, box in design["blockages"] if kind == "soft"]
+    for wrapper, (name, location) in sorted(placed.items()):
+        if location is None:
+            continue
+        _, x, y, _ = location
+        halo = [box for box in hard if inside(box, x - 1.0, y - 1.0, x + width + 1.0, y + height + 1.0)]
+        report.check(f"{wrapper} halo", bool(halo), "a hard placement blockage reaches 1 um or more round it")
+    for row in (NORTH_ROW, SOUTH_ROW):
+        columns = [placed[wrapper][1] for wrapper in row if wrapper in placed and placed[wrapper][1]]
+        for west, east in zip(columns, columns[1:]):
+            gap = (west[1] + width, west[2], east[1], west[2] + height)
+            covered = any(inside(box, *gap) for box in soft)
+            report.check("channel blockage", covered,
+                         f"soft blockage over {gap[0]:.2f} to {gap[2]:.2f} um at y {gap[1]:.2f} um")
+
+
+def pin_side(location, die):
+    x, y = location
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, design, placed, settings):
+    print("checking pins and layers", flush=True)
+    die = design["die"]
+    south_limit = placed["u_rec_ram2"][1][1] if "u_rec_ram2" in placed and placed["u_rec_ram2"][1] else None
+    wanted = [
+        (r"^(adc_|clk$|rst_n$)", "west"),
+        (r"^(wcs_|srv_)", "east"),
+        (r"^(apb_|pclk$|presetn$|scan_|test_mode$)", "south"),
+    ]
+    misses = []
+    above = []
+    for name, (layers, location, _) in sorted(design["pins"].items()):
+        if location is None:
+            misses.append(f"{name} unplaced")
+            continue
+        side = pin_side(location, die)
+        expected = [edge for pattern, edge in wanted if re.match(pattern, name)]
+        if not expected:
+            misses.append(f"{name} has no planned side")
+        elif side != expected[0]:
+            misses.append(f"{name} on the {side} edge, planned {expected[0]}")
+        elif side == "south" and (south_limit is None or location[0] >= south_limit):
+            misses.append(f"{name} at x {location[0]:.2f} um is not west of u_rec_ram2")
+        above += [f"{name} on {layer}" for layer in layers if layer not in SIGNAL_LAYERS]
+    report.check("pin sides", not misses, f"{len(design['pins'])} signal pins" if not misses else "; ".join(misses[:5]))
+    report.check("pin layers", not above, "all on Metal1 to Metal5" if not above else "; ".join(above[:5]))
+    high = [f"{script}: {layer}" for script, layer in settings["layers"] if layer not in SIGNAL_LAYERS]
+    report.check("layer settings", not high, f"{len(settings['layers'])} layer names in the flow"
+                 if not high else "; ".join(high))
+
+
+def check_chains(report, design, directions):
+    print("checking scan chains", flush=True)
+    components = design["components"]
+    drivers = {}
+    readers = {}
+    for net, terms in design["nets"].items():
+        for instance, pin in terms:
+            if instance == "PIN":
+                port = design["pins"].get(pin)
+                if port and port[2] == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                continue
+            master = components.get(instance, (None,))[0]
+            direction = directions.get(master, {}).get(pin)
+            if direction is None:
+                raise CheckError(f"net {net}: no LEF direction for {instance} {pin}")
+            if direction == "OUTPUT":
+                drivers[net] = (instance, pin)
+            else:
+                readers.setdefault(net, []).append((instance, pin))
+    net_of = {}
+    for net, terms in design["nets"].items():
+        for instance, pin in terms:
+            net_of[(instance, pin)] = net
+
+    def clock_root(net, depth=0):
+        driver = drivers.get(net)
+        if driver is None or depth > 64:
+            return None
+        instance, pin = driver
+        if instance == "PIN":
+            return pin
+        master = components[instance][0]
+        if re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            return clock_root(net_of.get((instance, "A")), depth + 1)
+        if re.match(r"sg13g2_s?lgcp", master):
+            return clock_root(net_of.get((instance, "CLK")), depth + 1)
+        return None
+
+    def next_flops(net, depth=0):
+        found = []
+        for instance, pin in readers.get(net, []):
+            master = components[instance][0]
+            if pin == "SCD":
+                found.append(instance)
+            elif re.match(r"sg13g2_(buf|dlygate)", master) and depth < 16:
+                output = net_of.get((instance, "X"))
+                if output:
+                    found += next_flops(output, depth + 1)
+        return found
+
+    def reaches_port(net, port, depth=0):
+        for instance, pin in design["nets"].get(net, []):
+            if instance == "PIN" and pin == port:
+                return True
+            master = components.get(instance, (None,))[0]
+            if master and re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" and depth < 16:
+                output = net_of.get((instance, "X"))
+                if output and reaches_port(output, port, depth + 1):
+                    return True
+        return False
+
+    complete = 0
+    for chain in range(CHAINS):
+        scan_in = f"scan_in[{chain}]"
+        scan_out = f"scan_out[{chain}]"
+        net = net_of.get(("PIN", scan_in))
+        flops = []
+        problem = None
+        while net is not None:
+            if reaches_port(net, scan_out):
+                break
+            following = next_flops(net)
+            if len(following) != 1:
+                problem = f"net {net} feeds {len(following)} scan inputs"
+                break
+            flop = following[0]
+            if flop in flops:
+                problem = f"loop at {flop}"
+                break
+            flops.append(flop)
+            net = net_of.get((flop, "Q"))
+        else:
+            problem = problem or "the chain stops at an unconnected output"
+        if not flops and problem is None:
+            problem = "no flops"
+        roots = {clock_root(net_of.get((flop, "CLK"))) for flop in flops}
+        expected = "pclk" if chain == APB_CHAIN else "clk"
+        if problem is None and roots != {expected}:
+            problem = f"clocked from {sorted(str(root) for root in roots)}, planned {expected} only"
+        if problem is None and any(re.search(UNSCANNED, flop) for flop in flops):
+            problem = "holds a synchronizer's first stage"
+        report.check(f"chain {chain}", problem is None,
+                     f"{len(flops)} flops on {expected}" if problem is None else problem)
+        complete += problem is None
+    report.check("chain count", complete == CHAINS, f"{complete} of {CHAINS} chains complete")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage, before any cell is added")
+    parser.add_argument("--flow", required=True, help="folder of the flow scripts")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    arguments = parser.parse_args()
+
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    lefs = [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", kit / f"sg13g2_sram/lef/{SRAM_MASTER}.lef"]
+    report = Report()
+    try:
+        print(f"reading {arguments.floorplan} and {arguments.placed}", flush=True)
+        sizes, directions = read_lef(lefs + [Path(path) for path in arguments.lef])
+        settings = read_settings(Path(arguments.flow))
+        floorplan = read_def(arguments.floorplan)
+        design = read_def(arguments.placed)
+        core = check_floorplan(report, floorplan, sizes, settings)
+        placed = check_srams(report, design, sizes, core)
+        check_blockages(report, design, sizes, placed)
+        check_pins(report, design, placed, settings)
+        check_chains(report, design, directions)
+    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"check_floorplan: cannot check: {error}", flush=True)
+        return 2
+    print(f"check_floorplan: {report.misses} misses", flush=True)
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
