@@ -16,6 +16,7 @@ CHAIN_CLOCKS = ["clk"] * 7 + ["pclk"]
 HEAD = "1100" * 4
 TAIL = "1011"
 TESTBENCH = Path(__file__).with_name("scan_shift_tb.sv")
+AND_GATE = re.compile(r"^sg13g2_and2_\d+$")
 
 
 class ChainError(Exception):
@@ -60,6 +61,12 @@ def follow(netlist, net, parity):
                 pending.append((netlist.find(instance.pins.get("X", "1'bx")), parity))
             elif pin == "A" and nl.INVERTER.match(instance.cell):
                 pending.append((netlist.find(instance.pins.get("Y", "1'bx")), parity ^ 1))
+            elif pin in ("A", "B") and AND_GATE.match(instance.cell):
+                # Pass the output gate only when its other input is scan_en, which holds it open in shift
+                other = instance.pins.get("B" if pin == "A" else "A", "1'bx")
+                source, _, problem = netlist.clock_source(other)
+                if source == "scan_en" and not problem:
+                    pending.append((netlist.find(instance.pins.get("X", "1'bx")), parity))
     return found
 
 
