@@ -26,11 +26,22 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "ssw_tb",
-    "files": ["model/ssw_model.sv", "tb/ssw_tb.sv"],
+    "files": ["model/ssw_model.sv", "tb/ssw_tb_env.sv", "tb/ssw_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=phases +seed=3",
+      "+test=learning +seed=4",
+      "+test=degenerate +seed=2",
+      "+test=window_close +seed=6",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=7",
+      "+test=pool +seed=8",
+      "+test=tables +seed=5",
+      "+test=wrap +seed=9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ssw_model.sv",

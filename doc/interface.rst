@@ -399,6 +399,11 @@ writes sat16(pc(s) + step(e\ :sub:`p`, ``LEARN_SHIFT.position``)) into bits
 its half of the word. step(e, k) is 0 for e = 0 and otherwise has the sign
 of e and the magnitude max(1, \|e\| >> k).
 
+``CTRL.learn_timing`` is read when the mark's error is formed, and
+``CTRL.learn_position`` when the fit's result leaves, so a bit cleared while
+a fit is in flight stops that fit's learning write. A record captured for
+firmware still drives its position error.
+
 **Table port.** Each table SRAM serves one access a cycle, in this order:
 the prefetch, the timing write, the position write, firmware. A request that
 loses waits. A firmware write to a half that learning also writes is kept
