@@ -149,6 +149,7 @@ module ssw #(
     ssw_sample_in u_sample_in (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .adc_data    (adc_data),
         .adc_valid   (adc_valid),
         .demod_data  (demod_data),

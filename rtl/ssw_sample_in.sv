@@ -3,6 +3,7 @@
 module ssw_sample_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [47:0] adc_data,
     input  logic        adc_valid,
     output logic [47:0] demod_data,
@@ -32,7 +33,20 @@ module ssw_sample_in (
 
     assign word_data = edge_valid ? edge_data : '0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Stop the copies' clock once they hold zeros, for the idle power limit
+    logic copy_wake;
+    logic copy_clk;
+
+    assign copy_wake = edge_valid | demod_valid | sync_valid;
+
+    ssw_clock_gate u_cg_copy (
+        .clk     (clk),
+        .enable  (copy_wake),
+        .scan_en (scan_en),
+        .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             demod_data <= '0;
             demod_valid <= 1'b0;
@@ -41,12 +55,8 @@ module ssw_sample_in (
         end else begin
             demod_valid <= edge_valid;
             sync_valid <= edge_valid;
-            if (edge_valid || demod_valid) begin
-                demod_data <= word_data;
-            end
-            if (edge_valid || sync_valid) begin
-                sync_data <= word_data;
-            end
+            demod_data <= word_data;
+            sync_data <= word_data;
         end
     end
 
