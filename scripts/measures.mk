@@ -1,0 +1,118 @@
+# Project measures of the routed ssw
+
+include tools/measures.mk
+
+# Keep the including Makefile's default goal, wherever this file is included
+measures_default_goal := $(.DEFAULT_GOAL)
+
+MEASURES_DIR := build/measures
+MEASURES_CASES := tests/cases
+FINAL_DEF ?= build/ssw/6_final.def
+FLOORPLAN_DEF ?= build/ssw/2_1_floorplan.def
+MEASURE_INPUTS := $(MEASURES_DIR)/inputs
+CLOCK_SKEW_LIMIT := 0.6
+CLOCK_INSERTION_LIMIT := 2.7
+
+.PHONY: measures measures-selftest clock-tree clock-tree-selftest hold-buffers hold-buffers-selftest \
+	utilization utilization-selftest idle-power idle-power-selftest
+
+# Copy the layouts, so that a flow run in progress cannot change them under a measure
+$(MEASURE_INPUTS)/6_final.def: $(FINAL_DEF)
+$(MEASURE_INPUTS)/2_1_floorplan.def: $(FLOORPLAN_DEF)
+$(MEASURE_INPUTS)/6_final.def $(MEASURE_INPUTS)/2_1_floorplan.def:
+	@mkdir -p $(MEASURE_INPUTS)
+	@cp $< $@
+	@sha256sum $@ | tee $@.sha256
+
+# Write the netlist from the copied DEF, never from the flow's own netlist,
+# which a later run can replace before the DEF
+$(MEASURE_INPUTS)/6_final.v: $(MEASURE_INPUTS)/6_final.def scripts/write_netlist.tcl
+	@echo "== netlist of $<"
+	@CHECK_DEF=$< CHECK_NETLIST=$@ $(MEASURE_STA_RUN) scripts/write_netlist.tcl > $(MEASURE_INPUTS)/write_netlist.log 2>&1 \
+	  || { tail -20 $(MEASURE_INPUTS)/write_netlist.log; rm -f $@; exit 1; }
+	@tail -1 $(MEASURE_INPUTS)/write_netlist.log
+
+# Skew and insertion of clk at the slow corner
+clock-tree: $(MEASURE_INPUTS)/6_final.def
+	@mkdir -p $(MEASURES_DIR)/clock_tree
+	@echo "== clock_tree"
+	@MEASURE_DEF=$< MEASURE_OUT=$(MEASURES_DIR)/clock_tree \
+	  MEASURE_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) MEASURE_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  $(MEASURE_STA_RUN) scripts/clock_tree.tcl > $(MEASURES_DIR)/clock_tree/clock_tree.log 2>&1; \
+	  status=$$?; grep '^clock_tree:' $(MEASURES_DIR)/clock_tree/clock_tree.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^clock_tree: PASS' $(MEASURES_DIR)/clock_tree/clock_tree.log; then \
+	    grep -E '^(Error|\[ERROR)' $(MEASURES_DIR)/clock_tree/clock_tree.log; \
+	    echo "clock_tree: FAIL (exit $$status), log $(MEASURES_DIR)/clock_tree/clock_tree.log"; exit 1; \
+	  fi
+
+# Show the measure failing on an SRAM clock net with added load
+clock-tree-selftest: $(MEASURE_INPUTS)/6_final.def
+	@mkdir -p $(MEASURES_DIR)/clock_tree_case
+	@MEASURE_DEF=$< MEASURE_OUT=$(MEASURES_DIR)/clock_tree_case \
+	  MEASURE_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) MEASURE_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  MEASURE_EDIT=$(MEASURES_CASES)/clock_tree/loaded_sram_clock.tcl \
+	  $(MEASURE_STA_RUN) scripts/clock_tree.tcl > $(MEASURES_DIR)/clock_tree_case/clock_tree.log 2>&1; \
+	  status=$$?; grep '^clock_tree:' $(MEASURES_DIR)/clock_tree_case/clock_tree.log; \
+	  if [ $$status -eq 1 ] && grep -q '^clock_tree: FAIL: clk skew' $(MEASURES_DIR)/clock_tree_case/clock_tree.log; then \
+	    echo "clock-tree-selftest: the loaded SRAM clock was caught"; \
+	  else \
+	    echo "clock-tree-selftest: the loaded SRAM clock was not caught (exit $$status)"; exit 1; \
+	  fi
+
+# Hold repair cells against the cell area
+hold-buffers: $(MEASURE_INPUTS)/6_final.def
+	python3 -B scripts/hold_buffers.py --def $< --out $(MEASURES_DIR)/hold_buffers.txt
+
+# Show the measure failing on a layout that is mostly hold cells
+hold-buffers-selftest:
+	@mkdir -p $(MEASURES_DIR)
+	@python3 -B scripts/hold_buffers.py --def $(MEASURES_CASES)/hold_buffers/hold_heavy.def \
+	  --out $(MEASURES_DIR)/hold_buffers_case.txt > $(MEASURES_DIR)/hold_buffers_case.log 2>&1; \
+	  status=$$?; cat $(MEASURES_DIR)/hold_buffers_case.log; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL: hold cells take' $(MEASURES_DIR)/hold_buffers_case.log; then \
+	    echo "hold-buffers-selftest: the hold-heavy layout was caught"; \
+	  else \
+	    echo "hold-buffers-selftest: the hold-heavy layout was not caught (exit $$status)"; exit 1; \
+	  fi
+
+# Cell and SRAM area over core area, at the floorplan and at the end
+utilization: $(MEASURE_INPUTS)/2_1_floorplan.def $(MEASURE_INPUTS)/6_final.def
+	python3 -B scripts/utilization.py --floorplan $(MEASURE_INPUTS)/2_1_floorplan.def \
+	  --final $(MEASURE_INPUTS)/6_final.def --out $(MEASURES_DIR)/utilization.txt
+
+# Show the measure failing on a floorplan with too large a core
+utilization-selftest:
+	@mkdir -p $(MEASURES_DIR)
+	@python3 -B scripts/utilization.py --floorplan $(MEASURES_CASES)/utilization/large_core.def \
+	  --out $(MEASURES_DIR)/utilization_case.txt > $(MEASURES_DIR)/utilization_case.log 2>&1; \
+	  status=$$?; cat $(MEASURES_DIR)/utilization_case.log; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL: floorplan at' $(MEASURES_DIR)/utilization_case.log; then \
+	    echo "utilization-selftest: the large core was caught"; \
+	  else \
+	    echo "utilization-selftest: the large core was not caught (exit $$status)"; exit 1; \
+	  fi
+
+# Standard-cell power idle against full load, from the workload on the netlist
+idle-power: $(MEASURE_INPUTS)/6_final.def $(MEASURE_INPUTS)/6_final.v
+	python3 -B scripts/idle_power.py --netlist $(MEASURE_INPUTS)/6_final.v --def $(MEASURE_INPUTS)/6_final.def \
+	  --simulator "$(POWER_SIM_RUN)" --sta "$(MEASURE_STA_RUN)" --out $(MEASURES_DIR)/idle_power
+
+# Show the measure failing when every cell output toggles while idle. It takes
+# the windows that idle-power dumped.
+idle-power-selftest: $(MEASURE_INPUTS)/6_final.def $(MEASURE_INPUTS)/6_final.v
+	@mkdir -p $(MEASURES_DIR)
+	@python3 -B scripts/idle_power.py --netlist $(MEASURE_INPUTS)/6_final.v --def $(MEASURE_INPUTS)/6_final.def \
+	  --simulator "$(POWER_SIM_RUN)" --sta "$(MEASURE_STA_RUN)" --out $(MEASURES_DIR)/idle_power_case --reuse $(MEASURES_DIR)/idle_power \
+	  --edit $(MEASURES_CASES)/idle_power/idle_all_toggling.tcl > $(MEASURES_DIR)/idle_power_case.log 2>&1; \
+	  status=$$?; cat $(MEASURES_DIR)/idle_power_case.log; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL: idle takes' $(MEASURES_DIR)/idle_power_case.log; then \
+	    echo "idle-power-selftest: the toggling idle activity was caught"; \
+	  else \
+	    echo "idle-power-selftest: the toggling idle activity was not caught (exit $$status)"; exit 1; \
+	  fi
+
+measures: clock-tree hold-buffers utilization idle-power
+
+measures-selftest: clock-tree-selftest hold-buffers-selftest utilization-selftest idle-power-selftest
+
+.DEFAULT_GOAL := $(measures_default_goal)
