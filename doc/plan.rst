@@ -180,8 +180,18 @@ workload's gaps down to 250 cycles never queue a record.
 
 After the first synthesis, ``TRACKERS`` is set to the candidate whose total
 cell count comes nearest 32,000, among those for which the ``workload``
-bench run meets all four bench goals (see Targets). The RTL default is 2
-until that choice is made.
+bench run meets all four bench goals (see Targets). Both candidates are far
+above 32,000, and 2 is the nearer, so ``TRACKERS`` is 2. With it the
+``workload`` run meets every bench goal (fit latency 113 cycles, no drop).
+
+The planned size of 32,000 cells was low by nearly half. Each tracker needs
+about 1,000 flops and 92-bit intermediate values to solve the fit exactly,
+the sync detector adds some 1,500 full adders for eight 32-term
+correlations every cycle, and synthesis keeps every register of the RTL so
+that the netlist can be compared with it register by register. The planned
+size is therefore corrected to about 60,000 cells, which is still within
+the specification's ceiling of 64,000. Cells are counted by synthesis with
+the slow library, each SRAM counting as one cell.
 
 .. list-table:: Cell count by unit
    :header-rows: 1
@@ -190,41 +200,41 @@ until that choice is made.
      - ``TRACKERS`` = 2
      - ``TRACKERS`` = 3
    * - Sample input
-     - not yet measured
-     - not yet measured
+     - 214
+     - 214
    * - Demodulator
-     - not yet measured
-     - not yet measured
+     - 9,232
+     - 9,285
    * - Sync-mark detector
-     - not yet measured
-     - not yet measured
+     - 12,445
+     - 12,683
    * - Search window
-     - not yet measured
-     - not yet measured
+     - 1,069
+     - 1,091
    * - Record writer
-     - not yet measured
-     - not yet measured
+     - 3,931
+     - 4,344
    * - Crossing trackers, all instances
-     - not yet measured
-     - not yet measured
+     - 19,179
+     - 28,610
    * - Loop logic
-     - not yet measured
-     - not yet measured
+     - 8,859
+     - 8,884
    * - Register file
-     - not yet measured
-     - not yet measured
+     - 3,205
+     - 3,214
    * - APB bridge
-     - not yet measured
-     - not yet measured
+     - 364
+     - 413
    * - Wrappers and top level
-     - not yet measured
-     - not yet measured
+     - 813
+     - 768
    * - Total
-     - not yet measured
-     - not yet measured
+     - 59,311
+     - 69,506
    * - Synthesis run
-     - not yet run
-     - not yet run
+     - run 5
+     - run 5, ``TRACKERS`` set to 3 in a copy of the top level
 
 Memories
 --------
@@ -507,10 +517,19 @@ The die is then made exactly 3:2, and the core takes the width that is left::
    core width    1,503 um - 2 x 9.6 um              = 1,483 um
    utilization   0.777 mm2 / (1,483 x 979 um)       = 53.5%
 
-The cell area is an estimate until the first synthesis. Measured cell area:
-not yet measured (synthesis run not yet named). The floorplan script sums
-the cell and SRAM area of the synthesized netlist and derives the core from
-it by the steps above.
+The first synthesis (run 1) gave 838,933 um2 of standard cells, not the
+estimated 0.48 mm2. The floorplan script sums the cell and SRAM area of the
+synthesized netlist and derives the core from it by the steps above::
+
+   core area     (0.839 + 0.297) mm2 / 0.54         = 2.10 mm2
+   core          313 rows x 3.78 um high            = 1,789.44 x 1,183.14 um
+   die           exactly 3:2                        = 1,808.73 x 1,205.82 um
+   die area                                         = 2,181,000 um2
+   utilization   1.136 mm2 / 2.117 mm2              = 53.65%
+
+The figures below show the derivation with the planning estimate. With the
+measured core the band is 1,183.14 - 2 x 118.78 = 945.6 um high, and the west
+strip beside the SRAM rows is 1,789.44 - 1,250 - 2 x 30 = about 479 um wide.
 
 Three SRAMs stand in a row along the north core edge with their pins facing
 south, and three along the south edge, mirrored so that their pins face
