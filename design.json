@@ -40,7 +40,8 @@
       "+test=reset_apb +seed=7",
       "+test=pool +seed=8",
       "+test=tables +seed=5",
-      "+test=wrap +seed=9"
+      "+test=wrap +seed=9",
+      "+test=buffers +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -155,11 +155,13 @@ is in reset, ``adc_data`` and ``adc_valid`` are ignored, and every APB
 transfer ends at once with ``apb_slverr`` high and ``apb_rdata`` 0. The APB
 side learns of a core reset through a flag that ``rst_n`` sets
 asynchronously in the ``pclk`` domain and that is released two ``pclk`` edges
-after ``rst_n`` rises. A transfer whose request had crossed to the core when
+after ``rst_n`` rises, so a transfer first sampled at either of the first
+two ``pclk`` edges after ``rst_n`` rises ends with ``apb_slverr``. A transfer whose request had crossed to the core when
 ``rst_n`` fell also ends with ``apb_slverr`` high. After its reset, the core
 side accepts a request only once it has seen the request level low.
 
-``presetn`` clears the APB bridge. While it is low, ``apb_ready``,
+``presetn`` clears the APB bridge, which is released at the second ``pclk``
+edge after ``presetn`` rises. While it is low, ``apb_ready``,
 ``apb_slverr``, ``apb_irq`` and ``apb_rdata`` are 0, and no transfer is
 accepted. A request that had crossed to the core before ``presetn`` fell is
 completed by the core, so a register or SRAM write does take effect, but its

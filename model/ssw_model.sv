@@ -337,6 +337,7 @@ package ssw_model_pkg;
         int          fits_by_status[5];
         int          marks_seen;
         int          records_opened;
+        int          records_by_buffer[4];
         int          first_drop_edge;
         int          marks_from_next_word;
         int          marks_tied_with_next_word;
@@ -834,6 +835,7 @@ package ssw_model_pkg;
             rec_offset = start - expected;
             rec_pc = window_pc;
             records_opened++;
+            records_by_buffer[pick]++;
             store_point(y);
         endfunction
 

@@ -833,6 +833,37 @@ module ssw_tb;
         check_counters("degenerate");
     endtask
 
+    // Read every register against its reset value
+    task automatic check_reset_values(string after);
+        int unsigned map[$];
+        logic [31:0] data;
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        bit          err;
+        int          id;
+
+        map = '{A_CTRL, A_STATUS, A_IRQ_STATUS, A_IRQ_ENABLE, A_PATTERN_STEP, A_INTEG_LEN, A_ENV_SHIFT,
+                A_REC_HI, A_REC_LO, A_SYNC_POS, A_SYNC_NEG, A_SYNC_THRESH, A_WIN_FIRST, A_WIN_PITCH,
+                A_WIN_HALF, A_SYNC_OFFSET, A_FREQ_CENTER, A_LOOP_KP, A_LOOP_KI, A_LOOP_SHIFT,
+                A_LEARN_SHIFT, A_REC_CTRL, A_REC_DESC0, A_REC_DESC1, A_REC_DESC2, A_LAST_FIT,
+                A_LAST_TIMING, A_MARK_TIME, A_MARK_CORR, A_LAST_DROP, A_CNT_CLEAR, A_CNT_MARKS,
+                A_CNT_NOMARK, A_CNT_FITS, A_CNT_INVALID, A_CNT_DROPPED};
+        foreach (map[i]) id = env.request_check(map[i], $sformatf("register 0x%03h after %s", map[i], after));
+        apb_wait(id);
+
+        // The count runs from the reset, so only its range is known
+        count_before = env.word_count_next;
+        reg_read(A_SAMPLE_COUNT, data, err);
+        count_after = env.word_count_next;
+        if (err || data - count_before > count_after - count_before)
+            env.fail($sformatf("SAMPLE_COUNT after %s read 0x%0h outside 0x%0h to 0x%0h", after, data, count_before, count_after));
+        else env.checks_passed++;
+        env.model_sync();
+        if (apb_irq !== env.model.irq_level()) env.fail($sformatf("apb_irq is %b after %s", apb_irq, after));
+        else env.checks_passed++;
+        $display("  %0d registers and apb_irq compared after %s", map.size() + 1, after);
+    endtask
+
     // Close records at window ends
     task automatic test_window_close();
         config_t     c;
@@ -845,6 +876,7 @@ module ssw_tb;
         $display("window_close: accesses with no window, fits across a window close");
 
         // Access right after reset
+        check_reset_values("power-up");
         reg_check(A_CTRL, "CTRL");
         reg_check(A_STATUS, "STATUS");
         reg_check(A_REC_HI, "REC_HI");
@@ -986,6 +1018,37 @@ module ssw_tb;
         reg_check(A_IRQ_ENABLE, "IRQ_ENABLE after the first access");
     endtask
 
+    // Release rst_n so that the access phase is first sampled at the given pclk edge after it, 1 or 2.
+    // The core flag is released at the second edge, so like the core at its edge 2 it still refuses
+    // the access sampled there, and the transfer must end at once with apb_slverr.
+    task automatic release_core_in_access(int edge_number, bit write, int unsigned addr, logic [31:0] wdata);
+        @(posedge pclk);
+        #1;
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = write;
+        apb_addr = 13'(addr);
+        apb_wdata = wdata;
+        if (edge_number == 2) rst_n = 1'b1;
+        @(posedge pclk);
+        #1;
+        apb_enable = 1'b1;
+        rst_n = 1'b1;
+        zero_check = 0;
+        repeat (2) @(negedge pclk);
+        #9;
+        if (apb_ready !== 1'b1 || apb_slverr !== 1'b1 || apb_rdata !== '0)
+            env.fail($sformatf("%s sampled at pclk edge %0d after rst_n rose: apb_ready %b, apb_slverr %b, apb_rdata 0x%0h",
+                               write ? "write" : "read", edge_number, apb_ready, apb_slverr, apb_rdata));
+        else env.checks_passed++;
+        @(posedge pclk);
+        #1;
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_write = 1'b0;
+        wait (core_running);
+    endtask
+
     // Reset the core in mid-traffic
     task automatic test_reset_core();
         config_t c;
@@ -1004,6 +1067,22 @@ module ssw_tb;
         reg_check(A_REC_HI, "REC_HI");
         reg_check(A_SYNC_THRESH, "SYNC_THRESH");
         reg_check(A_CTRL, "CTRL");
+
+        // Access while the core flag is still set
+        $display("  reset_core: accesses at the first two pclk edges after rst_n rises");
+        apply_config(short_window_config());
+        core_reset_start();
+        core_reset_settle();
+        release_core_in_access(1, 1'b1, A_IRQ_ENABLE, 32'h1F);
+        check_reset_values("a core reset");
+        core_reset_start();
+        core_reset_settle();
+        release_core_in_access(2, 1'b1, A_IRQ_ENABLE, 32'h1F);
+        reg_check(A_IRQ_ENABLE, "IRQ_ENABLE after a refused write");
+        core_reset_start();
+        core_reset_settle();
+        release_core_in_access(2, 1'b0, A_REC_HI, '0);
+        reg_check(A_IRQ_ENABLE, "IRQ_ENABLE after a refused write");
 
         // Reset after marks and fits
         offsets = '{8, 10, 12, -1};
@@ -1053,6 +1132,7 @@ module ssw_tb;
             env.model.table_fold(32'h7FFF_FFFF);
             repeat (4) @(posedge clk);
             release_core_and_access(A_IRQ_ENABLE, 1'b1, 32'h3);
+            check_reset_values($sformatf("the reset of round %0d", round));
             table_check(0, 127);
             apply_config(c);
         end
@@ -1379,13 +1459,14 @@ module ssw_tb;
         table_write(511, 32'h7654_3210);
         table_check(0, 511);
 
-        // Meet learning writes with firmware
+        // Meet learning writes with firmware. The pitch leaves room for the slowest case, which waits
+        // for the fit before it writes.
         $display("  tables: firmware writes meeting learning writes");
         c = default_config();
         c.integ = 0;
         c.shift = 2;
         c.thresh = 450;
-        c.pitch = 1600;
+        c.pitch = 6400;
         c.half = 400;
         c.offset = 300;
         c.learn_t = 1;
@@ -1428,8 +1509,147 @@ module ssw_tb;
         wait_count(window_center(23) + c.half + 16);
         stop_windows();
         drain();
+        if (env.freq_matched != 24) env.fail($sformatf("%0d of 24 windows gave a mark", env.freq_matched));
         table_check(0, 160);
         check_counters("tables");
+    endtask
+
+    // Diamond of levels with a valid fit, rising over rise points and falling over fall
+    function automatic void diamond_levels(int rise, int fall, output int a[$]);
+        for (int tries = 0; tries < 1000; tries++) begin
+            int          pts[];
+            int          peak;
+            fit_result_t r;
+            a.delete();
+            for (int i = 0; i <= rise; i++) a.push_back(16 + (15 * i) / rise - env.rnd_range(0, 1));
+            a[0] = 16;
+            a[rise] = 31;
+            for (int i = 1; i <= fall; i++) a.push_back(31 - (27 * i) / fall + env.rnd_range(-1, 0));
+            a.push_back(env.rnd_range(0, 3));
+            pts = new[a.size()];
+            peak = 0;
+            foreach (a[i]) begin
+                pts[i] = 508 * a[i];
+                if (pts[i] > pts[peak]) peak = i;
+            end
+            r = fit_points(pts, a.size(), peak);
+            if (r.status == 0) return;
+        end
+        env.fail($sformatf("found no valid diamond of %0d and %0d points", rise, fall));
+    endfunction
+
+    // Present a long diamond in window s, from the given sample on
+    task automatic buffer_record(int s, int start = -96);
+        int a[$];
+        wait_count(window_center(s) - 32'(cfg.half) - 200);
+        diamond_levels(env.rnd_range(10, 12), env.rnd_range(10, 12), a);
+        env.add_record(window_center(s) + 32'(start), a);
+    endtask
+
+    // Capture the record of spiral s and read it back
+    task automatic capture_spiral(int s);
+        $display("  buffers: capture the record of spiral %0d", s);
+        wait_count(window_center(s) - 32'(cfg.half) - 2400);
+        reg_write(A_REC_CTRL, 32'h1);
+        reg_check(A_REC_CTRL, "REC_CTRL with a capture armed");
+        buffer_record(s);
+        wait_count(window_center(s) + 32'(cfg.half) + 8);
+        wait_cycles(620);
+        check_held_record();
+        reg_write(A_REC_CTRL, 32'h2);
+        reg_check(A_REC_CTRL, "REC_CTRL after release");
+        reg_check(A_REC_DESC0, "REC_DESC0 after release");
+    endtask
+
+    // Present one wide crossing per interval length, and capture its record
+    task automatic interval_crossing(int integ);
+        logic [31:0] e;
+        int          peak;
+        int          shift;
+        int          width;
+        int          step;
+        peak = (508 * 31 * (integ + 1) * 9) / 8;
+        shift = 0;
+        while ((peak >> shift) > 60000) shift++;
+        width = 8 * (integ + 1) * env.rnd_range(5, 8);
+        step = env.rnd_range(1024, 64512);
+        $display("  buffers: INTEG_LEN %0d, crossing %0d samples wide, ENV_SHIFT %0d, PATTERN_STEP %0d",
+                 integ, 2 * width, shift, step);
+        reg_write(A_PATTERN_STEP, step);
+        reg_write(A_INTEG_LEN, integ);
+        reg_write(A_ENV_SHIFT, shift);
+        reg_write(A_REC_HI, (peak >> shift) / 3);
+        reg_write(A_REC_LO, (peak >> shift) / 5);
+        reg_write(A_REC_CTRL, 32'h1);
+        cfg.integ = integ;
+        start_windows(cfg.half + 3000, 1, 1);
+        e = window_center(0);
+        env.add_valid(e - cfg.half, 2 * cfg.half);
+        env.add_mark(e - cfg.half + 400, 16);
+        env.add_triangle(e + 32'(env.rnd_range(-200, 200)), width, 31, 0);
+        wait_count(e + cfg.half + 8);
+        stop_windows();
+        drain();
+        reg_check(A_LAST_FIT, "LAST_FIT");
+        check_held_record();
+        reg_write(A_REC_CTRL, 32'h2);
+    endtask
+
+    // Fill every buffer, keep both trackers busy, and capture records of chosen spirals
+    task automatic test_buffers();
+        config_t c;
+        int      lengths[8];
+
+        $display("buffers: four records in flight, both trackers, long intervals, captures");
+        c = default_config();
+        c.integ = 0;
+        c.shift = 0;
+        c.hi = 8000;
+        c.lo = 2000;
+        c.thresh = 2047;
+        c.pitch = 272;
+        c.half = 128;
+        c.offset = 0;
+        apply_config(c);
+        table_fill(0, 511, 200);
+        reg_write(A_IRQ_ENABLE, 32'h1F);
+
+        // Close four records a window apart, so that the third and fourth find buffers 0 and 1 busy
+        start_windows(3000, 0, 1);
+        for (int s = 8; s < 12; s++) buffer_record(s);
+        for (int s = 40; s < 44; s++) buffer_record(s);
+
+        // Open records on the first word of their windows, before the prefetched correction returns
+        $display("  buffers: records opening with their windows");
+        for (int s = 60; s < 68; s += 3) buffer_record(s, -cfg.half);
+        capture_spiral(170);
+        for (int s = 300; s < 304; s++) buffer_record(s);
+        capture_spiral(341);
+        stop_in_window(345);
+        drain();
+        check_counters("buffers");
+        $display("  buffers: records opened in buffers 0 to 3: %0d %0d %0d %0d", env.model.records_by_buffer[0],
+                 env.model.records_by_buffer[1], env.model.records_by_buffer[2], env.model.records_by_buffer[3]);
+        foreach (env.model.records_by_buffer[b])
+            if (env.model.records_by_buffer[b] < 3) env.fail($sformatf("only %0d records were opened in buffer %0d", env.model.records_by_buffer[b], b));
+
+        // Close a record long before its window ends, with no valid word after it
+        c.pitch = 16000;
+        c.half = 6000;
+        c.thresh = 450;
+        apply_config(c);
+        $display("  buffers: one record early in a long window");
+        start_windows(c.half + 3000, 0, 1);
+        buffer_record(0, 400 - c.half);
+        wait_count(window_center(0) + 32'(c.half) + 8);
+        stop_windows();
+        drain();
+
+        // Integrate over more than two words
+        lengths = '{2, 5, 13, 40, 63, 0, 1, 3};
+        foreach (lengths[i]) interval_crossing(lengths[i]);
+        check_counters("buffers, long intervals");
+        table_check(0, 0);
     endtask
 
     // Wrap spiral index and count
@@ -1584,6 +1804,7 @@ module ssw_tb;
             "pool":         test_pool();
             "tables":       test_tables();
             "wrap":         test_wrap();
+            "buffers":      test_buffers();
             default:        env.fail($sformatf("unknown test %s", test_name));
         endcase
 
