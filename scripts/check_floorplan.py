@@ -328,6 +328,17 @@ def check_chains(report, design, directions):
                     found += next_flops(output, depth + 1)
         return found
 
+    def from_scan_en(net, depth=0):
+        driver = drivers.get(net)
+        if driver is None or depth > 64:
+            return False
+        instance, pin = driver
+        if instance == "PIN":
+            return pin == "scan_en"
+        if re.match(r"sg13g2_(buf|dlygate)", components[instance][0]):
+            return from_scan_en(net_of.get((instance, "A")), depth + 1)
+        return False
+
     def reaches_port(net, port, depth=0):
         for instance, pin in design["nets"].get(net, []):
             if instance == "PIN" and pin == port:
@@ -336,6 +347,12 @@ def check_chains(report, design, directions):
             if master and re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" and depth < 16:
                 output = net_of.get((instance, "X"))
                 if output and reaches_port(output, port, depth + 1):
+                    return True
+            # Pass the scan_out gate, whose other input is scan_en
+            if master and re.match(r"sg13g2_and2_", master) and pin in ("A", "B") and depth < 16:
+                other = net_of.get((instance, "B" if pin == "A" else "A"))
+                output = net_of.get((instance, "X"))
+                if output and from_scan_en(other) and reaches_port(output, port, depth + 1):
                     return True
         return False
 
