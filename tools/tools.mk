@@ -21,3 +21,9 @@ check_sdc_log = ! grep -E '$(SDC_MISSES)' $(1)
 
 # Versions, for stamps and records
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) -version 2>/dev/null | head -1)
+
+# laypnr's own settings, sourced by every stage that reads a saved database
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
+# GDS merge, in KLayout's Python module
+GDS_MERGE_RUN = $(PYTHON_EXE)
