@@ -11,9 +11,9 @@ export BUILD_DIR := $(BUILD)
 
 # Sources from design.json; override RTL_FILES to point at other sources
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc
+FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc
 
-.PHONY: all ci synth floorplan gpl place early picture check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture views signoff early picture check-floorplan check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
@@ -58,22 +58,22 @@ $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call run_stage,2_1_floorplan,floorplan)
 
 $(STAMPS)/2_2_pins.sha: $(BUILD)/2_1_floorplan.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pins.tcl,$(PNR_RUN))
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
 	$(call run_stage,2_2_pins,pins)
 
 $(STAMPS)/2_3_macros.sha: $(BUILD)/2_2_pins.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/macros.tcl,$(PNR_RUN))
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/macros.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros.sha
 	$(call run_stage,2_3_macros,macros)
 
 $(STAMPS)/2_4_scan_replace.sha: $(BUILD)/2_3_macros.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl,$(PNR_RUN))
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_4_scan_replace.odb: $(STAMPS)/2_4_scan_replace.sha
 	$(call run_stage,2_4_scan_replace,scan_replace)
 
 $(STAMPS)/2_5_pdn.sha: $(BUILD)/2_4_scan_replace.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl,$(PNR_RUN))
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn.sha
 	$(call run_stage,2_5_pdn,pdn)
 
@@ -81,13 +81,13 @@ floorplan: $(BUILD)/2_5_pdn.odb
 
 # Placement stages: spread, stitch the chains, legalize
 $(STAMPS)/3_1_global_place.sha: $(BUILD)/2_5_pdn.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC),$(PNR_RUN))
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sha
 	$(call run_stage,3_1_global_place,global_place)
 	@$(call check_sdc_log,$(LOGS)/3_1_global_place.log) || { echo "3_1_global_place: a constraint matched nothing"; exit 1; }
 
 $(STAMPS)/3_2_scan_stitch.sha: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC),$(PNR_RUN))
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 	$(call run_stage,3_2_scan_stitch,scan_stitch)
 	@$(call check_sdc_log,$(LOGS)/3_2_scan_stitch.log) || { echo "3_2_scan_stitch: a constraint matched nothing"; exit 1; }
@@ -95,13 +95,60 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 gpl: $(BUILD)/3_2_scan_stitch.odb
 
 $(STAMPS)/3_3_detail_place.sha: $(BUILD)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC),$(PNR_RUN))
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sha
 	$(call run_stage,3_3_detail_place,detail_place)
 	@$(call check_sdc_log,$(LOGS)/3_3_detail_place.log) || { echo "3_3_detail_place: a constraint matched nothing"; exit 1; }
 	@cat $(BUILD)/3_3_worst_paths.txt
 
 place: $(BUILD)/3_3_detail_place.odb
+
+# Clock tree, with setup and hold repaired at both corners
+$(STAMPS)/4_cts.sha: $(BUILD)/3_3_detail_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/cts.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha
+	$(call run_stage,4_cts,cts)
+	@$(call check_sdc_log,$(LOGS)/4_cts.log) || { echo "4_cts: a constraint matched nothing"; exit 1; }
+
+cts: $(BUILD)/4_cts.odb
+
+# Routing stages: global route and antennas, detailed route
+$(STAMPS)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/global_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sha
+	$(call run_stage,5_1_global_route,global_route)
+
+$(STAMPS)/5_2_detail_route.sha: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/detail_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+$(BUILD)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
+	$(call run_stage,5_2_detail_route,detail_route)
+
+route: $(BUILD)/5_2_detail_route.odb
+
+# Fill, supplies and the final database, DEF and netlist
+$(STAMPS)/6_final.sha: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/final.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
+	$(call run_stage,6_final,final)
+
+final: $(BUILD)/6_final.odb
+
+# GDS of the final layout, with the kit's cells and the SRAM streamed in
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW)/merge_gds.py
+	@echo "== gds"
+	@$(GDS_MERGE_RUN) $(FLOW)/merge_gds.py $(BUILD)/6_final.def $@ > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+
+gds: $(BUILD)/6_final.gds
+
+# Routed layout picture
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb $(FLOW)/picture.tcl
+	@echo "== routed picture"
+	@PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ $(VIEWER_RUN) $(FLOW)/picture.tcl > $(LOGS)/routed_picture.log 2>&1 || { tail -20 $(LOGS)/routed_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: no image written"; exit 1; }
+	@echo "wrote $@"
+
+routed-picture: $(BUILD)/6_final.png
 
 # Constraints and taps of the placed design
 early: $(BUILD)/3_3_detail_place.odb
@@ -133,6 +180,37 @@ $(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
 
 picture: $(BUILD)/3_3_detail_place.png
 
+FINAL_NETLIST := $(BUILD)/6_final.v
+
+# Hand-off views: GDS, netlist, abstract, and Liberty and SPEF at each corner
+# and constraints for each mode, each written in a session of its own
+VIEWS := $(BUILD)/views
+views: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	@for corner in slow typ fast; do \
+	  echo "== views $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR_RUN) -log $(LOGS)/views_$$corner.log $(FLOW)/timing_views.tcl > /dev/null \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  echo "== views $$mode"; \
+	  VIEW_MODE=$$mode $(PNR_RUN) -log $(LOGS)/views_$$mode.log $(FLOW)/mode_views.tcl > /dev/null \
+	    || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	@cp $(BUILD)/6_final.gds $(VIEWS)/ssw.gds
+	@cp $(FINAL_NETLIST) $(VIEWS)/ssw.v
+	@ls $(VIEWS)
+
+# Whole sign-off of the routed block and the project's own checks of its
+# final netlist. Every check runs, and the target fails if any of them did.
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/ssw.toml --out build/signoff/$(DESIGN) || status=1; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	  $(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(FINAL_NETLIST) || status=1; \
+	  exit $$status
+
 # Continuous integration: sign-off's source checks, then the flow through
 # placement held to its own checks and to sign-off's early run
 ci:
@@ -144,6 +222,6 @@ ci:
 
 # Keep the stub sources and notes that live beside the results
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(BUILD)/[1-9]_*
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/[1-9]_* $(VIEWS)
 
 FORCE:

@@ -10,9 +10,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk pclk}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n presetn adc_data[*] adc_valid apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] scan_en test_mode scan_in[*]}]
+# Port loads
 set_load 0.02 [all_outputs]
 
 # Electrical limits

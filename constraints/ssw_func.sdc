@@ -10,6 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ssw_common.sdc
+# The port drivers stand in a file of their own, so that the block's timing
+# views can be written without them.
+source constraints/ssw_drivers.sdc
 
 # Port budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl

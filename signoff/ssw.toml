@@ -1,10 +1,11 @@
 # Bentbill-SSW sign-off, base revision
 include = "signoff/ssw.limits.toml"
 design = "design.json"
+patience = 2                   # 60,000 cells and six SRAMs on a 2.2 mm2 die
 
 [files]
 synth = "build/ssw/1_synth.v"
-def = "build/ssw/3_3_detail_place.def"
+def = "build/ssw/6_final.def"
 gds = "build/ssw/6_final.gds"
 
 # The flow uses the kit's own technology and cell views, whose via rules
@@ -26,6 +27,11 @@ sdc = ["constraints/ssw_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "apb_addr is a byte address and every register is a 32-bit word, so bits 1 and 0 are ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -6,9 +6,50 @@ read_sdc constraints/ssw_func.sdc
 set_routing_layers -signal $routing_layers -clock $routing_layers
 estimate_parasitics -placement
 
-# Buffer high-fanout nets and fix slew and load. The test ports are freed
-# for the repair so that scan_en, held constant in mission mode, gets its tree.
+# Rebuild the scan_en tree. Timing-driven placement buffered the net while
+# it was held constant and strung its branches across the die, which leaves
+# slow edges at the scan enable pins once routed. Every scan enable pin goes
+# back onto the port's net, and repair_design builds the tree anew by place.
+set block [ord::get_db_block]
+set scan_net [$block findNet scan_en]
+set repeaters {}
+set moved 0
+set pending [list [list $scan_net 0]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  lassign $entry net inverted
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend repeaters $inst
+      set output [lindex [lmap pin [$inst getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
+      lappend pending [list [$output getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+    } elseif {[[$term getMTerm] getName] eq "SCE" && !$inverted && $net ne $scan_net} {
+      $term disconnect
+      $term connect $scan_net
+      incr moved
+    }
+  }
+}
+set removed 0
+foreach inst [lreverse $repeaters] {
+  set output [lindex [lmap pin [$inst getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
+  set net [$output getNet]
+  if {[llength [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]] > 0} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "timing: $moved scan enable pins moved back to scan_en, $removed of [llength $repeaters] repeaters removed"
+
+# Buffer every port that switches, then high-fanout nets, and fix slew and
+# load. The test ports are freed for both steps so that scan_en, held
+# constant in mission mode, gets its tree and the gated scan outputs their
+# buffers.
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

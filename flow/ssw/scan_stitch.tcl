@@ -84,7 +84,11 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Stitch scan_in[i] through chain i to scan_out[i]
+# Stitch scan_in[i] through chain i to scan_out[i]. The chains end on flops
+# without a reset, so each scan_out passes an AND with scan_en, placed at its
+# pin, to stay low and known in mission mode.
+set scan_enable [$block findNet scan_en]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set chain 0
 foreach flops $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -101,10 +105,21 @@ foreach flops $chains {
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   $scan_out disconnect
-  $scan_out connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+  $scan_out connect $out_net
+  set out_gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $scan_enable
+  [$out_gate findITerm X] connect $out_net
+  set pin_box [$scan_out getBBox]
+  $out_gate setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $out_gate setPlacementStatus PLACED
   puts "scan: chain $chain has [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
   incr chain
 }
+
+# Connect the new gates to the supplies
+global_connect
 
 # Drop the ties that held scan_out low
 puts "scan: [remove_unloaded] unloaded buffers and tie cells removed"

@@ -9,6 +9,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set fast_stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_sram_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 # Load libraries, or the saved database of the previous stage
 proc load_stage {stage} {
@@ -21,8 +23,40 @@ proc load_stage {stage} {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
   } else {
     read_db $build_dir/$stage.odb
+    router_settings
   }
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Load a saved stage at the slow and the fast corner, for the steps behind the
+# clock tree that repair setup and hold together
+proc load_corners {stage} {
+  global build_dir stdcell_lib sram_lib fast_stdcell_lib fast_sram_lib
+  define_corners slow fast
+  read_liberty -corner slow $stdcell_lib
+  read_liberty -corner slow $sram_lib
+  read_liberty -corner fast $fast_stdcell_lib
+  read_liberty -corner fast $fast_sram_lib
+  read_db $build_dir/$stage.odb
+  router_settings
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Apply the router's own settings, which live with the tool commands
+proc router_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)]} { source $::env(PNR_SETTINGS) }
+}
+
+# Report the worst setup and hold slack at each corner
+proc report_corner_slacks {} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      puts "timing: $corner $check worst slack [format %.3f [expr {[$path slack] * 1e9}]] at [get_full_name [$path pin]]"
+    }
+  }
+  report_tns -max
+  report_tns -min
 }
 
 # Save the database, a DEF view and the netlist of a stage

@@ -1,0 +1,40 @@
+# Global routing of ssw
+
+source flow/ssw/setup.tcl
+load_corners 4_cts
+set ::clock_tree_built 1
+read_sdc constraints/ssw_func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# Leave most of Metal2 and half of Metal3 to the detailed router, which pins
+# and vias crowd there
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route the nets on the gcell grid
+global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+
+# Repair hold on the routed estimate, with scan_en freed for the shift paths,
+# then update the routes of the nets that changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+report_corner_slacks
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Protect long nets with diodes and update their routes
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas
+check_placement -verbose
+
+save_stage 5_1_global_route
