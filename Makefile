@@ -213,12 +213,18 @@ signoff: $(BUILD)/6_final.gds
 
 # Continuous integration: sign-off's source checks, then the flow through
 # placement held to its own checks and to sign-off's early run
+# Checks of every landing: sign-off's source checks, the flow through
+# placement, the proof of its netlist, its early sign-off and floorplan check
 ci:
-	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench
-	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest early
+	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv-gpl EQUIV_FLOW=$(BUILD)/3_3_detail_place.odb EQUIV_NETLIST=$(BUILD)/3_3_detail_place.v
+	$(MAKE) --no-print-directory early check-floorplan check-floorplan-selftest
 
 # Project checks of the placed design
--include scripts/checks.mk
+include scripts/checks.mk
+include scripts/measures.mk
+include tools/equiv.mk
 
 # Keep the stub sources and notes that live beside the results
 clean:
