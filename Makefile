@@ -13,7 +13,7 @@ export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc
 
-.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture views signoff early picture check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures views signoff early picture check-floorplan check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
@@ -180,6 +180,11 @@ $(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
 
 picture: $(BUILD)/3_3_detail_place.png
 
+# Reduce the pictures for the documents; doc/*.png are made by this target
+doc-pictures: $(BUILD)/3_3_detail_place.png $(BUILD)/6_final.png
+	convert $(BUILD)/3_3_detail_place.png -resize 640x -colors 64 doc/ssw_placed.png
+	convert $(BUILD)/6_final.png -resize 640x -colors 64 doc/ssw_routed.png
+
 FINAL_NETLIST := $(BUILD)/6_final.v
 
 # Hand-off views: GDS, netlist, abstract, and Liberty and SPEF at each corner
@@ -209,6 +214,7 @@ signoff: $(BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	  $(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(FINAL_NETLIST) || status=1; \
+	  $(MAKE) --no-print-directory measures FINAL_DEF=$(BUILD)/6_final.def FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def || status=1; \
 	  exit $$status
 
 # Continuous integration: sign-off's source checks, then the flow through

@@ -1,0 +1,78 @@
+Runs of ssw
+===========
+
+Each row is a run that decided something, with its record beside this file.
+Slack is at the slow corner for setup and at the fast corner for hold,
+except where the stage has ideal clocks. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1 first placement
+     - detailed placement
+     - +0.64
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 838,933 (synthesis)
+   * - 2 scan outputs
+     - detailed placement
+     - +0.64
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 838,933 (synthesis)
+   * - 3 clock tree
+     - clock tree
+     - +0.544
+     - 0
+     - +0.100
+     - not routed
+     - not run
+     - not recorded
+   * - 4 routing
+     - GDS
+     - +0.677
+     - 0
+     - +0.049
+     - 1 gcell edge by 1 track
+     - 0 router violations
+     - 999,506
+   * - 5 idle power
+     - GDS
+     - +0.754
+     - 0
+     - +0.064
+     - not recorded
+     - 0 router violations
+     - 1,028,600
+   * - 6 first whole sign-off
+     - sign-off
+     - +0.658
+     - 0
+     - +0.077
+     - 1 gcell edge by 1 track
+     - 0
+     - 999,506
+   * - 7 whole sign-off, SIGNOFF PASS
+     - sign-off
+     - +0.794
+     - 0
+     - +0.075
+     - not recorded
+     - 0
+     - 1,028,600
+
+Runs 1 to 5 read the flow's own timing (the router's timer and its own
+extraction). Runs 6 and 7 are the sign-off command's. ``signoff.csv`` holds
+the figures of run 7, written by ``signoff run --record``.

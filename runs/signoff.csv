@@ -1,0 +1,20 @@
+name,figure,value
+ssw,bench_crossing_interval_cycles,275
+ssw,bench_crossings_dropped,0
+ssw,bench_fit_latency_cycles,113
+ssw,bench_idle_end_ns,378628
+ssw,bench_idle_start_ns,356812
+ssw,bench_mark_to_freq_cycles,12
+ssw,cell_area_um2,1.0286e+06
+ssw,core_area_um2,2.11716e+06
+ssw,die_area_um2,2.181e+06
+ssw,excepted_endpoints,11348
+ssw,exceptions,12
+ssw,hold_slack_ns,0.074705
+ssw,max_delays_ns,42.2
+ssw,period_ns,7.2727
+ssw,power_mw,24.3023
+ssw,setup_slack_ns,0.794366
+ssw,synth_cells,59305
+ssw,timed_endpoints,37602
+ssw,wire_length_um,3.17689e+06
