@@ -232,7 +232,7 @@ include scripts/checks.mk
 include scripts/measures.mk
 include tools/equiv.mk
 
-# Keep the stub sources and notes that live beside the results
+# Remove the stage results, keeping notes that live beside them
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/[1-9]_* $(VIEWS)
 

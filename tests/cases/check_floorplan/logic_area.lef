@@ -1,4 +1,4 @@
-# Stand-in for the synthesized logic area of the check case
+# Logic area of the check case, a hand-written view
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
