@@ -91,3 +91,9 @@ max = 300
 [[goal]]
 figure = "bench_mark_to_freq_cycles"
 max = 12
+
+# Outline at RTL freeze: a 3:2 die of 1,808.73 x 1,205.82 um, sized for 54%
+# starting utilization of the synthesized cells and the six SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 2181100
