@@ -5,7 +5,7 @@ equiv_default_goal := $(.DEFAULT_GOAL)
 
 EQCHECK := eqcheck
 EQUIV_SYNTH := gatesyn
-EQUIV_DIR := build/equiv
+EQUIV_DIR ?= build/equiv
 EQUIV_JOB := python3 -B tools/equiv_job.py
 EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EQUIV_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc
