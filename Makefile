@@ -13,12 +13,12 @@ export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc
 
-.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures views signoff early picture check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures views views-stepb views-all signoff signoff-base signoff-stepb early picture check-floorplan check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(dir $(1))
 	@sha256sum $(2) > $(1).new
 	@echo '$(3)' >> $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
@@ -187,34 +187,72 @@ doc-pictures: $(BUILD)/3_3_detail_place.png $(BUILD)/6_final.png
 
 FINAL_NETLIST := $(BUILD)/6_final.v
 
-# Hand-off views: GDS, netlist, abstract, and Liberty and SPEF at each corner
-# and constraints for each mode, each written in a session of its own
-VIEWS := $(BUILD)/views
-views: $(BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
+# Stepping B, an ECO on the final database, and its layout checks
+include eco/eco.mk
+include scripts/frozen.mk
+
+# Hand-off views of one revision: GDS, netlist, abstract, and Liberty and
+# SPEF at each corner and constraints for each mode, each written in a
+# session of its own. $(1) is the revision's build folder, $(2) the
+# constraints that it reads after each mode's own.
+define write_views
+	@mkdir -p $(1)/views $(1)/logs
 	@for corner in slow typ fast; do \
-	  echo "== views $$corner"; \
-	  VIEW_CORNER=$$corner $(PNR_RUN) -log $(LOGS)/views_$$corner.log $(FLOW)/timing_views.tcl > /dev/null \
-	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  echo "== $(1) views $$corner"; \
+	  BUILD_DIR=$(1) VIEW_EXTRA_SDC="$(2)" VIEW_CORNER=$$corner $(PNR_RUN) -log $(1)/logs/views_$$corner.log \
+	    $(FLOW)/timing_views.tcl > /dev/null || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@for mode in func shift; do \
-	  echo "== views $$mode"; \
-	  VIEW_MODE=$$mode $(PNR_RUN) -log $(LOGS)/views_$$mode.log $(FLOW)/mode_views.tcl > /dev/null \
-	    || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	  echo "== $(1) views $$mode"; \
+	  BUILD_DIR=$(1) VIEW_EXTRA_SDC="$(2)" VIEW_MODE=$$mode $(PNR_RUN) -log $(1)/logs/views_$$mode.log \
+	    $(FLOW)/mode_views.tcl > /dev/null || { tail -20 $(1)/logs/views_$$mode.log; exit 1; }; \
 	done
-	@cp $(BUILD)/6_final.gds $(VIEWS)/ssw.gds
-	@cp $(FINAL_NETLIST) $(VIEWS)/ssw.v
-	@ls $(VIEWS)
+	@cp $(1)/6_final.gds $(1)/views/ssw.gds
+	@cp $(1)/6_final.v $(1)/views/ssw.v
+	@ls $(1)/views
+endef
 
-# Whole sign-off of the routed block and the project's own checks of its
-# final netlist. Every check runs, and the target fails if any of them did.
-signoff: $(BUILD)/6_final.gds
+views: $(BUILD)/6_final.gds
+	$(call write_views,$(BUILD),)
+
+views-stepb: $(ECO_BUILD)/6_final.gds
+	$(call write_views,$(ECO_BUILD),constraints/ssw_stepb.sdc)
+
+# Both revisions' views, and their abstracts compared
+views-all: views views-stepb
+	$(MAKE) --no-print-directory compare-lef LEF_A=$(BUILD)/views/ssw.lef LEF_B=$(ECO_BUILD)/views/ssw.lef
+
+# The project's own checks of one revision's final layout. $(1) is its build
+# folder, $(2) the suffix of its check folders. Every check runs, and the
+# status is 1 if any failed.
+define own_checks
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(1)/6_final.v CHECKS_DIR=build/checks$(2) || status=1; \
+	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(1)/6_final.v CHECKS_DIR=build/checks$(2) || status=1; \
+	  $(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(1)/6_final.v CHECKS_DIR=build/checks$(2) || status=1; \
+	  $(MAKE) --no-print-directory measures FINAL_DEF=$(1)/6_final.def FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def \
+	    MEASURES_DIR=build/measures$(2) || status=1; \
+	  python3 scripts/check_floorplan.py --def $(1)/6_final.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) || status=1; \
+	  $(MAKE) --no-print-directory equiv-gpl EQUIV_FLOW=$(1)/6_final.odb EQUIV_NETLIST=$(1)/6_final.v \
+	    EQUIV_DIR=build/equiv$(2) || status=1
+endef
+
+# Whole sign-off of both revisions with their figures recorded, and the
+# project's own checks of each. Every check runs, and the target fails if
+# any of them did.
+signoff: signoff-base signoff-stepb
+
+signoff-base: $(BUILD)/6_final.gds
 	@status=0; \
-	  $(SIGNOFF) run signoff/ssw.toml --out build/signoff/$(DESIGN) || status=1; \
-	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
-	  $(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(FINAL_NETLIST) || status=1; \
-	  $(MAKE) --no-print-directory measures FINAL_DEF=$(BUILD)/6_final.def FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def || status=1; \
+	  $(SIGNOFF) run signoff/ssw.toml --record --out build/signoff/$(DESIGN) || status=1; \
+	  $(call own_checks,$(BUILD),); \
+	  exit $$status
+
+signoff-stepb: $(ECO_BUILD)/6_final.gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/ssw_stepb.toml --record --out build/signoff/$(DESIGN)_stepb || status=1; \
+	  $(call own_checks,$(ECO_BUILD),_stepb); \
+	  $(MAKE) --no-print-directory check-frozen-layout BASE_DEF=$(BUILD)/6_final.def ECO_DEF=$(ECO_BUILD)/6_final.def || status=1; \
+	  $(MAKE) --no-print-directory eco-report || status=1; \
 	  exit $$status
 
 # Continuous integration: sign-off's source checks, then the flow through
@@ -234,6 +272,6 @@ include tools/equiv.mk
 
 # Remove the stage results, keeping notes that live beside them
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(BUILD)/[1-9]_* $(VIEWS)
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/[1-9]_* $(BUILD)/views $(ECO_BUILD)
 
 FORCE:

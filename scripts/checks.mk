@@ -5,7 +5,7 @@ include tools/sim.mk
 # Keep the including Makefile's default goal, wherever this file is included
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECKS_CASES := tests/cases
 CHECK_DEF ?= build/ssw/3_3_detail_place.def
 PLACED_NETLIST := $(CHECKS_DIR)/ssw_placed.v

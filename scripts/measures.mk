@@ -5,7 +5,7 @@ include tools/measures.mk
 # Keep the including Makefile's default goal, wherever this file is included
 measures_default_goal := $(.DEFAULT_GOAL)
 
-MEASURES_DIR := build/measures
+MEASURES_DIR ?= build/measures
 MEASURES_CASES := tests/cases
 FINAL_DEF ?= build/ssw/6_final.def
 FLOORPLAN_DEF ?= build/ssw/2_1_floorplan.def

@@ -26,6 +26,9 @@ puts -nonewline $file [string map {"source constraints/ssw_drivers.sdc" ""} $sdc
 close $file
 set ::clock_tree_built 1
 read_sdc $model_sdc
+foreach extra_sdc [split [expr {[info exists ::env(VIEW_EXTRA_SDC)] ? $::env(VIEW_EXTRA_SDC) : ""}]] {
+  if {$extra_sdc ne ""} { read_sdc $extra_sdc }
+}
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires and hand them to the timer
