@@ -191,6 +191,9 @@ FINAL_NETLIST := $(BUILD)/6_final.v
 include eco/eco.mk
 include scripts/frozen.mk
 
+# Worst paths and transitions of a sign-off run
+include scripts/records.mk
+
 # Hand-off views of one revision: GDS, netlist, abstract, and Liberty and
 # SPEF at each corner and constraints for each mode, each written in a
 # session of its own. $(1) is the revision's build folder, $(2) the
