@@ -200,6 +200,14 @@ include scripts/records.mk
 # constraints that it reads after each mode's own.
 define write_views
 	@mkdir -p $(1)/views $(1)/logs
+	@echo "== $(1) views parasitics"
+	@BUILD_DIR=$(1) $(PNR_RUN) -log $(1)/logs/views_parasitics.log $(FLOW)/view_parasitics.tcl > /dev/null \
+	  || { tail -20 $(1)/logs/views_parasitics.log; exit 1; }
+	@for pair in $(CAP_FACTORS); do \
+	  python3 -B scripts/scale_spef.py $(1)/views/ssw_nominal.spef $(1)/views/ssw_$${pair%%:*}.spef \
+	    --factor $${pair#*:} || exit 1; \
+	done
+	@rm $(1)/views/ssw_nominal.spef
 	@for corner in slow typ fast; do \
 	  echo "== $(1) views $$corner"; \
 	  BUILD_DIR=$(1) VIEW_EXTRA_SDC="$(2)" VIEW_CORNER=$$corner $(PNR_RUN) -log $(1)/logs/views_$$corner.log \
@@ -214,6 +222,11 @@ define write_views
 	@cp $(1)/6_final.v $(1)/views/ssw.v
 	@ls $(1)/views
 endef
+
+# The extraction rules are nominal only. The views take the sign-off's
+# corners of them: capacitance 1.12 times nominal at the slow corner and
+# 0.88 times at the fast one.
+CAP_FACTORS := slow:1.12 typ:1.00 fast:0.88
 
 views: $(BUILD)/6_final.gds
 	$(call write_views,$(BUILD),)

@@ -31,11 +31,9 @@ foreach extra_sdc [split [expr {[info exists ::env(VIEW_EXTRA_SDC)] ? $::env(VIE
 }
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires and hand them to the timer
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $views_dir/ssw_$corner.spef
+# Read the corner's parasitics, scaled from the one extraction
 read_spef $views_dir/ssw_$corner.spef
 
 # Write the block as one Liberty cell
 write_timing_model -library_name ssw_$corner $views_dir/ssw_$corner.lib
-puts "views: wrote ssw_$corner.spef and ssw_$corner.lib"
+puts "views: wrote ssw_$corner.lib"
