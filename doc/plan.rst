@@ -826,13 +826,51 @@ Stepping B raises the hold uncertainty to 0.06 ns and tightens the
 transition limit to 0.8 ns. It is an ECO on the signed-off routed database
 of stepping A, with no RTL change.
 
-- Frozen: the clock tree, the SRAM and pin placement, and the power grid.
-- Allowed: cells added, resized or moved, up to 4% of instances (about
-  1,300 at the planned size).
+- Frozen: the clock tree, the SRAM and pin placement, the power grid and
+  the outline.
+- Allowed: cells added, resized or moved, up to 4% of the base's 70,083
+  placed instances (2,803).
 - Must hold: setup stays met, and the idle power stays within 12% of full
   load.
 
 The ECO reports the instances it touched and the hold-buffer area, and it is
 proved equivalent to the frozen RTL. Its configuration includes the same
 locked limits, sets ``max_slew_ns = 0.8``, gives every clock in both modes a
-hold uncertainty of 0.06 ns, and lists what is frozen.
+hold uncertainty of 0.06 ns, and lists what is frozen. Its constraints are
+the base's files of each mode followed by ``constraints/ssw_stepb.sdc``,
+which sets only the two new values.
+
+The base's record (run 8) gives the starting point. At 60 ps no endpoint
+misses hold, and the least slack is +0.055 ns on the table SRAM data inputs
+behind the loop's clock gate. Four pins on two nets exceed 0.8 ns at the
+slow corner, the worst at 0.916 ns. The ECO therefore repairs transition
+first and then hold, with these margins:
+
+- Transition. The sign-off times the slow corner with 1.12 times the
+  nominal capacitance of the extraction rules, which the flow extracts
+  with. A net's slew grows at most in the same proportion, so the repair
+  aims 15% under the limit (0.68 ns), which covers the 12% with room for
+  the pin capacitance that does not scale.
+- Hold. On the base, the flow's fast-corner hold slack was 11 ps below the
+  sign-off's (+0.064 against +0.075 ns, run 7), and on the first ECO
+  layout 2 ps above it (+0.073 against +0.071 ns). A margin of 30 ps covers
+  that spread several times over, and leaves room for the new cells' wires,
+  which the repair only estimates.
+
+Setup needs no repair, since the base keeps +0.794 ns.
+
+The ECO runs in three stages on the base's final database (``eco/``):
+
+#. ``7_1_repair`` removes the fill cells, holds every clock net and its
+   drivers with ``set_dont_touch``, repairs slew and hold on the extracted
+   wires, and legalizes the new and resized cells while every other cell is
+   locked. It then drops the wires of each net whose pins changed, and
+   routes those nets again on an incremental global route.
+#. ``7_2_route`` wires those nets around the base's wires.
+#. ``6_final`` lays the base's fill cells again wherever no new cell stands,
+   fills the gaps that remain, and writes the final database, DEF and
+   netlist.
+
+The project's own ``check-frozen-layout`` compares each SRAM's origin and
+orientation and every supply wire and via with the base, because the
+sign-off's frozen check does not cover SRAM placement or the grid.

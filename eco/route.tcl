@@ -9,4 +9,13 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $build_dir/7_2_route_drc.rpt -verbose 1
 check_antennas
 
+# Count the markers that the router left
+set markers 0
+set report [open $build_dir/7_2_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} { incr markers }
+}
+close $report
+puts "eco: $markers routing violations left"
+
 save_stage 7_2_route
