@@ -947,6 +947,23 @@ module ssw_tb;
             wait_count(e + c.half + 64);
         end
         wait_count(window_center(11) + c.half + 64);
+
+        // Leave a record open, then idle words up to and past the close. Nothing valid follows, so the
+        // drop must come from the closing word alone.
+        begin
+            logic [31:0] e;
+            e = window_center(12);
+            wait_count(e - c.half - 400);
+            env.add_mark(e - 300, 16);
+            env.add_levels(e + 64, '{0, 0, 20, 28, 31, 26, 20}, '{0, 0, 0, 0, 0, 0, 0});
+            wait_count(e + 128);
+            reg_check(A_STATUS, "STATUS with a record open", 32'h0000_0003);
+            wait_count(e + c.half + 64);
+            $display("  window_close: record left open over idle words to the window close");
+            reg_check(A_LAST_DROP, "LAST_DROP after an idle window close on an open record");
+            reg_check(A_STATUS, "STATUS after an idle window close", 32'h0000_000F);
+            reg_check(A_CNT_DROPPED, "CNT_DROPPED after an idle window close");
+        end
         stop_windows();
         drain();
         check_counters("window_close");
@@ -1179,6 +1196,57 @@ module ssw_tb;
         end
     endtask
 
+    // Assert presetn just after a write is accepted, and move the address while it is low. The write
+    // may or may not cross before presetn, but it must never land on the address of a later cycle.
+    task automatic apb_reset_after_accept(int unsigned addr, logic [31:0] wdata, int unsigned moved_addr, int delay_ns);
+        logic [31:0] old_value;
+        logic [31:0] moved_value;
+        logic [31:0] data;
+        bit          err;
+
+        env.model_sync();
+        old_value = env.model.read_register(addr);
+        moved_value = env.model.read_register(moved_addr);
+
+        // Run setup and access, then reset the bridge after the accepting edge
+        @(posedge pclk);
+        #1;
+        apb_sel = 1'b1;
+        apb_enable = 1'b0;
+        apb_write = 1'b1;
+        apb_addr = 13'(addr);
+        apb_wdata = wdata;
+        @(posedge pclk);
+        #1;
+        apb_enable = 1'b1;
+        @(posedge pclk);
+        #(delay_ns);
+        presetn = 1'b0;
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_write = 1'b0;
+        apb_addr = 13'(moved_addr);
+        apb_wdata = ~wdata;
+        repeat (2) @(posedge pclk);
+        #1;
+        presetn = 1'b1;
+
+        // Check the moved address first, then the written one
+        apb_now(1'b0, moved_addr, '0, data, err);
+        if (err) env.fail($sformatf("read of 0x%03h after presetn ended with apb_slverr", moved_addr));
+        else env.expect_equal($sformatf("register 0x%03h after a write to 0x%03h was cut by presetn", moved_addr, addr), data, moved_value);
+        apb_now(1'b0, addr, '0, data, err);
+        if (err) env.fail($sformatf("read of 0x%03h after presetn ended with apb_slverr", addr));
+        else if (data === wdata) begin
+            env.post_write(addr, wdata, env.edge_count);
+            env.checks_passed++;
+            $display("  reset_apb: write cut %0d ns after its accepting edge took effect", delay_ns);
+        end else begin
+            env.expect_equal($sformatf("register 0x%03h after its write was cut by presetn", addr), data, old_value);
+            $display("  reset_apb: write cut %0d ns after its accepting edge was dropped", delay_ns);
+        end
+    endtask
+
     // Reset the APB side alone
     task automatic test_reset_apb();
         config_t c;
@@ -1219,6 +1287,11 @@ module ssw_tb;
         $display("  reset_apb: read in flight");
         apb_reset_in_transfer(1'b0, A_SYNC_POS, '0, A_REC_HI, "REC_HI");
         wait_cycles(300);
+        $display("  reset_apb: write just accepted, address moved during presetn");
+        for (int i = 0; i < 4; i++) begin
+            apb_reset_after_accept(A_WIN_FIRST, 32'h0000_0017 + 32'(i), A_IRQ_ENABLE, 6 + 3 * i);
+            wait_cycles(100);
+        end
 
         // Drop the interrupt with presetn
         $display("  reset_apb: interrupt through presetn");
@@ -1232,7 +1305,13 @@ module ssw_tb;
         repeat (2) @(posedge pclk);
         #1;
         presetn = 1'b1;
-        repeat (6) @(posedge pclk);
+
+        // The bridge leaves reset at the second pclk edge, so apb_irq can only rise after it
+        repeat (2) @(posedge pclk);
+        #1;
+        if (apb_irq !== 1'b0) env.fail("apb_irq rose by the second pclk edge after presetn, before the bridge left reset");
+        else env.checks_passed++;
+        repeat (4) @(posedge pclk);
         if (apb_irq !== 1'b1) env.fail("apb_irq did not return after presetn");
         else env.checks_passed++;
 
@@ -1562,19 +1641,18 @@ module ssw_tb;
     endtask
 
     // Present one wide crossing per interval length, and capture its record
-    task automatic interval_crossing(int integ);
+    task automatic interval_crossing(int integ, int phase = 0, int step = 0);
         logic [31:0] e;
         int          peak;
         int          shift;
         int          width;
-        int          step;
         peak = (508 * 31 * (integ + 1) * 9) / 8;
         shift = 0;
         while ((peak >> shift) > 60000) shift++;
         width = 8 * (integ + 1) * env.rnd_range(5, 8);
-        step = env.rnd_range(1024, 64512);
-        $display("  buffers: INTEG_LEN %0d, crossing %0d samples wide, ENV_SHIFT %0d, PATTERN_STEP %0d",
-                 integ, 2 * width, shift, step);
+        if (step == 0) step = env.rnd_range(1024, 64512);
+        $display("  buffers: INTEG_LEN %0d, crossing %0d samples wide, ENV_SHIFT %0d, PATTERN_STEP %0d, phase %0d",
+                 integ, 2 * width, shift, step, phase);
         reg_write(A_PATTERN_STEP, step);
         reg_write(A_INTEG_LEN, integ);
         reg_write(A_ENV_SHIFT, shift);
@@ -1586,13 +1664,45 @@ module ssw_tb;
         e = window_center(0);
         env.add_valid(e - cfg.half, 2 * cfg.half);
         env.add_mark(e - cfg.half + 400, 16);
-        env.add_triangle(e + 32'(env.rnd_range(-200, 200)), width, 31, 0);
+        env.add_triangle(e + 32'(env.rnd_range(-200, 200)), width, 31, phase);
         wait_count(e + cfg.half + 8);
         stop_windows();
         drain();
         reg_check(A_LAST_FIT, "LAST_FIT");
         check_held_record();
         reg_write(A_REC_CTRL, 32'h2);
+    endtask
+
+    // Close a record of about 480 points at the end of window 0 and a long diamond early in window 1.
+    // The first keeps tracker 0 busy for about 350 cycles, so the second goes to tracker 1. The second
+    // has equal cosine and sine levels, and its falling-flank term A is chosen with bit 42 set.
+    task automatic long_records_in_both_trackers();
+        config_t     c;
+        int          first[$];
+        int          level[$];
+        logic [31:0] e;
+        wide_t       a_fall;
+
+        c = cfg;
+        c.half = 2400;
+        c.pitch = 2 * 2400 + 16;
+        c.thresh = 2047;
+        apply_config(c);
+        diamond_levels(240, 240, first);
+        env.fall_term_with_bit(42, level, a_fall);
+        $display("  buffers: %0d and %0d point records back to back, falling-flank A 0x%0h", first.size(),
+                 level.size(), a_fall);
+
+        start_windows(c.half + 3000, 0, 1);
+        e = window_center(0);
+        wait_count(e - 32'(c.half) - 400);
+        env.add_record(e + 32'(c.half) - 8 * 32'(first.size() + 1), first);
+        e = window_center(1);
+        env.add_levels(e - 32'(c.half), level, level);
+        wait_count(e + 32'(c.half) + 8);
+        stop_windows();
+        drain();
+        reg_check(A_LAST_FIT, "LAST_FIT of the record in tracker 1");
     endtask
 
     // Fill every buffer, keep both trackers busy, and capture records of chosen spirals
@@ -1645,9 +1755,16 @@ module ssw_tb;
         stop_windows();
         drain();
 
+        // Fit a long record in the second tracker while the first still works on a longer one
+        long_records_in_both_trackers();
+
         // Integrate over more than two words
         lengths = '{2, 5, 13, 40, 63, 0, 1, 3};
         foreach (lengths[i]) interval_crossing(lengths[i]);
+
+        // Carry the crossing on the sine alone, at steps that reach every table index
+        interval_crossing(0, 24, 6400);
+        interval_crossing(1, 24, 2048);
         check_counters("buffers, long intervals");
         table_check(0, 0);
     endtask

@@ -626,6 +626,41 @@ package ssw_tb_pkg;
             fail($sformatf("found no envelope with fit status %0d", want));
         endfunction
 
+        // Diamond of equal cosine and sine levels, 762 per level unit with ENV_SHIFT 0, with a valid fit
+        // whose falling-flank term A = Sy Sxx - Sx Sxy has the given bit set
+        function void fall_term_with_bit(int bit_index, output int a[$], output wide_t a_fall);
+            for (int tries = 0; tries < 2000; tries++) begin
+                int          rise;
+                int          fall;
+                int          pts[];
+                int          peak;
+                wide_t       sx, sxx, sy, sxy;
+                fit_result_t r;
+                a.delete();
+                rise = rnd_range(30, 60);
+                fall = rnd_range(180, 240);
+                for (int i = 0; i <= rise; i++) a.push_back(11 + (20 * i) / rise - rnd_range(0, 1));
+                a[0] = 11;
+                a[rise] = 31;
+                for (int i = 1; i <= fall; i++) a.push_back(31 - (27 * i) / fall + rnd_range(-1, 0));
+                a.push_back(rnd_range(0, 2));
+                pts = new[a.size()];
+                peak = 0;
+                foreach (a[i]) begin
+                    pts[i] = 762 * a[i];
+                    if (pts[i] > pts[peak]) peak = i;
+                end
+                r = fit_points(pts, a.size(), peak);
+                sx = 0; sxx = 0; sy = 0; sxy = 0;
+                for (int x = peak + 1; x < a.size(); x++) begin
+                    sx += x; sxx += x * x; sy += pts[x]; sxy += wide_t'(x) * pts[x];
+                end
+                a_fall = sy * sxx - sx * sxy;
+                if (r.status == 0 && a_fall[bit_index]) return;
+            end
+            fail($sformatf("found no diamond whose falling-flank A has bit %0d set", bit_index));
+        endfunction
+
         // Hand cases for the model's own arithmetic
         function void model_self_check();
             int          pts[];

@@ -1,0 +1,277 @@
+Bentbill-SSW verification
+=========================
+
+Bentbill-SSW is verified at RTL by one self-checking testbench. It drives the
+ports of ``ssw`` as the servo ADC and an APB master would, steps the
+reference model a fixed number of cycles behind the ports, and compares
+every frequency word, position error and register read with the model. The
+testbench and the model are written from the Bentbill-SSW interface
+specification alone, and they never look inside the design.
+
+Runs
+----
+
+Each run of the testbench is selected by a ``+test`` plusarg, and most
+have a ``+seed`` for their stimulus. The sign-off command runs all of them
+in Verilator and takes coverage from the same runs. For mutants it repeats
+each run from a start of zeros and from a start of ones. The whole set
+takes about 4 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it presents
+   * - ``workload``
+     - 160 jittered crossings with learning on, the throughput and latency
+       figures, and an idle stretch for the power measurement
+   * - ``phases``
+     - Marks at every phase and across word boundaries, ties, random
+       templates and loop gains
+   * - ``learning``
+     - Four passes over the 512 spirals with both tables learning
+   * - ``degenerate``
+     - Every fit status, and saturation of errors, corrections and the
+       frequency word
+   * - ``window_close``
+     - Register reset values and ``apb_irq`` after power-up, records that
+       close on the last words of a window, and records left open at a
+       window close
+   * - ``reset_core``
+     - ``rst_n`` during learning writes and transfers, and accesses at the
+       first two ``pclk`` edges after it rises
+   * - ``reset_apb``
+     - ``presetn`` alone during register, table and read transfers, during
+       a write just accepted, and with an interrupt pending
+   * - ``pool``
+     - Capture, pool exhaustion and every drop cause
+   * - ``tables``
+     - Register masks, error responses and firmware table accesses that
+       meet learning writes
+   * - ``wrap``
+     - The spiral index past 511 and the sample count past 2\ :sup:`32`
+   * - ``buffers``
+     - All four buffers in flight, both trackers with short and long
+       records, long integration intervals, crossings carried on the sine,
+       and captures
+
+You can run them as the sign-off command does with
+``signoff run signoff/ssw.toml --only bench,coverage,mutants``. A run that
+finds a fault prints ``BENCH FAIL`` with the cycle, and its last line is
+``BENCH PASS`` only when every check held. Add ``+keep_going`` to see every
+failure of a run instead of the first.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and the testbench must catch 26 and 14 of them. The default
+draw is seed 0, and ``--seed 2`` gives the second draw that was used for
+review. Each mutant is named below by its seed and its number in that draw.
+
+The table lists every mutant that survived an earlier run of either draw,
+why it lived, and what answers it now. A run name means that the run fails
+on that mutant from both start states. The mutants marked as equivalent
+cannot change any port or register, and the reason is given under
+Equivalent mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Mutant
+     - Mutation
+     - Why it lived
+     - Answer
+   * - 0/10
+     - ``test_mode`` stuck at 1 in the ``presetn`` synchronizer, so the
+       bridge leaves reset as soon as ``presetn`` rises
+     - No check looked at the APB outputs in the first two ``pclk`` cycles
+       after ``presetn`` rose. ``apb_irq`` was only checked six edges later.
+     - ``reset_apb``. With an interrupt pending, ``apb_irq`` must still be
+       low just after the second ``pclk`` edge, because the bridge is
+       released at that edge.
+   * - 0/24
+     - ``u_loop.ready_firmware`` never reset
+     - Equivalent
+     - Argument E1
+   * - 0/25
+     - ``u_record_writer.enable_q`` never reset
+     - Equivalent
+     - Argument E2
+   * - 0/91
+     - ``u_sync_detect.best_pass`` never reset
+     - Equivalent
+     - Argument E3
+   * - 2/10
+     - ``meta_q`` of the core flag never reset, so the flag is released one
+       ``pclk`` edge early
+     - No transfer had its access phase at the second ``pclk`` edge after
+       ``rst_n`` rose.
+     - ``reset_core``. A transfer first sampled at that edge must end at
+       once with ``apb_slverr``.
+   * - 2/15
+     - ``recram_last`` inverted in the record writer's clock enable, so its
+       clock never stops
+     - Equivalent at the ports
+     - Argument E4
+   * - 2/20
+     - ``fetch_valid`` of tracker 1 never reset
+     - Equivalent
+     - Argument E5
+   * - 2/26
+     - Bit 42 of the falling-flank term A in tracker 1 stuck at 0
+     - Tracker 1 only fitted short records, whose A stays below
+       2\ :sup:`42`. Long records all went to tracker 0.
+     - ``buffers``. A record of about 480 points keeps tracker 0 busy, and
+       a 250-point diamond of equal cosine and sine levels, chosen so that
+       A has bit 42 set, closes meanwhile and goes to tracker 1. Its
+       position error is lost as an invalid fit.
+   * - 2/30
+     - ``u_sync_detect.half_sum`` never reset
+     - Equivalent
+     - Argument E3
+   * - 2/31
+     - The test ``h <= 24`` stuck at 0 in the sine lane, so the sine of
+       indices 25 to 31 reads 0
+     - Every crossing used ``PATTERN_STEP`` 16384, which reaches table
+       indices 0, 8, 16 and 24 only.
+     - ``buffers``. Crossings at random steps and two crossings carried on
+       the sine alone, at steps 6400 and 2048, change their points, fits
+       and held records.
+   * - 2/92
+     - ``u_demod.point_inside`` never reset
+     - Equivalent
+     - Argument E6
+   * - 2/96
+     - The OR of enabled interrupt bits stuck at 1
+     - ``apb_irq`` was never compared while nothing was pending.
+     - ``window_close`` and ``reset_core``. ``apb_irq`` is compared with
+       the model after power-up and after each core reset.
+   * - 2/100
+     - The ``live`` flag of the demodulator's first stage stuck at 0, so the
+       pipeline can stop with a word in it
+     - A window-end flag waits in the pipeline until the next valid word,
+       but every window closed while valid words were still arriving.
+     - ``window_close``. A record is left open over idle words up to the
+       window close, and ``LAST_DROP``, ``STATUS`` and ``CNT_DROPPED`` must
+       show the drop shortly after the close.
+   * - 2/101
+     - ``grant_prefetch[1]`` stuck at 0 where it loads the odd prefetch tag
+     - Equivalent at the ports
+     - Argument E7
+   * - 2/106
+     - ``accept`` inverted where it loads ``hold_addr``, so the held address
+       follows ``apb_addr``
+     - APB keeps the address steady through a transfer, and the core takes
+       it within the transfer.
+     - ``reset_apb``. ``presetn`` falls 6 to 15 ns after the edge that
+       accepts a write, and the address moves while it is low. The write
+       may land or not, but the moved address must keep its value.
+   * - 2/108
+     - ``u_regs.irq_level`` stuck at 1
+     - As 2/96
+     - As 2/96
+
+Each new check was seen to fail on its mutant. The mutated design of each
+draw was built with the new testbench, and every run was repeated with that
+mutant switched on, from zeros and from ones. 0/10 failed in ``reset_apb``,
+2/26 and 2/31 in ``buffers``, 2/100 in ``window_close``, and 2/106 in
+``reset_apb``. With ``+keep_going``, the two sine crossings alone also fail
+on 2/31. The mutants argued below passed every run from zeros and from ones, and
+two ``reset_core`` runs (seeds 3 and 11) from six random starts each.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Every unit runs on its own gated clock, and a register without a reset
+keeps its old value through a core reset until its unit's clock next runs.
+The mutants below lose a reset or change a clock enable, but the stale or
+extra value never reaches a port or a register.
+
+E1
+   ``ready_firmware`` is only read together with ``read_ready``, which is
+   reset and rises only through ``read_issued`` and ``read_macro``, at the
+   third loop clock edge after reset at the earliest. The first of those
+   edges already loads ``ready_firmware`` from ``macro_firmware``, which is
+   reset, and from then on it follows the same pipeline as ``read_ready``.
+   So whenever ``read_ready`` is high, ``ready_firmware`` holds the value
+   that the design gives it.
+
+E2
+   A stale ``enable_q`` of 1 after reset makes ``enable ^ enable_q`` high,
+   so the writer clock runs and clears ``enable_q`` at the first edge while
+   the core is held in reset, which lasts at least four cycles. ``enable_fall`` meanwhile only
+   clears a record and buffer that the reset has already cleared.
+
+E3
+   ``best_pass`` is loaded at every sync clock edge together with
+   ``best_tag``, which is reset, and it is only used with
+   ``best_tag.in_window``. A stale ``half_sum`` reaches ``correlation`` at
+   the first edge after reset, while ``correlation_tag`` takes the reset
+   ``half_tag``. It therefore moves on paired with a tag of 0, which can
+   neither pass nor end a window, and ``take_next`` stays 0.
+
+E4
+   With its enable held high, the record writer runs as an ungated design.
+   An extra clock edge could only change a register that the real enable
+   leaves asleep while it has work, which would be a fault of the design
+   itself and would show in the runs as a lost update. Only the idle power
+   changes. The testbench sees the ports alone, and the sign-off command
+   refuses a testbench that reaches inside the design, so this mutant is
+   left to the idle-power measurement.
+
+E5
+   ``fetch_valid`` is part of the tracker's clock enable, so a stale 1 lets
+   the tracker clock run during the core reset. The first edge loads it from
+   ``issue``, which is 0 while the state is idle, and ``multiply_valid`` is
+   held in reset meanwhile, so nothing moves down the pipeline.
+
+E6
+   ``point_inside`` is loaded at every edge that sets ``point_valid``, and
+   the record writer reads it only with ``point_valid`` high.
+
+E7
+   The prefetch tag only decides whether the position correction had
+   returned when a record opened. The correction is in ``pc_odd`` four
+   cycles after the window's opening word, and the first point of a window
+   leaves the demodulator seven cycles after it at the earliest, as an
+   instrumented copy of the RTL showed over every run. With the tag stuck,
+   an odd record still takes ``pc_odd`` when it opens, which is the value
+   the design stores, and the later update never fires. Only the writer's
+   clock enable stays high while the record is open.
+
+Results
+-------
+
+These are the figures of the final runs, on the testbench of this document.
+Each run is named after its output folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Run
+     - All modules
+     - Control logic
+     - Lines
+     - Branches
+   * - ``final_seed0``, mutants seed 0, all eleven runs
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 99.1%
+     - 97.9%
+   * - ``final_seed2``, mutants seed 2, all eleven runs
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 99.1%
+     - 97.9%
+
+In both draws the survivors are exactly the mutants argued above (0/24,
+0/25 and 0/91, and 2/15, 2/20, 2/30, 2/92 and 2/101). In the second draw the
+sign-off command proved three mutants over all modules and four in
+control logic equivalent, and replaced them. The bars are 26 of 30 over all
+modules and 14 of 20 in control logic. Before these checks were added,
+coverage stood at 98.8% of lines and 97.6% of branches. The netlist
+simulations of the sign-off command were not run with this testbench.
