@@ -255,20 +255,28 @@ endef
 # Whole sign-off of both revisions with their figures recorded, and the
 # project's own checks of each. Every check runs, and the target fails if
 # any of them did.
-signoff: signoff-base signoff-stepb
+SIGNOFF_JOBS := 8
+
+signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory signoff-stepb || status=1; \
+	  exit $$status
 
 signoff-base: $(BUILD)/6_final.gds
 	@status=0; \
-	  $(SIGNOFF) run signoff/ssw.toml --record --out build/signoff/$(DESIGN) || status=1; \
+	  $(SIGNOFF) run signoff/ssw.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
 	  $(call own_checks,$(BUILD),); \
+	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(DESIGN) RECORDS_DIR=build/records || status=1; \
 	  exit $$status
 
 signoff-stepb: $(ECO_BUILD)/6_final.gds
 	@status=0; \
-	  $(SIGNOFF) run signoff/ssw_stepb.toml --record --out build/signoff/$(DESIGN)_stepb || status=1; \
+	  $(SIGNOFF) run signoff/ssw_stepb.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_stepb || status=1; \
 	  $(call own_checks,$(ECO_BUILD),_stepb); \
 	  $(MAKE) --no-print-directory check-frozen-layout BASE_DEF=$(BUILD)/6_final.def ECO_DEF=$(ECO_BUILD)/6_final.def || status=1; \
 	  $(MAKE) --no-print-directory eco-report || status=1; \
+	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(DESIGN)_stepb RECORDS_DIR=build/records_stepb || status=1; \
 	  exit $$status
 
 # Continuous integration: sign-off's source checks, then the flow through

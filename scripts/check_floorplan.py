@@ -131,7 +131,9 @@ def read_def(path):
         if not match:
             raise CheckError(f"{path}: unreadable net '{statement[:60]}'")
         name, rest = match.groups()
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+        # Take the connections, which stand ahead of the first property and the wiring
+        connections = rest.split(" + ")[0]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
     return design
 
 
