@@ -26,4 +26,4 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) -versio
 export PNR_SETTINGS := tools/pnr_settings.tcl
 
 # GDS merge, in KLayout's Python module
-GDS_MERGE_RUN = $(PYTHON_EXE)
+GDS_MERGE_RUN = $(or $(PYTHON_EXE),python3)
