@@ -279,15 +279,19 @@ signoff-stepb: $(ECO_BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(DESIGN)_stepb RECORDS_DIR=build/records_stepb || status=1; \
 	  exit $$status
 
-# Continuous integration: sign-off's source checks, then the flow through
-# placement held to its own checks and to sign-off's early run
 # Checks of every landing: sign-off's source checks, the flow through
-# placement, the proof of its netlist, its early sign-off and floorplan check
+# placement, the proof of its netlist, its early sign-off and floorplan
+# check, then the stepping B ECO on the routed base with its layout checks,
+# and the self-tests of the stepping B checks
 ci:
 	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv-gpl EQUIV_FLOW=$(BUILD)/3_3_detail_place.odb EQUIV_NETLIST=$(BUILD)/3_3_detail_place.v
 	$(MAKE) --no-print-directory early check-floorplan check-floorplan-selftest
+	$(SIGNOFF) validate signoff/ssw_stepb.toml
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory check-frozen-layout eco-report
+	$(MAKE) --no-print-directory check-frozen-layout-selftest compare-lef-selftest eco-report-selftest path-record-selftest
 
 # Project checks of the placed design
 include scripts/checks.mk
