@@ -81,8 +81,9 @@ The bench runs named here are runs of the top-level testbench.
        configuration sets its own (1.2 ns and 0.8 ns) with its SDC.
        Stepping B sets 0.06 ns of hold uncertainty for every clock in both
        modes.
-     - Stepping B sign-off run, whose constraint check shows 0.06 ns and
-       0.8 ns
+     - Stepping B sign-off, runs 9 and 11: the ``sdc`` check's
+       ``uncertainty`` and ``limits`` items hold 0.06 ns and 0.8 ns in both
+       modes, and ``electrical`` finds no pin over 0.8 ns
    * - R7
      - A firmware SRAM write reached the core side, and ``rst_n`` fell before
        the acknowledge crossed back. The plan said nothing was written, but

@@ -5,36 +5,109 @@ Bentbill-SSW (``ssw``) is a flat hard block in IHP SG13G2 that takes the
 servo ADC's samples on its west edge, drives the write-clock synthesizer and
 the servo processor from its east edge, and is programmed over APB on its
 south edge. It runs at 137.5 MHz and contains six
-``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. Two revisions are delivered.
-Stepping A is the base database, and stepping B is an ECO on it with more
-hold margin and a tighter transition limit. Both have the same outline, pins
-and power grid, so you can swap one for the other without changing the chip
-floorplan. The outline is planned at about 1,503 x 1,002 um, an estimate
-until the first synthesis gives the cell area.
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. The die is 1,808.73 x 1,205.82 um
+(core 1,789.44 x 1,183.14 um), and this outline is fixed for both revisions.
+
+Two revisions are delivered. Stepping A is the base database. Stepping B is
+an ECO on it with 60 ps of hold uncertainty instead of 40 ps and a 0.8 ns
+transition limit instead of 1.2 ns. Both have the same outline, pins and
+power grid, so you can swap one for the other without changing the chip
+floorplan.
 
 Delivered views
 ---------------
 
-The Makefile builds every view for both revisions from a clean checkout.
+``make views`` builds the base's views in ``build/ssw/views`` and ``make
+views-stepb`` those of stepping B in ``build/ssw_stepb/views``, each from a
+clean checkout. ``make views-all`` builds both and compares their abstracts.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Full layout, SRAMs merged
+     - ``ssw.gds``
+     - Full layout, standard cells and SRAMs merged
    * - LEF
+     - ``ssw.lef``
      - Abstract with pins, obstructions and the supply straps
    * - Liberty
-     - Timing model at the slow corner (1.08 V, 125 C) and the fast corner
-       (1.32 V)
+     - ``ssw_slow.lib``, ``ssw_typ.lib``, ``ssw_fast.lib``
+     - Timing model at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C
    * - Netlist
-     - Routed Verilog netlist
+     - ``ssw.v``
+     - Routed Verilog netlist, fill cells left out
    * - SPEF
-     - Extracted parasitics at the slow and fast corners
+     - ``ssw_slow.spef``, ``ssw_typ.spef``, ``ssw_fast.spef``
+     - Extracted parasitics at each corner
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - ``ssw_func.sdc``, ``ssw_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes as applied to the
+       built clock tree
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty model is written in a session of its own, with only its
+corner's libraries loaded, so a fast model never takes the slow corner's
+clock-to-output. The models come from the ``func`` constraints with
+propagated clocks and without the port drivers of the block's own SDC,
+because a model would otherwise count the clock port's driver into every
+arc. Note these consequences:
+
+- The block's clock insertion delay is inside every arc. The ``adc_data``
+  hold constraint is therefore about 1.3 ns at the slow corner and the
+  setup constraint is negative, both referred to the ``clk`` pin.
+- The port budgets of the SDC (input delays, output delays and loads) are
+  not in the model. The model gives the block's own part of each path, and
+  the chip's timing adds its own.
+- The model's ``max_transition`` on the inputs is the revision's limit,
+  1.2 ns for the base and 0.8 ns for stepping B.
+- The ``shift`` mode has constraints but no model.
+
+The extraction rules are nominal only. The SPEF files are one extraction
+whose capacitances are scaled to the sign-off's corners, 1.12 times nominal
+at the slow corner, 1.00 at the typical and 0.88 at the fast one.
+Resistance is not scaled.
+
+Stepping A and stepping B
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping A (base)
+     - Stepping B
+   * - Hold uncertainty, both modes
+     - 40 ps
+     - 60 ps
+   * - Transition limit on core nets
+     - 1.2 ns
+     - 0.8 ns
+   * - Standard cells
+     - as signed off
+     - 421 cells added (hold and slew buffers), 44 resized, none moved
+   * - Outline, pins, supply pins, power grid, SRAM placement, clock tree
+     - as signed off
+     - unchanged
+   * - RTL and function
+     - frozen RTL
+     - the same, proved equivalent
+
+The GDS, netlist, SPEF and Liberty views differ between the revisions. The
+LEF keeps its outline, every pin shape and the supply pins, and only its
+obstructions differ where the ECO's wires run (``make views-all`` prints
+the comparison). The two SDC files differ in the hold uncertainty and the
+transition limit alone.
+
+To swap stepping A for stepping B, replace the GDS, netlist, Liberty and
+SPEF views, and time the chip with stepping B's SDC margins. The floorplan,
+the block's placement, the chip's power straps over it and the routing to
+its pins stay as they are.
 
 Pins and power
 --------------
@@ -70,8 +143,8 @@ The block's static IR drop limit is 3% per rail, measured from its
 TopMetal1 pins. That is the block's own share. At the chip level the drops of
 the package, the chip grid and the block add, so the chip must share out its
 total budget and keep the drop at the block's pins within what remains. The
-block's own drop is estimated at under 0.2% at the average density, which
-the sign-off IR drop run replaces with a measured figure.
+sign-off measured the block's own drop at 0.059% on the workload, in both
+revisions (run 11), with the supplies ideal at the pins.
 
 Clocks and modes
 ----------------
@@ -195,10 +268,11 @@ crosses to ``clk`` and back. ``apb_irq`` is a level, synchronized into
 clearing write. The register map is in the Bentbill-SSW interface
 specification, section Registers.
 
-Estimates
----------
+Power
+-----
 
-Figures marked as estimates in these notes and in the Bentbill-SSW block
-plan, such as the full-load power and the IR drop, rest on the typical
-library and on models that are not yet signed off. Measured figures replace
-them as the sign-off runs of each revision complete.
+On the sign-off's workload at the typical corner the block takes 24.3 mW
+in either revision (run 11). With the block enabled between search windows
+and no samples, the standard cells take 10.6% of their full-load power in
+both revisions (``make idle-power``, run 11). The README gives each
+revision's figures with the run that made them.

@@ -18,3 +18,23 @@ ssw,setup_slack_ns,0.794366
 ssw,synth_cells,59305
 ssw,timed_endpoints,37602
 ssw,wire_length_um,3.17689e+06
+ssw_stepb,bench_crossing_interval_cycles,275
+ssw_stepb,bench_crossings_dropped,0
+ssw_stepb,bench_fit_latency_cycles,113
+ssw_stepb,bench_idle_end_ns,378628
+ssw_stepb,bench_idle_start_ns,356812
+ssw_stepb,bench_mark_to_freq_cycles,12
+ssw_stepb,cell_area_um2,1.03171e+06
+ssw_stepb,core_area_um2,2.11716e+06
+ssw_stepb,die_area_um2,2.181e+06
+ssw_stepb,excepted_endpoints,11348
+ssw_stepb,exceptions,12
+ssw_stepb,hold_slack_ns,0.070619
+ssw_stepb,max_delays_ns,42.2
+ssw_stepb,period_ns,7.2727
+ssw_stepb,power_mw,24.312
+ssw_stepb,setup_slack_ns,0.792794
+ssw_stepb,synth_cells,59305
+ssw_stepb,timed_endpoints,37602
+ssw_stepb,touched_percent,0.663556
+ssw_stepb,wire_length_um,3.17973e+06
