@@ -72,7 +72,49 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - not recorded
      - 0
      - 1,028,600
+   * - 8 paths and transitions of run 7
+     - record only
+     - +0.794
+     - 0
+     - +0.055 at 60 ps
+     - not routed again
+     - not run
+     - 1,028,600
+   * - 9 stepping B ECO, first sign-off
+     - sign-off of ``ssw_stepb``
+     - +0.793
+     - 0
+     - +0.071 at 60 ps
+     - incremental, 0 router violations
+     - 0
+     - 1,031,710
+   * - 10 full DRC deck, both revisions
+     - extra DRC rules
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 and 0 markers
+     - not recorded
+   * - 11 clean checkout, both levels, SIGNOFF PASS
+     - sign-off of both
+     - +0.794, +0.793
+     - 0
+     - +0.075 (40 ps), +0.071 (60 ps)
+     - 0 router violations
+     - 0
+     - 1,028,600 and 1,031,710
+   * - 12 release runs, SIGNOFF PASS
+     - release sign-off of both
+     - +0.794, +0.793
+     - 0
+     - +0.075, +0.071
+     - 0 router violations
+     - 0
+     - 1,028,600 and 1,031,710
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
-extraction). Runs 6 and 7 are the sign-off command's. ``signoff.csv`` holds
-the figures of run 7, written by ``signoff run --record``.
+extraction). Runs 6, 7 and 9 to 12 are the sign-off command's, and run 8
+reads run 7's reports. ``signoff.csv`` holds the figures of the base from
+run 7 (unchanged in run 11) and those of stepping B from run 11, written by
+``signoff run --record``.
