@@ -2,8 +2,15 @@
 
 include tools/tools.mk
 
+# The level: ssw, the base, or ssw_156, the 156.25 MHz grade. Stepping B is
+# an ECO of the base's layout (eco/eco.mk).
+LEVEL ?= ssw
+LEVEL_MK := flow/ssw/levels/$(LEVEL).mk
+include $(LEVEL_MK)
+export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT SRAM_CLOCK_ADVANCE
+
 DESIGN := ssw
-BUILD := build/$(DESIGN)
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 FLOW := flow/$(DESIGN)
@@ -11,7 +18,7 @@ export BUILD_DIR := $(BUILD)
 
 # Sources from design.json; override RTL_FILES to point at other sources
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc
+FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc $(LEVEL_SDC)
 
 .PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures views views-stepb views-all signoff signoff-base signoff-stepb early picture check-floorplan check-floorplan-selftest clean FORCE
 all: place
@@ -37,7 +44,7 @@ endef
 # Synthesis
 $(STAMPS)/1_synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
-	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
+	$(call stamp,$@,$(LEVEL_MK) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 	@mkdir -p $(LOGS) $(BUILD)/1_synth
@@ -53,27 +60,27 @@ synth: $(BUILD)/1_synth.v
 
 # Floorplan stages: die, pins, SRAMs, scan flops, grid
 $(STAMPS)/2_1_floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl,$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl,$(PNR_RUN))
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call run_stage,2_1_floorplan,floorplan)
 
 $(STAMPS)/2_2_pins.sha: $(BUILD)/2_1_floorplan.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
 	$(call run_stage,2_2_pins,pins)
 
 $(STAMPS)/2_3_macros.sha: $(BUILD)/2_2_pins.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/macros.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/macros.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros.sha
 	$(call run_stage,2_3_macros,macros)
 
 $(STAMPS)/2_4_scan_replace.sha: $(BUILD)/2_3_macros.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_4_scan_replace.odb: $(STAMPS)/2_4_scan_replace.sha
 	$(call run_stage,2_4_scan_replace,scan_replace)
 
 $(STAMPS)/2_5_pdn.sha: $(BUILD)/2_4_scan_replace.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn.sha
 	$(call run_stage,2_5_pdn,pdn)
 
@@ -81,13 +88,13 @@ floorplan: $(BUILD)/2_5_pdn.odb
 
 # Placement stages: spread, stitch the chains, legalize
 $(STAMPS)/3_1_global_place.sha: $(BUILD)/2_5_pdn.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sha
 	$(call run_stage,3_1_global_place,global_place)
 	@$(call check_sdc_log,$(LOGS)/3_1_global_place.log) || { echo "3_1_global_place: a constraint matched nothing"; exit 1; }
 
 $(STAMPS)/3_2_scan_stitch.sha: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 	$(call run_stage,3_2_scan_stitch,scan_stitch)
 	@$(call check_sdc_log,$(LOGS)/3_2_scan_stitch.log) || { echo "3_2_scan_stitch: a constraint matched nothing"; exit 1; }
@@ -95,7 +102,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 gpl: $(BUILD)/3_2_scan_stitch.odb
 
 $(STAMPS)/3_3_detail_place.sha: $(BUILD)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sha
 	$(call run_stage,3_3_detail_place,detail_place)
 	@$(call check_sdc_log,$(LOGS)/3_3_detail_place.log) || { echo "3_3_detail_place: a constraint matched nothing"; exit 1; }
@@ -105,7 +112,7 @@ place: $(BUILD)/3_3_detail_place.odb
 
 # Clock tree, with setup and hold repaired at both corners
 $(STAMPS)/4_cts.sha: $(BUILD)/3_3_detail_place.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/cts.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/cts.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha
 	$(call run_stage,4_cts,cts)
 	@$(call check_sdc_log,$(LOGS)/4_cts.log) || { echo "4_cts: a constraint matched nothing"; exit 1; }
@@ -114,12 +121,12 @@ cts: $(BUILD)/4_cts.odb
 
 # Routing stages: global route and antennas, detailed route
 $(STAMPS)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/global_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/global_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sha
 	$(call run_stage,5_1_global_route,global_route)
 
 $(STAMPS)/5_2_detail_route.sha: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/detail_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/detail_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
 	$(call run_stage,5_2_detail_route,detail_route)
 
@@ -127,7 +134,7 @@ route: $(BUILD)/5_2_detail_route.odb
 
 # Fill, supplies and the final database, DEF and netlist
 $(STAMPS)/6_final.sha: $(BUILD)/5_2_detail_route.odb FORCE
-	$(call stamp,$@,$< $(FLOW)/setup.tcl $(FLOW)/final.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/final.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
 	$(call run_stage,6_final,final)
 
@@ -152,11 +159,12 @@ routed-picture: $(BUILD)/6_final.png
 
 # Constraints and taps of the placed design
 early: $(BUILD)/3_3_detail_place.odb
-	$(SIGNOFF) run signoff/ssw.toml --early $(BUILD)/3_3_detail_place.def
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(BUILD)/3_3_detail_place.def
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/3_3_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_detail_place.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW)
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_detail_place.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
+	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF))
 
 # Show the check failing on an SRAM turned the wrong way
 CASE := tests/cases/check_floorplan
@@ -229,10 +237,10 @@ endef
 CAP_FACTORS := slow:1.12 typ:1.00 fast:0.88
 
 views: $(BUILD)/6_final.gds
-	$(call write_views,$(BUILD),)
+	$(call write_views,$(BUILD),$(LEVEL_SDC))
 
 views-stepb: $(ECO_BUILD)/6_final.gds
-	$(call write_views,$(ECO_BUILD),constraints/ssw_stepb.sdc)
+	$(call write_views,$(ECO_BUILD),$(ECO_LEVEL_SDC))
 
 # Both revisions' views, and their abstracts compared
 views-all: views views-stepb
@@ -247,9 +255,10 @@ define own_checks
 	  $(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(1)/6_final.v CHECKS_DIR=build/checks$(2) || status=1; \
 	  $(MAKE) --no-print-directory measures FINAL_DEF=$(1)/6_final.def FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def \
 	    MEASURES_DIR=build/measures$(2) || status=1; \
-	  python3 scripts/check_floorplan.py --def $(1)/6_final.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) || status=1; \
+	  python3 scripts/check_floorplan.py --def $(1)/6_final.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
+	    $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) || status=1; \
 	  $(MAKE) --no-print-directory equiv-gpl EQUIV_FLOW=$(1)/6_final.odb EQUIV_NETLIST=$(1)/6_final.v \
-	    EQUIV_DIR=build/equiv$(2) || status=1
+	    EQUIV_SYNTH_NETLIST=$(BUILD)/1_synth.v EQUIV_DIR=build/equiv$(2) || status=1
 endef
 
 # Whole sign-off of both revisions with their figures recorded, and the

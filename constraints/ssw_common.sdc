@@ -17,10 +17,12 @@ set_load 0.02 [all_outputs]
 set_max_transition 1.2 [current_design]
 
 # The APB request and acknowledge levels cross through two-flop synchronizers, and address, data and
-# status are held stable by that handshake. Bound each crossing to one core period so the held words
-# settle before the synchronized level is seen, and drop hold because the edges never line up.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# status are held stable by that handshake. Bound each crossing to one mission-mode core period,
+# rounded down to 0.1 ns, so the held words settle before the synchronized level is seen, and drop
+# hold because the edges never line up. Shift mode keeps the same bound.
+set crossing_bound [expr {floor($::env(CLK_PERIOD) * 10) / 10}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Hold across the asynchronous clocks has no meaning, the setup bounds above stay.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,7 +1,8 @@
 # Bentbill-SSW functional mode
 
-# Clocks
-create_clock -name clk -period 7.2727 [get_ports clk]
+# Clocks, the core clock's period set by the level
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # Scan and reset bypass are off in mission mode.
@@ -41,12 +42,13 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
-# Scan ports, 20% of the period of their chain's clock
+# Scan ports, 20% of the period of their chain's clock, to the picosecond
+set scan_budget [format %.3f [expr {0.2 * $clk_period}]]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en test_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock -max 1.455 $core_scan_inputs
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 1.455 $core_scan_outputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 set_input_delay {*}$apb_clock -max 4.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]

@@ -3,10 +3,12 @@
 # Keep the including Makefile's default goal
 eco_default_goal := $(.DEFAULT_GOAL)
 
+BASE_BUILD := build/ssw
 ECO_BUILD := build/ssw_stepb
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_SDC := $(FUNC_SDC) constraints/ssw_stepb.sdc
+ECO_LEVEL_SDC := constraints/ssw_correlated.sdc
+ECO_SDC := $(FUNC_SDC) $(ECO_LEVEL_SDC)
 ECO_COMMON := flow/ssw/setup.tcl eco/setup.tcl $(ECO_SDC) $(PNR_SETTINGS)
 
 .PHONY: eco eco-repair eco-route eco-final eco-picture eco-report eco-report-selftest
@@ -16,7 +18,7 @@ define eco_stage
 	@mkdir -p $(ECO_LOGS)
 	@echo "== $(1)"
 	@start=$$(date +%s); \
-	  BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BUILD) $(PNR_RUN) -log $(ECO_LOGS)/$(1).log eco/$(2).tcl > /dev/null \
+	  BUILD_DIR=$(ECO_BUILD) BASE_BUILD_DIR=$(BASE_BUILD) LEVEL_SDC=$(ECO_LEVEL_SDC) $(PNR_RUN) -log $(ECO_LOGS)/$(1).log eco/$(2).tcl > /dev/null \
 	    || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }; \
 	  grep -E '^(eco|timing):|^tns' $(ECO_LOGS)/$(1).log || true; \
 	  echo "== $(1) done in $$(( $$(date +%s) - start )) s"
@@ -24,7 +26,7 @@ define eco_stage
 endef
 
 # Repair transition and hold, and legalize around the base's cells
-$(ECO_STAMPS)/7_1_repair.sha: $(BUILD)/6_final.odb FORCE
+$(ECO_STAMPS)/7_1_repair.sha: $(BASE_BUILD)/6_final.odb FORCE
 	$(call stamp,$@,$< $(ECO_COMMON) eco/repair.tcl,$(PNR_RUN))
 $(ECO_BUILD)/7_1_repair.odb: $(ECO_STAMPS)/7_1_repair.sha
 	$(call eco_stage,7_1_repair,repair)
@@ -69,7 +71,7 @@ eco-picture: $(ECO_BUILD)/6_final.png
 
 # Instances that the ECO added, resized and moved, and its hold cells
 eco-report: $(ECO_BUILD)/6_final.def
-	python3 -B scripts/eco_report.py --base $(BUILD)/6_final.def --eco $(ECO_BUILD)/6_final.def \
+	python3 -B scripts/eco_report.py --base $(BASE_BUILD)/6_final.def --eco $(ECO_BUILD)/6_final.def \
 	  --out $(ECO_BUILD)/eco_report.txt
 
 # Show the report failing on an ECO that touched too many instances

@@ -12,8 +12,7 @@ proc load_eco {dir stage} {
   load_corners $stage
   set build_dir $eco_dir
   set ::clock_tree_built 1
-  read_sdc constraints/ssw_func.sdc
-  read_sdc constraints/ssw_stepb.sdc
+  read_constraints
   set_propagated_clock [all_clocks]
 }
 

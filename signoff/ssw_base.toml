@@ -10,7 +10,9 @@ max_slew_ns = 1.2              # base revision; stepping B sets 0.8
 [[mode]]
 name = "func"
 sdc = ["constraints/ssw_func.sdc"]
+vars = { CLK_PERIOD = "7.2727" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ssw_shift.sdc"]
+vars = { CLK_PERIOD = "7.2727" }

@@ -16,11 +16,13 @@ uncertainty_ns = [0.06, 0.22]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ssw_func.sdc", "constraints/ssw_stepb.sdc"]
+sdc = ["constraints/ssw_func.sdc", "constraints/ssw_correlated.sdc"]
+vars = { CLK_PERIOD = "7.2727" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ssw_shift.sdc", "constraints/ssw_stepb.sdc"]
+sdc = ["constraints/ssw_shift.sdc", "constraints/ssw_correlated.sdc"]
+vars = { CLK_PERIOD = "7.2727" }
 
 # The ECO starts from the base's signed-off routed database
 [frozen]

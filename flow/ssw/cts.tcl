@@ -2,7 +2,7 @@
 
 source flow/ssw/setup.tcl
 load_corners 3_3_detail_place
-read_sdc constraints/ssw_func.sdc
+read_constraints
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
 set block [ord::get_db_block]
@@ -68,10 +68,20 @@ proc capture_clocks {net} {
   return $clocks
 }
 
+# Find the instance that drives a net
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+
 # Hang each SRAM clock pin on the tree beside the leaf of its read data
 # registers, the least loaded one, so that it is balanced to the registers at
-# its pins. A driver of its own, halfway to the pin, takes the SRAM's load, and
-# a weak driver above it is sized up to carry that driver.
+# its pins. The level can take the pin up the tree through buffers, to clock
+# the SRAM ahead of those registers. A driver of its own, halfway to the pin,
+# takes the SRAM's load, and a weak driver above it is sized up to carry that
+# driver.
 foreach sram $srams {
   set leaves {}
   foreach data_pin [$sram getITerms] {
@@ -93,17 +103,22 @@ foreach sram $srams {
     if {[$term isOutputSignal]} { set leaf_driver [$term getInst] }
   }
   set strong_master [regsub {_[0-9]+$} [[$leaf_driver getMaster] getName] _8]
+  set source_net [[$leaf_driver findITerm A] getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_ADVANCE)} {incr level} {
+    set upstream [net_driver $source_net]
+    if {$upstream eq "" || ![string match sg13g2_buf_* [[$upstream getMaster] getName]]} {
+      error "[$sram getName]: no clock buffer $level levels above [$leaf_driver getName]"
+    }
+    set source_net [[$upstream findITerm A] getNet]
+  }
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $strong_master] "[$sram getName]_clock_driver"]
   set sram_clock [odb::dbNet_create $block "[$sram getName]_clock"]
   foreach term [$driver getITerms] {
-    if {[$term isInputSignal]} { $term connect [[$leaf_driver findITerm A] getNet] }
+    if {[$term isInputSignal]} { $term connect $source_net }
     if {[$term isOutputSignal]} { $term connect $sram_clock }
   }
   [$sram findITerm A_CLK] connect $sram_clock
-  set parent_driver ""
-  foreach term [[[$leaf_driver findITerm A] getNet] getITerms] {
-    if {[$term isOutputSignal]} { set parent_driver [$term getInst] }
-  }
+  set parent_driver [net_driver $source_net]
   set parent_master [[$parent_driver getMaster] getName]
   if {[regexp {^sg13g2_(inv|buf)_[12]$} $parent_master]} {
     replace_cell [$parent_driver getName] [regsub {_[0-9]+$} $parent_master _4]
@@ -118,14 +133,14 @@ foreach sram $srams {
   lassign [$parent_driver getLocation] parent_x parent_y
   $driver setLocation [expr {([$pin_box xMin] + $parent_x) / 2}] [expr {($pin_y + $parent_y) / 2}]
   $driver setPlacementStatus PLACED
-  puts "cts: [$sram getName] clock from $strong_master beside [$leaf_driver getName], which clocks its read data registers"
+  puts "cts: [$sram getName] clock from $strong_master on [$source_net getName], $::env(SRAM_CLOCK_ADVANCE) levels above [$leaf_driver getName], which clocks its read data registers"
 }
 detailed_placement
 global_connect
 
 # Time the built tree with the port budgets that follow it
 set ::clock_tree_built 1
-read_sdc constraints/ssw_func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -corner slow

@@ -2,7 +2,7 @@
 
 source flow/ssw/setup.tcl
 load_stage 3_2_scan_stitch
-read_sdc constraints/ssw_func.sdc
+read_constraints
 set_routing_layers -signal $routing_layers -clock $routing_layers
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@
 source flow/ssw/setup.tcl
 load_corners 5_2_detail_route
 set ::clock_tree_built 1
-read_sdc constraints/ssw_func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 
 # Fill the empty sites with plain fill cells. Decap cells are left out, since

@@ -19,13 +19,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive a 3:2 core at 54% utilization
+# Derive a 3:2 core at 54% utilization, unless the level gives the die
+# height, with three rows of margin at each side
 set utilization 0.54
 set aspect 1.5
 set row_height 3.78
 set site_width 0.48
 set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set core_rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+if {$::env(FLOORPLAN_DIE_HEIGHT) ne ""} {
+  set core_rows [expr {round($::env(FLOORPLAN_DIE_HEIGHT) / $row_height) - 6}]
+} else {
+  set core_rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+}
 set core_height [expr {$core_rows * $row_height}]
 
 # Keep a margin of whole rows and sites for the pins, then make the die 3:2

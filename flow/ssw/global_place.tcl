@@ -2,7 +2,7 @@
 
 source flow/ssw/setup.tcl
 load_stage 2_5_pdn
-read_sdc constraints/ssw_func.sdc
+read_constraints
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # Drop the buffers that synthesis put in, since timing-driven placement

@@ -3,7 +3,7 @@
 source flow/ssw/setup.tcl
 load_corners 4_cts
 set ::clock_tree_built 1
-read_sdc constraints/ssw_func.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing_layers -clock $routing_layers
 

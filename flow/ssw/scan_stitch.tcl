@@ -125,7 +125,7 @@ global_connect
 puts "scan: [remove_unloaded] unloaded buffers and tie cells removed"
 
 # Fail on any endpoint, input or clock that the constraints leave open
-read_sdc constraints/ssw_func.sdc
+read_constraints
 with_output_to_variable findings {check_setup -verbose}
 if {$findings ne ""} {
   puts $findings

@@ -42,6 +42,14 @@ proc load_corners {stage} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Read the mission-mode constraints, then the level's own margins
+proc read_constraints {} {
+  read_sdc constraints/ssw_func.sdc
+  foreach file $::env(LEVEL_SDC) {
+    read_sdc $file
+  }
+}
+
 # Apply the router's own settings, which live with the tool commands
 proc router_settings {} {
   if {[info exists ::env(PNR_SETTINGS)]} { source $::env(PNR_SETTINGS) }

@@ -1,0 +1,11 @@
+# 156.25 MHz grade of ssw
+
+CLK_PERIOD := 6.4
+LEVEL_SDC := constraints/ssw_correlated.sdc
+
+# Take the base's die, so that the grade drops into the base's place
+FLOORPLAN_DIE_HEIGHT := 1205.82
+FLOORPLAN_BASE_DEF := build/ssw/6_final.def
+
+# Clock each SRAM one tree level ahead of the registers at its pins
+SRAM_CLOCK_ADVANCE := 1
