@@ -233,14 +233,49 @@ E6
    the record writer reads it only with ``point_valid`` high.
 
 E7
-   The prefetch tag only decides whether the position correction had
-   returned when a record opened. The correction is in ``pc_odd`` four
-   cycles after the window's opening word, and the first point of a window
-   leaves the demodulator seven cycles after it at the earliest, as an
-   instrumented copy of the RTL showed over every run. With the tag stuck,
-   an odd record still takes ``pc_odd`` when it opens, which is the value
-   the design stores, and the later update never fires. Only the writer's
-   clock enable stays high while the record is open.
+   The prefetch tag (``pc_odd_spiral``) only decides whether the position
+   correction had returned when a record opened. Count clock edges from the
+   one that registers the window's opening word for the demodulator, with
+   ``word_opens`` and ``word_inside`` set. The prefetch has the first claim
+   on the odd table, and ``word_opens`` and each of its stages keep the loop
+   clock running, so it takes four edges for every input. Edge 1 loads
+   ``tab_odd_req``, ``read_issued`` and the tag, edge 2 the macro read and
+   ``read_macro``, edge 3 the wrapper's ``rdata`` and ``read_ready``, and
+   edge 4 ``table_word``, which drives ``pc_odd``.
+
+   The opening word is the window's first word with ``word_inside`` set, so
+   every point of the window comes from it or from a later word. That word
+   reaches ``nco_flags``, ``phase_flags``, ``product_flags`` and
+   ``lane_flags`` at edges 1 to 4. Its integral is dumped only when the first
+   word of the next interval is in ``lane_flags``, at edge 5 at the earliest.
+   The point then passes ``order_valid`` and ``magnitude_valid`` and sets
+   ``point_valid`` at edge 8, and the record opens at edge 9 at the earliest,
+   five edges after ``pc_odd`` was loaded. Each stage is one register with no
+   bypass, and a stopped demodulator clock can only delay it. When a record
+   opens, the tag therefore holds the record's spiral, or that of a later odd
+   window that has opened meanwhile. While ``CTRL.enable`` stays set, the tag
+   cannot come back to the record's spiral for another 512 windows, and the
+   record ends with its own window long before that.
+
+   Clearing and setting ``CTRL.enable`` again is the other case, because
+   points of the old run can still open an odd record after the enable rises.
+   Let edge c load the closing word of that record's window. The record ends
+   at edge c + 8 at the latest, when the window end reaches the writer, and
+   the tag can only come back to the record's spiral through a window of the
+   new run. The bridge takes a new request only after the response to the
+   last one, so two register writes take effect at least three cycles apart
+   and the enable stays clear for three cycles or more. If the tag left the
+   spiral in the old run, a later odd window opened at word c + 2 at the
+   earliest, the window unit restarts at edge c + 6 or later, and spiral 1 of
+   the new run sets the tag three edges after the restart. Otherwise the tag
+   left through spiral 1 of the new run, which restarts at edge c + 3 or
+   later, and comes back through spiral 3 or a later one, at least six edges
+   after the restart. Either way it comes back at edge c + 9 at the earliest.
+
+   The design's later update of the correction therefore never fires. With
+   the tag stuck, an odd record still takes ``pc_odd`` when it opens, which
+   is the value the design stores. Only the writer's clock enable stays high
+   while the record is open.
 
 Results
 -------
@@ -273,5 +308,12 @@ In both draws the survivors are exactly the mutants argued above (0/24,
 sign-off command proved three mutants over all modules and four in
 control logic equivalent, and replaced them. The bars are 26 of 30 over all
 modules and 14 of 20 in control logic. Before these checks were added,
-coverage stood at 98.8% of lines and 97.6% of branches. The netlist
-simulations of the sign-off command were not run with this testbench.
+coverage stood at 98.8% of lines and 97.6% of branches.
+
+This testbench is the one in commit a30d5ca. The whole sign-off of both
+revisions ran from a clean checkout of that commit (run 11), and again as
+release runs on the same layouts (run 12). Both runs gave SIGNOFF PASS at
+both levels. Their records quote only the verdict lines, and every check
+that those lines mark as not applicable is one of lock, frozen, rebuilt,
+levels, faults and record. The records give no line or figure of the netlist
+simulation check itself.
