@@ -7,7 +7,7 @@ include tools/tools.mk
 LEVEL ?= ssw
 LEVEL_MK := flow/ssw/levels/$(LEVEL).mk
 include $(LEVEL_MK)
-export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT SRAM_CLOCK_ADVANCE
+export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT PINS_BASE_DEF SRAM_CLOCK_ADVANCE
 
 DESIGN := ssw
 BUILD := build/$(LEVEL)
@@ -37,7 +37,7 @@ define run_stage
 	@echo "== $(1)"
 	@start=$$(date +%s); \
 	  $(PNR_RUN) -log $(LOGS)/$(1).log $(FLOW)/$(2).tcl > /dev/null || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
-	  grep -E '^(floorplan|pdn|macros|scan|timing):|^worst slack|^tns' $(LOGS)/$(1).log || true; \
+	  grep -E '^(floorplan|pins|pdn|macros|scan|timing):|^worst slack|^tns' $(LOGS)/$(1).log || true; \
 	  echo "== $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -64,8 +64,8 @@ $(STAMPS)/2_1_floorplan.sha: $(BUILD)/1_synth.v FORCE
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call run_stage,2_1_floorplan,floorplan)
 
-$(STAMPS)/2_2_pins.sha: $(BUILD)/2_1_floorplan.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
+$(STAMPS)/2_2_pins.sha: $(BUILD)/2_1_floorplan.odb $(PINS_BASE_DEF) FORCE
+	$(call stamp,$@,$(LEVEL_MK) $< $(PINS_BASE_DEF) $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
 	$(call run_stage,2_2_pins,pins)
 
@@ -85,6 +85,12 @@ $(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn.sha
 	$(call run_stage,2_5_pdn,pdn)
 
 floorplan: $(BUILD)/2_5_pdn.odb
+
+# The base's layout, which a level that keeps its pins and outline reads
+ifneq ($(LEVEL),ssw)
+build/ssw/%.def: FORCE
+	@$(MAKE) --no-print-directory LEVEL=ssw build/ssw/$*.odb
+endif
 
 # Placement stages: spread, stitch the chains, legalize
 $(STAMPS)/3_1_global_place.sha: $(BUILD)/2_5_pdn.odb FORCE
@@ -166,7 +172,8 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_detail_place.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
 	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF))
 
-# Show the check failing on an SRAM turned the wrong way
+# Show the check failing on an SRAM turned the wrong way, and on a pin moved
+# from the base's place
 CASE := tests/cases/check_floorplan
 check-floorplan-selftest:
 	@mkdir -p $(LOGS)
@@ -177,6 +184,14 @@ check-floorplan-selftest:
 	    echo "check-floorplan-selftest: the turned SRAM was caught"; \
 	  else \
 	    echo "check-floorplan-selftest: the turned SRAM was not caught (exit $$status)"; exit 1; \
+	  fi
+	@python3 scripts/check_floorplan.py --def $(CASE)/moved_pin.def --floorplan $(CASE)/moved_pin.def \
+	  --flow $(FLOW) --lef $(CASE)/logic_area.lef --base $(CASE)/flipped_sram.def > $(LOGS)/check_floorplan_base_selftest.log; \
+	  status=$$?; cat $(LOGS)/check_floorplan_base_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS  base pins: .*scan_out\[3\]' $(LOGS)/check_floorplan_base_selftest.log; then \
+	    echo "check-floorplan-selftest: the moved pin was caught"; \
+	  else \
+	    echo "check-floorplan-selftest: the moved pin was not caught (exit $$status)"; exit 1; \
 	  fi
 
 # Placement picture

@@ -9,6 +9,7 @@ from pathlib import Path
 
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
+GRADE_UTILIZATION = 0.60
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -65,7 +66,7 @@ def read_lef(paths):
 
 def read_def(path):
     text = Path(path).read_text()
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "ports": {}, "blockages": [], "nets": {}, "rows": []}
     match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not match:
         raise CheckError(f"{path}: no UNITS line")
@@ -116,6 +117,17 @@ def read_def(path):
         direction = re.search(r"\+ DIRECTION (\S+)", rest)
         design["pins"][name] = (layers, location, direction.group(1) if direction else None)
 
+        # Keep every port's shapes and placement for the comparison with a base
+        ports = []
+        for port in rest.split("+ PORT")[1:] or [rest]:
+            shapes = re.findall(r"\+ LAYER (\S+)[^()]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            shapes = sorted((layer, tuple(int(value) / scale for value in box)) for layer, *box in shapes)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if place:
+                place = (int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3))
+            ports.append((tuple(shapes), place))
+        design["ports"][name] = ports
+
     count, statements = section("BLOCKAGES")
     for statement in statements:
         match = re.match(r"- PLACEMENT (\+ SOFT )?.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
@@ -137,10 +149,10 @@ def read_def(path):
     return design
 
 
-def read_settings(flow):
+def read_settings(flow, keys):
     settings = {}
     floorplan = (flow / "floorplan.tcl").read_text()
-    for key in ("utilization", "aspect"):
+    for key in keys:
         match = re.search(rf"^set {key} ([0-9.]+)", floorplan, re.M)
         if not match:
             raise CheckError(f"{flow / 'floorplan.tcl'}: no 'set {key}'")
@@ -158,7 +170,7 @@ def read_settings(flow):
     return settings
 
 
-def check_floorplan(report, floorplan, sizes, settings):
+def check_floorplan(report, floorplan, sizes, settings, bound=None):
     print("checking the floorplan", flush=True)
     if not floorplan["rows"]:
         raise CheckError("the floorplan DEF has no rows")
@@ -172,10 +184,15 @@ def check_floorplan(report, floorplan, sizes, settings):
         width, height = sizes[master]
         area += width * height
     utilization = area / core_area
-    report.check("utilization setting", settings["utilization"] == UTILIZATION,
-                 f"floorplan.tcl asks {settings['utilization']:.2f}, target {UTILIZATION:.2f}")
-    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * utilization:.2f}% of a {core_area:.0f} um2 core")
+    if bound is None:
+        report.check("utilization setting", settings["utilization"] == UTILIZATION,
+                     f"floorplan.tcl asks {settings['utilization']:.2f}, target {UTILIZATION:.2f}")
+        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{100 * utilization:.2f}% of a {core_area:.0f} um2 core")
+    else:
+        report.check("utilization bound", utilization <= bound,
+                     f"{100 * utilization:.2f}% of a {core_area:.0f} um2 core, at most {100 * bound:.2f}% "
+                     f"(in the base's die this bound replaces the {UTILIZATION:.2f} setting and target)")
     die = floorplan["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report.check("aspect setting", settings["aspect"] == ASPECT,
@@ -183,6 +200,98 @@ def check_floorplan(report, floorplan, sizes, settings):
     report.check("die aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                  f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.4f}")
     return core
+
+
+def describe_die(die):
+    return f"({die[0]:.3f}, {die[1]:.3f}) to ({die[2]:.3f}, {die[3]:.3f}) um"
+
+
+def describe_port_difference(name, ports, base_ports):
+    places = [place for _, place in ports]
+    base_places = [place for _, place in base_ports]
+    if None in places or len(places) != len(base_places):
+        return f"{name} has {len(places)} ports, {places.count(None)} unplaced, base {len(base_places)}"
+    if [place[:2] for place in places] != [place[:2] for place in base_places]:
+        x, y, _ = places[0]
+        base_x, base_y, _ = base_places[0]
+        return f"{name} at ({x:.3f}, {y:.3f}) um, base ({base_x:.3f}, {base_y:.3f})"
+    if [place[2] for place in places] != [place[2] for place in base_places]:
+        return f"{name} turned {places[0][2]}, base {base_places[0][2]}"
+    layers = [layer for shapes, _ in ports for layer, _ in shapes]
+    base_layers = [layer for shapes, _ in base_ports for layer, _ in shapes]
+    if layers != base_layers:
+        return f"{name} on {' '.join(layers) or 'no layer'}, base {' '.join(base_layers)}"
+    if ports != base_ports:
+        return f"{name} shape differs from the base's"
+    return None
+
+
+def srams_of(design):
+    return {name: location for name, (master, location) in design["components"].items() if master == SRAM_MASTER}
+
+
+def read_base(path):
+    base = read_def(path)
+    if not base["pins"]:
+        raise CheckError(f"{path}: no signal pins to compare")
+    unplaced = [name for name, ports in base["ports"].items() if any(place is None for _, place in ports)]
+    if unplaced:
+        raise CheckError(f"{path}: {len(unplaced)} pins unplaced, {unplaced[0]} first")
+    base_srams = srams_of(base)
+    if not base_srams:
+        raise CheckError(f"{path}: no {SRAM_MASTER} to compare")
+    unplaced = [name for name, location in base_srams.items() if location is None]
+    if unplaced:
+        raise CheckError(f"{path}: {unplaced[0]} is not placed")
+    return base
+
+
+def check_base(report, design, floorplan, base):
+    print("checking against the base", flush=True)
+    base_srams = srams_of(base)
+
+    # Compare the die of both stages
+    stages = (("placed", design["die"]), ("floorplan", floorplan["die"]))
+    differ = [f"{stage} {describe_die(die)}" for stage, die in stages if die != base["die"]]
+    report.check("die area", not differ, f"{describe_die(design['die'])}, the same as the base"
+                 if not differ else f"{', '.join(differ)}, base {describe_die(base['die'])}")
+
+    # Compare the signal pins by name
+    missing = sorted(set(base["pins"]) - set(design["pins"]))
+    extra = sorted(set(design["pins"]) - set(base["pins"]))
+    detail = [f"{len(missing)} missing ({', '.join(missing[:5])})"] if missing else []
+    detail += [f"{len(extra)} not in the base ({', '.join(extra[:5])})"] if extra else []
+    report.check("base pin names", not detail, f"{len(base['pins'])} in each" if not detail else "; ".join(detail))
+    common = sorted(set(base["pins"]) & set(design["pins"]))
+    differences = []
+    for name in common:
+        direction = design["pins"][name][2]
+        base_direction = base["pins"][name][2]
+        if direction != base_direction:
+            differences.append(f"{name} {direction}, base {base_direction}")
+            continue
+        difference = describe_port_difference(name, design["ports"][name], base["ports"][name])
+        if difference:
+            differences.append(difference)
+    report.check("base pins", bool(common) and not differences,
+                 f"{len(common)} signal pins compared, same place, layers and direction" if not differences
+                 else f"{len(differences)} of {len(common)} differ: {'; '.join(differences[:5])}")
+
+    # Compare the SRAM places by instance name
+    differences = []
+    for name, location in sorted(base_srams.items()):
+        master, placed = design["components"].get(name, (None, None))
+        if master != SRAM_MASTER:
+            differences.append(f"{name} not found")
+        elif placed is None:
+            differences.append(f"{name} unplaced")
+        elif placed[1:] != location[1:]:
+            differences.append(f"{name} at ({placed[1]:.3f}, {placed[2]:.3f}) {placed[3]}, "
+                               f"base ({location[1]:.3f}, {location[2]:.3f}) {location[3]}")
+    differences += [f"{name} not in the base" for name in sorted(set(srams_of(design)) - set(base_srams))]
+    report.check("base SRAMs", not differences,
+                 f"{len(base_srams)} compared, same name, place and orientation" if not differences
+                 else "; ".join(differences[:5]))
 
 
 def check_srams(report, design, sizes, core):
@@ -318,43 +427,57 @@ def check_chains(report, design, directions):
             return clock_root(net_of.get((instance, "CLK")), depth + 1)
         return None
 
-    def next_flops(net, depth=0):
+    # Follow buffers, and inverters in pairs, which timing repair puts on a
+    # flop's output to split its scan load from its logic load
+    def next_flops(net, depth=0, inverted=False):
         found = []
         for instance, pin in readers.get(net, []):
             master = components[instance][0]
             if pin == "SCD":
-                found.append(instance)
+                if not inverted:
+                    found.append(instance)
             elif re.match(r"sg13g2_(buf|dlygate)", master) and depth < 16:
                 output = net_of.get((instance, "X"))
                 if output:
-                    found += next_flops(output, depth + 1)
+                    found += next_flops(output, depth + 1, inverted)
+            elif re.match(r"sg13g2_inv_", master) and depth < 16:
+                output = net_of.get((instance, "Y"))
+                if output:
+                    found += next_flops(output, depth + 1, not inverted)
         return found
 
-    def from_scan_en(net, depth=0):
+    def from_scan_en(net, depth=0, inverted=False):
         driver = drivers.get(net)
         if driver is None or depth > 64:
             return False
         instance, pin = driver
         if instance == "PIN":
-            return pin == "scan_en"
-        if re.match(r"sg13g2_(buf|dlygate)", components[instance][0]):
-            return from_scan_en(net_of.get((instance, "A")), depth + 1)
+            return pin == "scan_en" and not inverted
+        master = components[instance][0]
+        if re.match(r"sg13g2_(buf|dlygate)", master):
+            return from_scan_en(net_of.get((instance, "A")), depth + 1, inverted)
+        if re.match(r"sg13g2_inv_", master):
+            return from_scan_en(net_of.get((instance, "A")), depth + 1, not inverted)
         return False
 
-    def reaches_port(net, port, depth=0):
+    def reaches_port(net, port, depth=0, inverted=False):
         for instance, pin in design["nets"].get(net, []):
             if instance == "PIN" and pin == port:
-                return True
+                return not inverted
             master = components.get(instance, (None,))[0]
             if master and re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A" and depth < 16:
                 output = net_of.get((instance, "X"))
-                if output and reaches_port(output, port, depth + 1):
+                if output and reaches_port(output, port, depth + 1, inverted):
+                    return True
+            if master and re.match(r"sg13g2_inv_", master) and pin == "A" and depth < 16:
+                output = net_of.get((instance, "Y"))
+                if output and reaches_port(output, port, depth + 1, not inverted):
                     return True
             # Pass the scan_out gate, whose other input is scan_en
             if master and re.match(r"sg13g2_and2_", master) and pin in ("A", "B") and depth < 16:
                 other = net_of.get((instance, "B" if pin == "A" else "A"))
                 output = net_of.get((instance, "X"))
-                if output and from_scan_en(other) and reaches_port(output, port, depth + 1):
+                if output and from_scan_en(other) and reaches_port(output, port, depth + 1, inverted):
                     return True
         return False
 
@@ -400,7 +523,17 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage, before any cell is added")
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--base", help="layout DEF of the base, whose die, pins and SRAM places must be kept")
+    parser.add_argument("--max-utilization", type=float,
+                        help=f"utilization bound at the floorplan with --base, default {GRADE_UTILIZATION:.2f}")
     arguments = parser.parse_args()
+    if arguments.max_utilization is not None and arguments.base is None:
+        parser.error("--max-utilization applies only with --base")
+    bound = None
+    if arguments.base is not None:
+        bound = GRADE_UTILIZATION if arguments.max_utilization is None else arguments.max_utilization
+        if not 0 < bound <= 1:
+            parser.error("--max-utilization must be above 0 and at most 1")
 
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     lefs = [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", kit / f"sg13g2_sram/lef/{SRAM_MASTER}.lef"]
@@ -408,10 +541,18 @@ def main():
     try:
         print(f"reading {arguments.floorplan} and {arguments.placed}", flush=True)
         sizes, directions = read_lef(lefs + [Path(path) for path in arguments.lef])
-        settings = read_settings(Path(arguments.flow))
+        # Skip the utilization setting, which the base's die overrides
+        keys = ("utilization", "aspect") if bound is None else ("aspect",)
+        settings = read_settings(Path(arguments.flow), keys)
         floorplan = read_def(arguments.floorplan)
         design = read_def(arguments.placed)
-        core = check_floorplan(report, floorplan, sizes, settings)
+        base = None
+        if bound is not None:
+            print(f"reading the base {arguments.base}", flush=True)
+            base = read_base(arguments.base)
+        core = check_floorplan(report, floorplan, sizes, settings, bound)
+        if base is not None:
+            check_base(report, design, floorplan, base)
         placed = check_srams(report, design, sizes, core)
         check_blockages(report, design, sizes, placed)
         check_pins(report, design, placed, settings)

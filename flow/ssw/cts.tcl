@@ -104,12 +104,17 @@ foreach sram $srams {
   }
   set strong_master [regsub {_[0-9]+$} [[$leaf_driver getMaster] getName] _8]
   set source_net [[$leaf_driver findITerm A] getNet]
+  set inverted [string match sg13g2_inv_* [[$leaf_driver getMaster] getName]]
   for {set level 0} {$level < $::env(SRAM_CLOCK_ADVANCE)} {incr level} {
     set upstream [net_driver $source_net]
-    if {$upstream eq "" || ![string match sg13g2_buf_* [[$upstream getMaster] getName]]} {
-      error "[$sram getName]: no clock buffer $level levels above [$leaf_driver getName]"
+    if {$upstream eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$upstream getMaster] getName]]} {
+      error "[$sram getName]: no clock buffer or inverter $level levels above [$leaf_driver getName]"
     }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$upstream getMaster] getName]]}]
     set source_net [[$upstream findITerm A] getNet]
+  }
+  if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
+    set strong_master [expr {$inverted ? "sg13g2_inv_8" : "sg13g2_buf_8"}]
   }
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $strong_master] "[$sram getName]_clock_driver"]
   set sram_clock [odb::dbNet_create $block "[$sram getName]_clock"]

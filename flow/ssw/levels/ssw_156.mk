@@ -5,6 +5,7 @@ LEVEL_SDC := constraints/ssw_correlated.sdc
 
 # Take the base's die, so that the grade drops into the base's place
 FLOORPLAN_DIE_HEIGHT := 1205.82
+PINS_BASE_DEF := build/ssw/2_2_pins.def
 FLOORPLAN_BASE_DEF := build/ssw/6_final.def
 
 # Clock each SRAM one tree level ahead of the registers at its pins
