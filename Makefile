@@ -20,7 +20,7 @@ export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc $(LEVEL_SDC)
 
-.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures views views-stepb views-all signoff signoff-base signoff-stepb early picture check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade early picture check-floorplan check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
@@ -276,7 +276,7 @@ define own_checks
 	    EQUIV_SYNTH_NETLIST=$(BUILD)/1_synth.v EQUIV_DIR=build/equiv$(2) || status=1
 endef
 
-# Whole sign-off of both revisions with their figures recorded, and the
+# Whole sign-off of the three levels with their figures recorded, and the
 # project's own checks of each. Every check runs, and the target fails if
 # any of them did.
 SIGNOFF_JOBS := 8
@@ -285,6 +285,7 @@ signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-base || status=1; \
 	  $(MAKE) --no-print-directory signoff-stepb || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=ssw_156 signoff-grade || status=1; \
 	  exit $$status
 
 signoff-base: $(BUILD)/6_final.gds
@@ -303,10 +304,28 @@ signoff-stepb: $(ECO_BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(DESIGN)_stepb RECORDS_DIR=build/records_stepb || status=1; \
 	  exit $$status
 
+# The 156.25 MHz grade in the base's place: its SRAMs and grid against the
+# base's, its views and abstract against the base's
+signoff-grade: $(BUILD)/6_final.gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/$(LEVEL).toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) || status=1; \
+	  $(call own_checks,$(BUILD),_$(LEVEL)); \
+	  $(MAKE) --no-print-directory check-frozen-layout BASE_DEF=build/ssw/6_final.def ECO_DEF=$(BUILD)/6_final.def || status=1; \
+	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(LEVEL) RECORDS_DIR=build/records_$(LEVEL) || status=1; \
+	  $(MAKE) --no-print-directory views-grade || status=1; \
+	  exit $$status
+
+# The grade's views, and its abstract against the base's
+views-grade:
+	$(MAKE) --no-print-directory LEVEL=ssw views
+	$(MAKE) --no-print-directory LEVEL=ssw_156 views
+	$(MAKE) --no-print-directory compare-lef LEF_A=build/ssw/views/ssw.lef LEF_B=build/ssw_156/views/ssw.lef
+
 # Checks of every landing: sign-off's source checks, the flow through
 # placement, the proof of its netlist, its early sign-off and floorplan
 # check, then the stepping B ECO on the routed base with its layout checks,
-# and the self-tests of the stepping B checks
+# the self-tests of the stepping B checks, and the grade through placement
+# with its proof, early sign-off and floorplan check against the base
 ci:
 	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) --no-print-directory place
@@ -316,6 +335,10 @@ ci:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory check-frozen-layout eco-report
 	$(MAKE) --no-print-directory check-frozen-layout-selftest compare-lef-selftest eco-report-selftest path-record-selftest
+	$(MAKE) --no-print-directory LEVEL=ssw_156 place
+	$(MAKE) --no-print-directory LEVEL=ssw_156 equiv-gpl EQUIV_FLOW=build/ssw_156/3_3_detail_place.odb \
+	  EQUIV_NETLIST=build/ssw_156/3_3_detail_place.v EQUIV_SYNTH_NETLIST=build/ssw_156/1_synth.v EQUIV_DIR=build/equiv_ssw_156
+	$(MAKE) --no-print-directory LEVEL=ssw_156 early check-floorplan
 
 # Project checks of the placed design
 include scripts/checks.mk

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--sta", required=True, help="OpenROAD command, to which the script is added")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--period-ns", help="core clock period of both simulations, else the testbench's own")
     parser.add_argument("--busy-first", type=int, default=10, help="position result that opens the full-load window")
     parser.add_argument("--busy-last", type=int, default=30, help="position result that closes it")
     parser.add_argument("--maximum", type=float, default=12.0, help="highest idle share of full load in percent")
@@ -103,7 +104,8 @@ def main():
             config = json.loads(Path(args.design).read_text())
             bench = config["bench"]
             rtl = nl.CELL_SIMULATION + nl.SRAM_MODELS + config["files"] + bench["files"]
-            text = simulate("RTL", rtl, bench["top"], [], args.simulator, out / "rtl", args.seed, args.time_limit)
+            period = [f"+period_ns={args.period_ns}"] if args.period_ns else []
+            text = simulate("RTL", rtl, bench["top"], period, args.simulator, out / "rtl", args.seed, args.time_limit)
             rtl_figures = figures(text)
             if "idle_start_ns" not in rtl_figures or "idle_end_ns" not in rtl_figures:
                 raise CheckError("the RTL workload printed no idle stretch")
@@ -114,7 +116,7 @@ def main():
             vcd = out / "gate" / "windows.vcd"
             gate = nl.CELL_SIMULATION + nl.SRAM_MODELS + [args.netlist] + bench["files"] + [WRAPPER]
             plusargs = [f"+vcd={vcd}", f"+busy_first={args.busy_first}", f"+busy_last={args.busy_last}",
-                        f"+idle_start_ns={idle[0]}", f"+idle_end_ns={idle[1]}"]
+                        f"+idle_start_ns={idle[0]}", f"+idle_end_ns={idle[1]}"] + period
             text = simulate("netlist", gate, TOP, plusargs, args.simulator, out / "gate", args.seed, args.time_limit)
             gate_figures = figures(text)
             if (gate_figures.get("idle_start_ns"), gate_figures.get("idle_end_ns")) != idle:

@@ -78,7 +78,7 @@ hold-buffers-selftest:
 # Cell and SRAM area over core area, at the floorplan and at the end
 utilization: $(MEASURE_INPUTS)/2_1_floorplan.def $(MEASURE_INPUTS)/6_final.def
 	python3 -B scripts/utilization.py --floorplan $(MEASURE_INPUTS)/2_1_floorplan.def \
-	  --final $(MEASURE_INPUTS)/6_final.def --out $(MEASURES_DIR)/utilization.txt
+	  --final $(MEASURE_INPUTS)/6_final.def --out $(MEASURES_DIR)/utilization.txt $(UTILIZATION_BOUND)
 
 # Show the measure failing on a floorplan with too large a core
 utilization-selftest:
@@ -95,7 +95,8 @@ utilization-selftest:
 # Standard-cell power idle against full load, from the workload on the netlist
 idle-power: $(MEASURE_INPUTS)/6_final.def $(MEASURE_INPUTS)/6_final.v
 	python3 -B scripts/idle_power.py --netlist $(MEASURE_INPUTS)/6_final.v --def $(MEASURE_INPUTS)/6_final.def \
-	  --simulator "$(POWER_SIM_RUN)" --sta "$(MEASURE_STA_RUN)" --out $(MEASURES_DIR)/idle_power
+	  --simulator "$(POWER_SIM_RUN)" --sta "$(MEASURE_STA_RUN)" --out $(MEASURES_DIR)/idle_power \
+	  --period-ns $(CLK_PERIOD)
 
 # Show the measure failing when every cell output toggles while idle. It takes
 # the windows that idle-power dumped.

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--final", help="DEF of the final layout, reported")
     parser.add_argument("--target", type=float, default=54.0, help="floorplan utilization in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in percent")
+    parser.add_argument("--maximum", type=float, help="bound in percent that replaces the target, for a level in another's die")
     parser.add_argument("--out", required=True, help="report file")
     args = parser.parse_args()
 
@@ -69,6 +70,12 @@ def main():
 
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
+    if args.maximum is not None:
+        if floorplan > args.maximum:
+            log(f"FAIL: floorplan at {floorplan:.2f}%, at most {args.maximum:.1f}%")
+            return 1
+        log(f"PASS: floorplan at {floorplan:.2f}%, at most {args.maximum:.1f}%")
+        return 0
     if abs(floorplan - args.target) > args.tolerance:
         log(f"FAIL: floorplan at {floorplan:.2f}%, target {args.target:.1f}% +- {args.tolerance:.1f}")
         return 1

@@ -20,3 +20,7 @@ vars = { CLK_PERIOD = "6.4" }
 start = "build/ssw/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a new implementation that must drop into the base's outline with the base's pins"
+
+# The workload runs the core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=6.4"

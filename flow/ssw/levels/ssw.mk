@@ -9,3 +9,6 @@ PINS_BASE_DEF :=
 
 # Clock the SRAMs with the registers at their pins
 SRAM_CLOCK_ADVANCE := 0
+
+# Hold the floorplan to the 54% target
+UTILIZATION_BOUND :=

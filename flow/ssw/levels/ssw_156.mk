@@ -10,3 +10,6 @@ FLOORPLAN_BASE_DEF := build/ssw/6_final.def
 
 # Clock each SRAM one tree level ahead of the registers at its pins
 SRAM_CLOCK_ADVANCE := 1
+
+# Bound the floorplan's utilization, a result of the grade's synthesis
+UTILIZATION_BOUND := --maximum 60
