@@ -8,8 +8,8 @@ FLOORPLAN_DIE_HEIGHT := 1205.82
 PINS_BASE_DEF := build/ssw/2_2_pins.def
 FLOORPLAN_BASE_DEF := build/ssw/6_final.def
 
-# Clock each SRAM one tree level ahead of the registers at its pins
-SRAM_CLOCK_ADVANCE := 1
+# Clock each SRAM two tree levels ahead of the registers at its pins
+SRAM_CLOCK_ADVANCE := 2
 
 # Bound the floorplan's utilization, a result of the grade's synthesis
 UTILIZATION_BOUND := --maximum 60
