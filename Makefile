@@ -203,10 +203,13 @@ $(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
 
 picture: $(BUILD)/3_3_detail_place.png
 
-# Reduce the pictures for the documents; doc/*.png are made by this target
+# Reduce the pictures for the documents, the grade's too; doc/*.png are made
+# by this target
 doc-pictures: $(BUILD)/3_3_detail_place.png $(BUILD)/6_final.png
 	convert $(BUILD)/3_3_detail_place.png -resize 640x -colors 64 doc/ssw_placed.png
 	convert $(BUILD)/6_final.png -resize 640x -colors 64 doc/ssw_routed.png
+	$(MAKE) --no-print-directory LEVEL=ssw_156 routed-picture
+	convert build/ssw_156/6_final.png -resize 640x -colors 64 doc/ssw_156_routed.png
 
 FINAL_NETLIST := $(BUILD)/6_final.v
 

@@ -5,8 +5,9 @@ Before design work started, the Bentbill-SSW block plan was read against the
 requirements with the aim of breaking it. Concrete cases were worked through
 it step by step, and its budgets were recomputed. Only faults that could be
 shown with a failing case are listed. Rows R1 to R8 come from the first
-reading, and rows S1 to S6 from a second reading of the revised plan. The
-plan carries every fix below.
+reading, rows S1 to S6 from a second reading of the revised plan, and rows
+G1 to G3 from a reading of the plan's 156.25 MHz grade. The plan carries
+every fix below.
 
 The bench runs named here are runs of the top-level testbench.
 
@@ -158,6 +159,35 @@ The bench runs named here are runs of the top-level testbench.
        forced low one edge before the registers clear.
      - ``reset_core``, with a reset during learning writes, checking that
        the table words not being written are intact
+   * - G1
+     - The grade keeps the base's supply grid while its current rises by
+       156.25/137.5 = 1.136. A base drop of 2.8% would have become 3.18%.
+     - None as shown
+     - The base's measured drop is 0.059% per rail, so the grade's is near
+       0.07%. The plan states this, and the grid stays.
+     - The grade's ``ir`` sign-off check (runs 15 and 16)
+   * - G2
+     - Synthesis at 6.4 ns, the 0.8 ns transition limit and hold repair at
+       60 ps grow the netlist. At 5% to 10% more cell area the base's core
+       holds 56% to 58%, so a floorplan check held to 54% fails the grade.
+     - Costs margin
+     - The grade's utilization is a result of its own synthesis, bounded at
+       60% at the floorplan. The floorplan check holds the grade to the
+       base's outline, pins and SRAM places, and reports utilization
+       against that bound.
+     - ``make LEVEL=ssw_156 check-floorplan`` and the utilization measure
+       of the grade (runs 14 and 16)
+   * - G3
+     - The only outline limit was an area maximum. A 1,800 x 1,200 um die,
+       or the same area at another aspect ratio and pin order, passed
+       every locked item, yet could not replace the base.
+     - Costs integration
+     - The locked limits hold die width and height to the base's 1,808.73
+       x 1,205.82 um. The grade's configuration has a ``[frozen]`` table
+       from the base's final layout keeping ports, pins, pin order and
+       outline, and its abstract is compared with the base's.
+     - The ``goals`` and ``frozen`` sign-off checks of ``ssw_156`` (runs 15
+       and 16), and ``make views-grade``, which compares the two abstracts
 
 The budget check also found that the plan read the SRAM input hold at a
 sharp clock edge (0.85 ns). It is 0.92 ns at a clock slew of 0.19 ns. One

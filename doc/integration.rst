@@ -4,22 +4,27 @@ Bentbill-SSW integration notes
 Bentbill-SSW (``ssw``) is a flat hard block in IHP SG13G2 that takes the
 servo ADC's samples on its west edge, drives the write-clock synthesizer and
 the servo processor from its east edge, and is programmed over APB on its
-south edge. It runs at 137.5 MHz and contains six
-``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. The die is 1,808.73 x 1,205.82 um
-(core 1,789.44 x 1,183.14 um), and this outline is fixed for both revisions.
+south edge. It runs at 137.5 MHz, or at 156.25 MHz in its second grade,
+and contains six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. The die is
+1,808.73 x 1,205.82 um (core 1,789.44 x 1,183.14 um), and this outline is
+fixed for every revision and grade.
 
-Two revisions are delivered. Stepping A is the base database. Stepping B is
-an ECO on it with 60 ps of hold uncertainty instead of 40 ps and a 0.8 ns
-transition limit instead of 1.2 ns. Both have the same outline, pins and
-power grid, so you can swap one for the other without changing the chip
-floorplan.
+Three databases are delivered. Stepping A is the base at 137.5 MHz.
+Stepping B is an ECO on it with 60 ps of hold uncertainty instead of 40 ps
+and a 0.8 ns transition limit instead of 1.2 ns. The 156.25 MHz grade
+(``ssw_156``) is built afresh from the same RTL at 6.4 ns, with stepping B's
+margins. All three have the same outline, pins, SRAM places and power grid,
+so you can swap one for another without changing the chip floorplan.
 
 Delivered views
 ---------------
 
-``make views`` builds the base's views in ``build/ssw/views`` and ``make
-views-stepb`` those of stepping B in ``build/ssw_stepb/views``, each from a
-clean checkout. ``make views-all`` builds both and compares their abstracts.
+``make views`` builds the base's views in ``build/ssw/views``, ``make
+views-stepb`` those of stepping B in ``build/ssw_stepb/views`` and ``make
+LEVEL=ssw_156 views`` those of the grade in ``build/ssw_156/views``, each
+from a clean checkout. ``make views-all`` builds both revisions' views and
+compares their abstracts, and ``make views-grade`` does the same for the
+base and the grade.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +69,8 @@ arc. Note these consequences:
 - The port budgets of the SDC (input delays, output delays and loads) are
   not in the model. The model gives the block's own part of each path, and
   the chip's timing adds its own.
-- The model's ``max_transition`` on the inputs is the revision's limit,
-  1.2 ns for the base and 0.8 ns for stepping B.
+- The model's ``max_transition`` on the inputs is the database's limit,
+  1.2 ns for the base and 0.8 ns for stepping B and the grade.
 - The ``shift`` mode has constraints but no model.
 
 The extraction rules are nominal only. The SPEF files are one extraction
@@ -108,6 +113,60 @@ To swap stepping A for stepping B, replace the GDS, netlist, Liberty and
 SPEF views, and time the chip with stepping B's SDC margins. The floorplan,
 the block's placement, the chip's power straps over it and the routing to
 its pins stay as they are.
+
+The 156.25 MHz grade
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping A and B
+     - Grade ``ssw_156``
+   * - ``clk`` in ``func``
+     - 137.5 MHz (7.2727 ns)
+     - 156.25 MHz (6.4 ns)
+   * - ``pclk``, and every clock in ``shift``
+     - 50 MHz, 20 MHz
+     - the same
+   * - Hold uncertainty, transition limit
+     - 40 ps and 1.2 ns (B: 60 ps and 0.8 ns)
+     - 60 ps and 0.8 ns
+   * - Port budgets outside the block
+     - 2.9, 3.3, 3.6 and 8 ns
+     - the same
+   * - Scan port budgets on ``clk``
+     - 1.455 ns
+     - 1.28 ns (20% of the period)
+   * - Outline, pins, pin order, supply pins, SRAM places, power grid
+     - as signed off
+     - the same as the base
+   * - Standard cells, clock tree, routing
+     - the base's (B adds cells)
+     - its own
+   * - RTL, registers, bench figures in cycles
+     - frozen RTL
+     - the same, proved equivalent
+
+Every view of the grade differs from the base's except the abstract's
+outline, pins and supply pins, which the comparison of ``make views-grade``
+shows to be the same (only obstructions and the pins' antenna figures
+differ). The grade's SDC files differ from the base's in the ``clk``
+period, the scan port budgets on ``clk``, the ``clk`` to ``pclk`` crossing
+bound (6.4 ns against 7.2 ns), the hold uncertainty and the transition
+limit.
+
+The grade clocks its SRAMs about 0.28 ns ahead of their read registers, so
+its clock skew with the SRAM clock pins is larger than the base's (see the
+README). The chip sees only the insertion delay at the block's port
+registers, which is close to the base's.
+
+To swap the base for the grade, replace every view but the LEF, time the
+chip's ``clk`` domain at 6.4 ns with the grade's SDC, and check the chip's
+side of the ``adc``, ``wcs`` and ``srv`` interfaces at that period, since
+their budgets outside the block stay as they are. The floorplan, the
+block's placement, the chip's straps over it and the routing to its pins
+stay. The block's power rises with the clock, about 14% (see Power).
 
 Pins and power
 --------------

@@ -755,7 +755,7 @@ is checked at the fast corner (1.32 V) as well.
      - 0.22 ns
      - sign-off
    * - Hold uncertainty
-     - 0.04 ns (stepping B 0.06 ns)
+     - 0.04 ns (stepping B and the grade 0.06 ns)
      - sign-off
    * - Input delay, ``adc_*``
      - 2.9 ns
@@ -782,7 +782,7 @@ is checked at the fast corner (1.32 V) as well.
      - 85% at least
      - project script
    * - Max transition
-     - 1.2 ns (stepping B 0.8 ns)
+     - 1.2 ns (stepping B and the grade 0.8 ns)
      - sign-off
    * - Hold buffers
      - under 8% of cell area
@@ -791,7 +791,7 @@ is checked at the fast corner (1.32 V) as well.
      - 3% per rail
      - sign-off
    * - Starting utilization
-     - 54%
+     - 54% (the grade at most 60%)
      - project script
    * - Cells
      - 64,000 at most (ceiling), 32,000 planned
@@ -815,9 +815,10 @@ that the workload presents, with gaps down to 250 cycles.
 ``mark_to_freq_cycles`` is the longest time from a mark's last sample to its
 frequency word.
 
-The locked limits hold no transition bar, because each revision has its own.
-``signoff/ssw.toml`` sets 1.2 ns and ``signoff/ssw_stepb.toml`` sets 0.8 ns,
-and each revision's SDC sets the same value.
+The base's locked limits hold no transition bar, because each revision has
+its own. ``signoff/ssw.toml`` sets 1.2 ns and ``signoff/ssw_stepb.toml`` sets
+0.8 ns. The grade's locked limits hold 0.8 ns themselves. Each level's SDC
+sets the same value.
 
 Stepping B
 ----------
@@ -837,8 +838,8 @@ The ECO reports the instances it touched and the hold-buffer area, and it is
 proved equivalent to the frozen RTL. Its configuration includes the same
 locked limits, sets ``max_slew_ns = 0.8``, gives every clock in both modes a
 hold uncertainty of 0.06 ns, and lists what is frozen. Its constraints are
-the base's files of each mode followed by ``constraints/ssw_stepb.sdc``,
-which sets only the two new values.
+the base's files of each mode followed by
+``constraints/ssw_correlated.sdc``, which sets only the two new values.
 
 The base's record (run 8) gives the starting point. At 60 ps no endpoint
 misses hold, and the least slack is +0.055 ns on the table SRAM data inputs
@@ -874,3 +875,206 @@ The ECO runs in three stages on the base's final database (``eco/``):
 The project's own ``check-frozen-layout`` compares each SRAM's origin and
 orientation and every supply wire and via with the base, because the
 sign-off's frozen check does not cover SRAM placement or the grid.
+
+156.25 MHz grade
+----------------
+
+The grade ``ssw_156`` serves a 1.25 GS/s servo ADC. It is the frozen RTL
+built afresh at 6.4 ns, in the base's die and with the base's pins, SRAM
+places and supply grid, so that the chip can take either grade in the same
+place. It carries stepping B's margins, 60 ps of hold uncertainty and a
+0.8 ns transition limit, from its first placement. Function, registers,
+bench figures in cycles and the six SRAMs are those of the base.
+
+The flow is the base's. ``make LEVEL=ssw_156`` reads
+``flow/ssw/levels/ssw_156.mk``, which sets the period, adds
+``constraints/ssw_correlated.sdc`` after each mode's constraints, gives the
+die height of the base and the base's pin stage, and clocks the SRAMs ahead
+of their read registers. The crossing bound and the scan port budgets follow
+the period (run 13).
+
+Budgets at 6.4 ns
+~~~~~~~~~~~~~~~~~
+
+A stage has about 5.4 ns of logic at the slow corner::
+
+   period less uncertainty     6.4 - 0.22 ns         = 6.18 ns
+   with 5% late derate         6.18 ns / 1.05        = 5.89 ns
+   less clock-to-output and setup, about 0.5 ns      = 5.4 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside or fixed
+     - Left inside at 6.4 ns
+     - At 7.2727 ns
+   * - SRAM read data
+     - 5.19 ns clock-to-output, 5.45 ns derated
+     - about 0.44 ns before setup, with the base's clocking
+     - about 1.3 ns
+   * - ``adc_data``, ``adc_valid``
+     - 2.9 ns
+     - about 3.0 ns
+     - about 3.9 ns
+   * - ``wcs_freq_word``, ``wcs_freq_valid``
+     - 3.3 ns
+     - about 2.8 ns
+     - about 3.7 ns
+   * - ``srv_pos_*``
+     - 3.6 ns
+     - about 2.5 ns
+     - about 3.4 ns
+   * - ``clk`` to ``pclk`` crossing
+     - bound of one ``clk`` period, 6.4 ns
+     - the held words settle within it
+     - 7.2 ns
+   * - Scan ports on ``clk``
+     - 20% of the period, 1.28 ns
+     - about 4.6 ns
+     - 1.455 ns outside
+
+Read from the base's signed-off paths (run 8), each class loses the 0.873 ns
+by which the period shrinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base at 7.2727 ns
+     - Expected at 6.4 ns, same structure
+     - Plan
+   * - SRAM read into its output register
+     - +0.794 ns
+     - about -0.08 ns
+     - clock each SRAM ahead of its read registers, within the skew bound,
+       and keep those registers at the SRAM's pins
+   * - Register to register (tracker sums)
+     - +1.089 ns
+     - about +0.22 ns
+     - synthesis at 6.4 ns, no RTL change
+   * - Ports
+     - +1.278 ns
+     - about +0.41 ns
+     - registers at the edges, as in the base
+   * - Crossing bound
+     - +1.086 ns against 7.2 ns
+     - about +0.29 ns against 6.4 ns
+     - the same handshake
+   * - SRAM inputs, hold at the fast corner
+     - +0.075 ns at 40 ps
+     - about +0.055 ns at 60 ps
+     - the earlier SRAM clock adds hold margin on these paths
+
+Clocking the SRAMs early helps both binding classes, because the read
+starts sooner and the SRAM inputs are captured sooner than the registers
+that launch them. It costs skew, which the 0.6 ns bound allows, and setup on
+the SRAM inputs, whose worst slack in the base is +4.304 ns. The clock tree
+stage hangs each SRAM clock pin on the tree two levels above the leaf that
+clocks its read registers, through an inverter of its own where the two
+skipped stages invert, so the parity is kept. One level is not enough: the
+SRAM's driver then has to be a buffer, whose two stages take the time of
+the inverter that it skips (run 14).
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow's repairs see 0.06 ns of hold uncertainty and the 0.8 ns limit
+from detailed placement on, because the level's constraints carry them.
+The margins are the base's flow margins, applied to the new values:
+
+- Transition. Every repair before routing aims 30% under the limit, at
+  0.56 ns. The sign-off's slow corner takes 1.12 times the nominal
+  capacitance, which needs at least 12%. The flow estimates wires from
+  placement and global routes, not from the extracted wires that stepping
+  B's ECO repaired on, so it keeps the base's wider margin rather than
+  stepping B's 15%.
+- Hold. Repair after the clock tree aims 0.1 ns above the 0.06 ns
+  uncertainty at both corners. On the base the flow's fast-corner hold slack
+  was 11 ps under the sign-off's, and on stepping B 2 ps over it, so 0.1 ns
+  covers the spread with the room that later routing detours take.
+- Setup. Repair after the clock tree aims 0.05 ns above zero, as in the
+  base. The flow's slack after routing read within 0.1 ns of the
+  sign-off's on the grade (run 14).
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+Synthesis at 6.4 ns gave 839,383 um2 of standard cells against the base's
+837,496 um2 (0.2% more), and 59,715 cells against 59,311, counting the SRAM
+wrappers' cells. The cell count by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base cells
+     - Grade cells
+     - Base area (um2)
+     - Grade area (um2)
+   * - ``u_sync_detect``
+     - 12,445
+     - 12,394
+     - 163,442
+     - 162,047
+   * - ``g_tracker[0].u_tracker``
+     - 9,608
+     - 9,656
+     - 127,803
+     - 127,796
+   * - ``g_tracker[1].u_tracker``
+     - 9,571
+     - 9,616
+     - 127,374
+     - 127,681
+   * - ``u_demod``
+     - 9,232
+     - 9,395
+     - 122,494
+     - 123,862
+   * - ``u_loop``
+     - 8,859
+     - 9,032
+     - 125,697
+     - 127,409
+   * - ``u_record_writer``
+     - 3,931
+     - 3,947
+     - 68,606
+     - 68,533
+   * - ``u_regs``
+     - 3,205
+     - 3,226
+     - 54,972
+     - 55,126
+   * - ``u_window``
+     - 1,069
+     - 1,090
+     - 16,126
+     - 16,194
+   * - ``u_apb_bridge``
+     - 364
+     - 365
+     - 8,246
+     - 8,207
+   * - ``u_sample_in``
+     - 214
+     - 214
+     - 8,005
+     - 8,011
+   * - SRAM wrappers, six (cells; area with the SRAMs)
+     - 310
+     - 310
+     - 307,208
+     - 307,190
+   * - Clock gates, resets and top
+     - 503
+     - 470
+     - 4,140
+     - 3,946
+
+The grade's utilization at the floorplan is therefore 53.67% of the base's
+core, against 53.58% for the base, well under the 60% bound. Synthesis adds
+little at 6.4 ns because it already mapped the base for speed. Placement,
+repair and the tree then bring the grade's standard cells to about
+1.03 mm2 after routing, like the base's.

@@ -18,6 +18,25 @@ ssw,setup_slack_ns,0.794366
 ssw,synth_cells,59305
 ssw,timed_endpoints,37602
 ssw,wire_length_um,3.17689e+06
+ssw_156,bench_crossing_interval_cycles,275
+ssw_156,bench_crossings_dropped,0
+ssw_156,bench_fit_latency_cycles,113
+ssw_156,bench_idle_end_ns,378628
+ssw_156,bench_idle_start_ns,356812
+ssw_156,bench_mark_to_freq_cycles,12
+ssw_156,cell_area_um2,1.03381e+06
+ssw_156,core_area_um2,2.11716e+06
+ssw_156,die_area_um2,2.181e+06
+ssw_156,excepted_endpoints,11348
+ssw_156,exceptions,12
+ssw_156,hold_slack_ns,0.093856
+ssw_156,max_delays_ns,41.4
+ssw_156,period_ns,6.4
+ssw_156,power_mw,26.8043
+ssw_156,setup_slack_ns,0.599072
+ssw_156,synth_cells,59709
+ssw_156,timed_endpoints,37602
+ssw_156,wire_length_um,3.11211e+06
 ssw_stepb,bench_crossing_interval_cycles,275
 ssw_stepb,bench_crossings_dropped,0
 ssw_stepb,bench_fit_latency_cycles,113
