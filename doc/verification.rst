@@ -310,10 +310,16 @@ control logic equivalent, and replaced them. The bars are 26 of 30 over all
 modules and 14 of 20 in control logic. Before these checks were added,
 coverage stood at 98.8% of lines and 97.6% of branches.
 
-This testbench is the one in commit a30d5ca. The whole sign-off of both
-revisions ran from a clean checkout of that commit (run 11), and again as
-release runs on the same layouts (run 12). Both runs gave SIGNOFF PASS at
-both levels. Their records quote only the verdict lines, and every check
-that those lines mark as not applicable is one of lock, frozen, rebuilt,
-levels, faults and record. The records give no line or figure of the netlist
-simulation check itself.
+This testbench is the one in commit a30d5ca, and it is unchanged since. The
+sign-off's netlist simulation check (``gatesim``) runs all eleven runs of it
+on the synthesized netlist and on the final netlist, each from three random
+starts and from all ones. The whole sign-off of both revisions ran from a
+clean checkout of that commit (run 11), and again as release runs on the
+same layouts (run 12), and both gave SIGNOFF PASS at both levels. Their
+records quote only the verdict lines, so they show that ``gatesim`` passed
+only through the verdict, which every check must pass. Run 15, the grade's
+whole sign-off, quotes the check itself::
+
+   PASS  gatesim      22 of 22 items passed
+
+and run 16 gives the ``gatesim`` line of each of the three levels.
