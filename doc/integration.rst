@@ -203,7 +203,8 @@ TopMetal1 pins. That is the block's own share. At the chip level the drops of
 the package, the chip grid and the block add, so the chip must share out its
 total budget and keep the drop at the block's pins within what remains. The
 sign-off measured the block's own drop at 0.059% on the workload, in both
-revisions (run 11), with the supplies ideal at the pins.
+revisions (run 11), and at 0.049% in the grade (run 15), with the supplies
+ideal at the pins.
 
 Clocks and modes
 ----------------
@@ -216,7 +217,7 @@ Clocks and modes
      - Edge
      - Notes
    * - ``clk``
-     - 137.5 MHz (7.2727 ns)
+     - 137.5 MHz (7.2727 ns), the grade 156.25 MHz (6.4 ns)
      - west
      - Insertion delay at most 2.7 ns and skew at most 0.6 ns at the slow
        corner
@@ -240,7 +241,7 @@ delay. The block divides no clock.
    * - ``func``
      - 0
      - 0
-     - ``clk`` 137.5 MHz, ``pclk`` 50 MHz
+     - ``clk`` 137.5 MHz (the grade 156.25 MHz), ``pclk`` 50 MHz
    * - ``shift``
      - 1
      - 1
@@ -331,7 +332,8 @@ Power
 -----
 
 On the sign-off's workload at the typical corner the block takes 24.3 mW
-in either revision (run 11). With the block enabled between search windows
-and no samples, the standard cells take 10.6% of their full-load power in
-both revisions (``make idle-power``, run 11). The README gives each
-revision's figures with the run that made them.
+in either revision (run 11) and 26.8 mW in the grade at 156.25 MHz (run
+15). With the block enabled between search windows and no samples, the
+standard cells take 10.6% of their full-load power in both revisions
+(``make idle-power``, run 11) and 10.2% in the grade (run 16). The README
+gives each database's figures with the run that made them.

@@ -113,8 +113,52 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - 0
      - 1,028,600 and 1,031,710
 
+   * - 13 one flow for every level
+     - GDS of the base and stepping B
+     - +0.794, +0.793
+     - 0
+     - +0.075, +0.071
+     - as run 11
+     - 0
+     - byte for byte as run 11
+   * - 14 grade closure, SRAM clocking judged at global route
+     - GDS of ``ssw_156``
+     - +0.537 (flow)
+     - 0
+     - +0.072 (flow, 60 ps)
+     - 2 tracks on 2 gcell edges
+     - 0 router violations
+     - 1,033,811
+   * - 15 grade whole sign-off, SIGNOFF PASS, extra DRC rules
+     - sign-off of ``ssw_156``
+     - +0.599
+     - 0
+     - +0.094 (60 ps)
+     - 2 tracks on 2 gcell edges
+     - 0 markers, 862 rules
+     - 1,033,810
+   * - 16 clean checkout, three levels, SIGNOFF PASS
+     - sign-off of all three
+     - +0.794, +0.793, +0.599
+     - 0
+     - +0.075, +0.071, +0.094
+     - 0 router violations
+     - 0
+     - 1,028,600, 1,031,710 and 1,033,811
+   * - 17 release runs, SIGNOFF PASS
+     - release sign-off of all three
+     - +0.794, +0.793, +0.599
+     - 0
+     - +0.075, +0.071, +0.094
+     - 0 router violations
+     - 0
+     - 1,028,600, 1,031,710 and 1,033,811
+
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
-extraction). Runs 6, 7 and 9 to 12 are the sign-off command's, and run 8
-reads run 7's reports. ``signoff.csv`` holds the figures of the base from
-run 7 (unchanged in run 11) and those of stepping B from run 11, written by
+extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
+run 8 reads run 7's reports, run 13 holds run 11's figures because its
+layouts are byte for byte those of run 11, and run 14 reads the flow's
+timing. ``signoff.csv`` holds
+the figures of the base from run 7 (unchanged in runs 11 and 16), those of
+stepping B from run 11 and those of the grade from run 15, written by
 ``signoff run --record``.
