@@ -140,12 +140,12 @@ Transitions
      - 0.779
      - 0.916
 
-One net stands out. ``net13150`` is a scan hop of about 750 um from
-``load_slew13166`` to the ``SCD`` pin of ``u_rec_ram3.rdata[25]``, between the
-register groups of two record SRAMs. Slew repair after the clock tree
-buffered it, and the hold repair at global route then turned its last buffer
-into a delay cell (``sg13g2_dlygate4sd1_1``), which drives the rest of the
-wire at 0.776 ns. No slew repair follows that hold repair. The next pin is
+One net stands out. Chain 5 starts at ``u_rec_ram3.rdata[25]``, about
+1,250 um east of the ``scan_in[5]`` pin's input buffer at the south-west
+corner. Slew repair buffered that hop three times, and the hold repair at
+global route then turned the last buffer, ``load_slew13166``, into a delay
+cell (``sg13g2_dlygate4sd1_1``) for the port's hold. It drives the last
+750 um (``net13150``) at 0.776 ns, and the ``SCD`` pin sees 0.779 ns. No slew repair follows that hold repair. The next pin is
 at 0.627 ns, 22% under the limit. A trial of one more ``repair_design``
 after the hold repair buffered 373 nets that it counted over their fanout
 limit, though no net of the layout has more than eight loads, and lost

@@ -83,12 +83,13 @@ the three GDS (runs 10 and 15).
 
 ## Open items
 
-- The grade's worst transition, 0.779 ns against 0.8 ns, sits on one net:
-  a scan hop of about 750 um from the record SRAMs' register group of
-  `u_rec_ram2` to that of `u_rec_ram3`, which the hold repair at global
-  route drives from a delay cell (`load_slew13166`, `sg13g2_dlygate4sd1_1`).
-  Every other pin is at 0.627 ns or less (`make slew-record`, run 15). No
-  slew repair follows that hold repair, and a trial of one more
+- The grade's worst transition, 0.779 ns against 0.8 ns, sits on one net.
+  Chain 5 starts at `u_rec_ram3.rdata[25]`, about 1,250 um east of the
+  `scan_in[5]` pin, and the last of the three buffers on that hop, 750 um
+  before the flop, is a delay cell (`load_slew13166`,
+  `sg13g2_dlygate4sd1_1`) that the hold repair at global route made of a
+  slew buffer. Every other pin is at 0.627 ns or less (`make slew-record`,
+  run 15). No slew repair follows that hold repair, and a trial of one more
   `repair_design` there buffered 373 nets and cost 0.14 ns of setup, so it
   was not taken.
 - Density rules were not run on any level. The block carries no metal
