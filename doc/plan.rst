@@ -915,11 +915,11 @@ A stage has about 5.4 ns of logic at the slow corner::
      - about 1.3 ns
    * - ``adc_data``, ``adc_valid``
      - 2.9 ns
-     - about 3.0 ns
+     - about 3.1 ns
      - about 3.9 ns
    * - ``wcs_freq_word``, ``wcs_freq_valid``
      - 3.3 ns
-     - about 2.8 ns
+     - about 2.7 ns
      - about 3.7 ns
    * - ``srv_pos_*``
      - 3.6 ns
