@@ -2,12 +2,17 @@
 
 include tools/tools.mk
 
-# The level: ssw, the base, or ssw_156, the 156.25 MHz grade. Stepping B is
-# an ECO of the base's layout (eco/eco.mk).
+# The level: ssw, the base, ssw_156, the 156.25 MHz grade, or ssw_compact,
+# the compact derivative. Stepping B is an ECO of the base's layout
+# (eco/eco.mk). Every setting has the base's value in defaults.mk, and the
+# level's own file sets what differs.
 LEVEL ?= ssw
 LEVEL_MK := flow/ssw/levels/$(LEVEL).mk
-include $(LEVEL_MK)
-export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT PINS_BASE_DEF SRAM_CLOCK_ADVANCE
+LEVEL_FILES := flow/ssw/levels/defaults.mk $(LEVEL_MK)
+include $(LEVEL_FILES)
+export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT PINS_BASE_DEF SRAM_CLOCK_ADVANCE \
+  SRAM_CHANNEL SRAM_HALO PDN_METAL5_PITCH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_SRAM_METAL5_PITCH \
+  PLACE_DENSITY PLACE_PADDING PLACE_OPTIONS PAD_MASTERS PAD_MASTER_SITES SCAN_ORDER LATE_SLEW_REPAIR POCKET_DENSITY TRUNK_DENSITY TRUNK_BLOCKAGE_SIZE
 
 DESIGN := ssw
 BUILD := build/$(LEVEL)
@@ -20,7 +25,7 @@ export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc $(LEVEL_SDC)
 
-.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade early picture check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures route-maps views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade signoff-compact early picture check-floorplan check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
@@ -44,7 +49,7 @@ endef
 # Synthesis
 $(STAMPS)/1_synth.sha: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
-	$(call stamp,$@,$(LEVEL_MK) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
+	$(call stamp,$@,$(LEVEL_FILES) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(SYNTH_RUN) $(RTL_FILES))
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 	@mkdir -p $(LOGS) $(BUILD)/1_synth
@@ -60,27 +65,27 @@ synth: $(BUILD)/1_synth.v
 
 # Floorplan stages: die, pins, SRAMs, scan flops, grid
 $(STAMPS)/2_1_floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl,$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl,$(PNR_RUN))
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call run_stage,2_1_floorplan,floorplan)
 
 $(STAMPS)/2_2_pins.sha: $(BUILD)/2_1_floorplan.odb $(PINS_BASE_DEF) FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(PINS_BASE_DEF) $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(PINS_BASE_DEF) $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
 	$(call run_stage,2_2_pins,pins)
 
 $(STAMPS)/2_3_macros.sha: $(BUILD)/2_2_pins.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/macros.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/macros.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros.sha
 	$(call run_stage,2_3_macros,macros)
 
 $(STAMPS)/2_4_scan_replace.sha: $(BUILD)/2_3_macros.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_4_scan_replace.odb: $(STAMPS)/2_4_scan_replace.sha
 	$(call run_stage,2_4_scan_replace,scan_replace)
 
 $(STAMPS)/2_5_pdn.sha: $(BUILD)/2_4_scan_replace.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn.sha
 	$(call run_stage,2_5_pdn,pdn)
 
@@ -94,13 +99,13 @@ endif
 
 # Placement stages: spread, stitch the chains, legalize
 $(STAMPS)/3_1_global_place.sha: $(BUILD)/2_5_pdn.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sha
 	$(call run_stage,3_1_global_place,global_place)
 	@$(call check_sdc_log,$(LOGS)/3_1_global_place.log) || { echo "3_1_global_place: a constraint matched nothing"; exit 1; }
 
 $(STAMPS)/3_2_scan_stitch.sha: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 	$(call run_stage,3_2_scan_stitch,scan_stitch)
 	@$(call check_sdc_log,$(LOGS)/3_2_scan_stitch.log) || { echo "3_2_scan_stitch: a constraint matched nothing"; exit 1; }
@@ -108,7 +113,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 gpl: $(BUILD)/3_2_scan_stitch.odb
 
 $(STAMPS)/3_3_detail_place.sha: $(BUILD)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sha
 	$(call run_stage,3_3_detail_place,detail_place)
 	@$(call check_sdc_log,$(LOGS)/3_3_detail_place.log) || { echo "3_3_detail_place: a constraint matched nothing"; exit 1; }
@@ -118,7 +123,7 @@ place: $(BUILD)/3_3_detail_place.odb
 
 # Clock tree, with setup and hold repaired at both corners
 $(STAMPS)/4_cts.sha: $(BUILD)/3_3_detail_place.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/cts.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/cts.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha
 	$(call run_stage,4_cts,cts)
 	@$(call check_sdc_log,$(LOGS)/4_cts.log) || { echo "4_cts: a constraint matched nothing"; exit 1; }
@@ -127,12 +132,12 @@ cts: $(BUILD)/4_cts.odb
 
 # Routing stages: global route and antennas, detailed route
 $(STAMPS)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/global_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/global_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sha
 	$(call run_stage,5_1_global_route,global_route)
 
 $(STAMPS)/5_2_detail_route.sha: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/detail_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/detail_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
 	$(call run_stage,5_2_detail_route,detail_route)
 
@@ -140,7 +145,7 @@ route: $(BUILD)/5_2_detail_route.odb
 
 # Fill, supplies and the final database, DEF and netlist
 $(STAMPS)/6_final.sha: $(BUILD)/5_2_detail_route.odb FORCE
-	$(call stamp,$@,$(LEVEL_MK) $< $(FLOW)/setup.tcl $(FLOW)/final.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/final.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
 	$(call run_stage,6_final,final)
 
@@ -170,10 +175,11 @@ early: $(BUILD)/3_3_detail_place.odb
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/3_3_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_detail_place.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
-	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF))
+	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) $(FLOORPLAN_CHECK_ARGS)
 
-# Show the check failing on an SRAM turned the wrong way, and on a pin moved
-# from the base's place
+# Show the check failing on an SRAM turned the wrong way, on a pin moved
+# from the base's place, on a chain stitched from its far end, and on a
+# utilization off the level's target
 CASE := tests/cases/check_floorplan
 check-floorplan-selftest:
 	@mkdir -p $(LOGS)
@@ -193,6 +199,22 @@ check-floorplan-selftest:
 	  else \
 	    echo "check-floorplan-selftest: the moved pin was not caught (exit $$status)"; exit 1; \
 	  fi
+	@python3 scripts/check_floorplan.py --def $(CASE)/reversed_chain.def --floorplan $(CASE)/reversed_chain.def \
+	  --flow $(FLOW) --lef $(CASE)/logic_area.lef --chain-ends > $(LOGS)/check_floorplan_chain_selftest.log; \
+	  status=$$?; cat $(LOGS)/check_floorplan_chain_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS  chain 2 ends: first flop' $(LOGS)/check_floorplan_chain_selftest.log; then \
+	    echo "check-floorplan-selftest: the chain stitched from its far end was caught"; \
+	  else \
+	    echo "check-floorplan-selftest: the chain stitched from its far end was not caught (exit $$status)"; exit 1; \
+	  fi
+	@python3 scripts/check_floorplan.py --def $(CASE)/reversed_chain.def --floorplan $(CASE)/reversed_chain.def \
+	  --flow $(FLOW) --lef $(CASE)/logic_area.lef --utilization 0.70 --tolerance 0.005 > $(LOGS)/check_floorplan_target_selftest.log; \
+	  status=$$?; cat $(LOGS)/check_floorplan_target_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS  utilization: .*target 70.00%' $(LOGS)/check_floorplan_target_selftest.log; then \
+	    echo "check-floorplan-selftest: the utilization off its target was caught"; \
+	  else \
+	    echo "check-floorplan-selftest: the utilization off its target was not caught (exit $$status)"; exit 1; \
+	  fi
 
 # Placement picture
 $(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
@@ -202,6 +224,15 @@ $(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
 	@echo "wrote $@"
 
 picture: $(BUILD)/3_3_detail_place.png
+
+# Congestion and density maps of the global route, reduced, with their
+# summary
+route-maps: $(BUILD)/5_1_global_route.odb scripts/route_map.py
+	@echo "== route maps"
+	@python3 -B scripts/route_map.py --def $(BUILD)/5_1_global_route.def --guide $(BUILD)/5_1_global_route.guide \
+	  $(if $(wildcard $(BUILD)/5_1_congestion.rpt),--congestion $(BUILD)/5_1_congestion.rpt) \
+	  --out-congestion $(BUILD)/5_1_congestion.png --out-density $(BUILD)/5_1_density.png > $(BUILD)/5_1_route_map.txt
+	@cat $(BUILD)/5_1_route_map.txt
 
 # Reduce the pictures for the documents, the grade's too; doc/*.png are made
 # by this target
@@ -274,7 +305,7 @@ define own_checks
 	  $(MAKE) --no-print-directory measures FINAL_DEF=$(1)/6_final.def FLOORPLAN_DEF=$(BUILD)/2_1_floorplan.def \
 	    MEASURES_DIR=build/measures$(2) || status=1; \
 	  python3 scripts/check_floorplan.py --def $(1)/6_final.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
-	    $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) || status=1; \
+	    $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) $(FLOORPLAN_CHECK_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory equiv-gpl EQUIV_FLOW=$(1)/6_final.odb EQUIV_NETLIST=$(1)/6_final.v \
 	    EQUIV_SYNTH_NETLIST=$(BUILD)/1_synth.v EQUIV_DIR=build/equiv$(2) || status=1
 endef
@@ -289,6 +320,7 @@ signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory signoff-base || status=1; \
 	  $(MAKE) --no-print-directory signoff-stepb || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=ssw_156 signoff-grade || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=ssw_compact signoff-compact || status=1; \
 	  exit $$status
 
 signoff-base: $(BUILD)/6_final.gds
@@ -318,6 +350,15 @@ signoff-grade: $(BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory views-grade || status=1; \
 	  exit $$status
 
+# The compact derivative in its own outline, with its views
+signoff-compact: $(BUILD)/6_final.gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/$(LEVEL).toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) || status=1; \
+	  $(call own_checks,$(BUILD),_$(LEVEL)); \
+	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(LEVEL) RECORDS_DIR=build/records_$(LEVEL) || status=1; \
+	  $(MAKE) --no-print-directory views || status=1; \
+	  exit $$status
+
 # The grade's views, and its abstract against the base's
 views-grade:
 	$(MAKE) --no-print-directory LEVEL=ssw views
@@ -327,8 +368,9 @@ views-grade:
 # Checks of every landing: sign-off's source checks, the flow through
 # placement, the proof of its netlist, its early sign-off and floorplan
 # check, then the stepping B ECO on the routed base with its layout checks,
-# the self-tests of the stepping B checks, and the grade through placement
-# with its proof, early sign-off and floorplan check against the base
+# the self-tests of the stepping B checks, the grade through placement with
+# its proof, early sign-off and floorplan check against the base, and the
+# compact the same way in its own outline
 ci:
 	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) --no-print-directory place
@@ -342,6 +384,10 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=ssw_156 equiv-gpl EQUIV_FLOW=build/ssw_156/3_3_detail_place.odb \
 	  EQUIV_NETLIST=build/ssw_156/3_3_detail_place.v EQUIV_SYNTH_NETLIST=build/ssw_156/1_synth.v EQUIV_DIR=build/equiv_ssw_156
 	$(MAKE) --no-print-directory LEVEL=ssw_156 early check-floorplan
+	$(MAKE) --no-print-directory LEVEL=ssw_compact place
+	$(MAKE) --no-print-directory LEVEL=ssw_compact equiv-gpl EQUIV_FLOW=build/ssw_compact/3_3_detail_place.odb \
+	  EQUIV_NETLIST=build/ssw_compact/3_3_detail_place.v EQUIV_SYNTH_NETLIST=build/ssw_compact/1_synth.v EQUIV_DIR=build/equiv_ssw_compact
+	$(MAKE) --no-print-directory LEVEL=ssw_compact early check-floorplan
 
 # Project checks of the placed design
 include scripts/checks.mk

@@ -12,6 +12,7 @@ UTILIZATION_TOLERANCE = 0.01
 GRADE_UTILIZATION = 0.60
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+DIE_HEIGHT_TOLERANCE = 0.01
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 NORTH_ROW = ["u_rec_ram0", "u_rec_ram1", "u_tab_ram_even"]
 SOUTH_ROW = ["u_rec_ram2", "u_rec_ram3", "u_tab_ram_odd"]
@@ -19,6 +20,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = 8
 APB_CHAIN = 7
 UNSCANNED = r"meta_q|u_core_reset\.stage[12]"
+# Equal distances within half a database unit count as a tie
+DISTANCE_TOLERANCE = 0.0005
 
 
 class CheckError(Exception):
@@ -33,6 +36,9 @@ class Report:
         print(f"{'pass' if passed else 'MISS'}  {name}: {detail}", flush=True)
         if not passed:
             self.misses += 1
+
+    def skip(self, name, reason):
+        print(f"skip  {name}: {reason}", flush=True)
 
 
 def read_lef(paths):
@@ -170,7 +176,7 @@ def read_settings(flow, keys):
     return settings
 
 
-def check_floorplan(report, floorplan, sizes, settings, bound=None):
+def check_floorplan(report, floorplan, sizes, settings, bound=None, target=None):
     print("checking the floorplan", flush=True)
     if not floorplan["rows"]:
         raise CheckError("the floorplan DEF has no rows")
@@ -184,7 +190,14 @@ def check_floorplan(report, floorplan, sizes, settings, bound=None):
         width, height = sizes[master]
         area += width * height
     utilization = area / core_area
-    if bound is None:
+    if target is not None:
+        wanted, tolerance = target
+        report.skip("utilization setting", "the level sets its own die height and target, "
+                    "so floorplan.tcl's utilization does not size the die")
+        report.check("utilization", abs(utilization - wanted) <= tolerance,
+                     f"{100 * utilization:.2f}% of a {core_area:.0f} um2 core, "
+                     f"target {100 * wanted:.2f}% +- {100 * tolerance:.2f}")
+    elif bound is None:
         report.check("utilization setting", settings["utilization"] == UTILIZATION,
                      f"floorplan.tcl asks {settings['utilization']:.2f}, target {UTILIZATION:.2f}")
         report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -200,6 +213,23 @@ def check_floorplan(report, floorplan, sizes, settings, bound=None):
     report.check("die aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                  f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.4f}")
     return core
+
+
+def check_die(report, stages, height, max_area):
+    print("checking the die", flush=True)
+    sizes = [(stage, die[2] - die[0], die[3] - die[1]) for stage, die in stages]
+    if height is not None:
+        wrong = [f"{stage} {die_height:.3f} um" for stage, _, die_height in sizes
+                 if abs(die_height - height) > DIE_HEIGHT_TOLERANCE + 1e-9]
+        report.check("die height", not wrong,
+                     f"{sizes[0][2]:.2f} um at every stage, level asks {height:.2f} um" if not wrong
+                     else f"{', '.join(wrong)}, level asks {height:.2f} um within {DIE_HEIGHT_TOLERANCE} um")
+    if max_area is not None:
+        areas = [(stage, width * die_height) for stage, width, die_height in sizes]
+        over = [f"{stage} {area:.0f} um2" for stage, area in areas if area > max_area]
+        report.check("die area limit", not over,
+                     f"{areas[0][1]:.0f} um2 at every stage, at most {max_area:.0f} um2" if not over
+                     else f"{', '.join(over)}, at most {max_area:.0f} um2")
 
 
 def describe_die(die):
@@ -482,6 +512,7 @@ def check_chains(report, design, directions):
         return False
 
     complete = 0
+    chains = {}
     for chain in range(CHAINS):
         scan_in = f"scan_in[{chain}]"
         scan_out = f"scan_out[{chain}]"
@@ -514,7 +545,77 @@ def check_chains(report, design, directions):
         report.check(f"chain {chain}", problem is None,
                      f"{len(flops)} flops on {expected}" if problem is None else problem)
         complete += problem is None
+        chains[chain] = flops if problem is None else None
     report.check("chain count", complete == CHAINS, f"{complete} of {CHAINS} chains complete")
+    return chains
+
+
+# Orient a pin shape's corner about the pin's origin
+def turn(x, y, orientation):
+    return {"N": (x, y), "W": (-y, x), "S": (-x, -y), "E": (y, -x),
+            "FN": (-x, y), "FW": (y, x), "FS": (x, -y), "FE": (-y, -x)}[orientation]
+
+
+def pin_centre(design, name):
+    corners = []
+    for shapes, place in design["ports"].get(name, []):
+        if place is None:
+            return None
+        x, y, orientation = place
+        if not shapes:
+            corners.append((x, y))
+        for _, box in shapes:
+            for corner in ((box[0], box[1]), (box[2], box[3])):
+                dx, dy = turn(*corner, orientation)
+                corners.append((x + dx, y + dy))
+    if not corners:
+        return None
+    xs = [x for x, _ in corners]
+    ys = [y for _, y in corners]
+    return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+
+
+def check_chain_ends(report, design, chains):
+    print("checking scan chain ends", flush=True)
+    components = design["components"]
+    for chain, flops in sorted(chains.items()):
+        name = f"chain {chain} ends"
+        if flops is None:
+            report.check(name, False, "the chain is incomplete, so its ends cannot be checked")
+            continue
+        scan_in = f"scan_in[{chain}]"
+        scan_out = f"scan_out[{chain}]"
+        pins = {pin: pin_centre(design, pin) for pin in (scan_in, scan_out)}
+        unplaced = [pin for pin, centre in pins.items() if centre is None]
+        unplaced += [flop for flop in flops if components[flop][1] is None]
+        if unplaced:
+            report.check(name, False, f"{', '.join(unplaced[:3])} not placed")
+            continue
+
+        # Measure from each flop's origin to the pin centres
+        def distance(flop, pin):
+            _, x, y, _ = components[flop][1]
+            return ((x - pins[pin][0]) ** 2 + (y - pins[pin][1]) ** 2) ** 0.5
+
+        first = flops[0]
+        nearest_in = min(flops, key=lambda flop: distance(flop, scan_in))
+        first_ok = distance(first, scan_in) <= distance(nearest_in, scan_in) + DISTANCE_TOLERANCE
+        detail = f"first flop {distance(first, scan_in):.2f} um from {scan_in}"
+        if not first_ok:
+            detail += f" ({nearest_in} is nearer, {distance(nearest_in, scan_in):.2f} um)"
+
+        # Take the last flop among the rest, as the stitching does
+        last = flops[-1]
+        if len(flops) == 1:
+            last_ok = True
+            detail += f", and it is the last, {distance(last, scan_out):.2f} um from {scan_out}"
+        else:
+            nearest_out = min(flops[1:], key=lambda flop: distance(flop, scan_out))
+            last_ok = distance(last, scan_out) <= distance(nearest_out, scan_out) + DISTANCE_TOLERANCE
+            detail += f", last flop {distance(last, scan_out):.2f} um from {scan_out}"
+            if not last_ok:
+                detail += f" ({nearest_out} is nearer, {distance(nearest_out, scan_out):.2f} um)"
+        report.check(name, first_ok and last_ok, detail)
 
 
 def main():
@@ -526,9 +627,31 @@ def main():
     parser.add_argument("--base", help="layout DEF of the base, whose die, pins and SRAM places must be kept")
     parser.add_argument("--max-utilization", type=float,
                         help=f"utilization bound at the floorplan with --base, default {GRADE_UTILIZATION:.2f}")
+    parser.add_argument("--utilization", type=float,
+                        help="utilization target at the floorplan of a level that sets its own die, "
+                             f"in place of the {UTILIZATION:.2f} of floorplan.tcl")
+    parser.add_argument("--tolerance", type=float,
+                        help=f"tolerance of --utilization, default {UTILIZATION_TOLERANCE}")
+    parser.add_argument("--die-height", type=float, help="die height of the level, um")
+    parser.add_argument("--max-die-area", type=float, help="die area limit, um2")
+    parser.add_argument("--chain-ends", action="store_true",
+                        help="check that each chain starts and ends at the flops nearest its scan pins")
     arguments = parser.parse_args()
     if arguments.max_utilization is not None and arguments.base is None:
         parser.error("--max-utilization applies only with --base")
+    if arguments.tolerance is not None and arguments.utilization is None:
+        parser.error("--tolerance applies only with --utilization")
+    if arguments.utilization is not None and arguments.base is not None:
+        parser.error("--utilization and --base each set the utilization check, give one")
+    target = None
+    if arguments.utilization is not None:
+        tolerance = UTILIZATION_TOLERANCE if arguments.tolerance is None else arguments.tolerance
+        if not 0 < arguments.utilization <= 1 or not 0 <= tolerance < 1:
+            parser.error("--utilization must be above 0 and at most 1, --tolerance at least 0 and below 1")
+        target = (arguments.utilization, tolerance)
+    for option, value in (("--die-height", arguments.die_height), ("--max-die-area", arguments.max_die_area)):
+        if value is not None and value <= 0:
+            parser.error(f"{option} must be above 0")
     bound = None
     if arguments.base is not None:
         bound = GRADE_UTILIZATION if arguments.max_utilization is None else arguments.max_utilization
@@ -541,8 +664,8 @@ def main():
     try:
         print(f"reading {arguments.floorplan} and {arguments.placed}", flush=True)
         sizes, directions = read_lef(lefs + [Path(path) for path in arguments.lef])
-        # Skip the utilization setting, which the base's die overrides
-        keys = ("utilization", "aspect") if bound is None else ("aspect",)
+        # Skip the utilization setting, which the base's die or the level's own target overrides
+        keys = ("utilization", "aspect") if bound is None and target is None else ("aspect",)
         settings = read_settings(Path(arguments.flow), keys)
         floorplan = read_def(arguments.floorplan)
         design = read_def(arguments.placed)
@@ -550,13 +673,18 @@ def main():
         if bound is not None:
             print(f"reading the base {arguments.base}", flush=True)
             base = read_base(arguments.base)
-        core = check_floorplan(report, floorplan, sizes, settings, bound)
+        core = check_floorplan(report, floorplan, sizes, settings, bound, target)
+        if arguments.die_height is not None or arguments.max_die_area is not None:
+            check_die(report, (("floorplan", floorplan["die"]), ("placed", design["die"])),
+                      arguments.die_height, arguments.max_die_area)
         if base is not None:
             check_base(report, design, floorplan, base)
         placed = check_srams(report, design, sizes, core)
         check_blockages(report, design, sizes, placed)
         check_pins(report, design, placed, settings)
-        check_chains(report, design, directions)
+        chains = check_chains(report, design, directions)
+        if arguments.chain_ends:
+            check_chain_ends(report, design, chains)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}", flush=True)
         return 2

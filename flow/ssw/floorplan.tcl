@@ -42,7 +42,11 @@ set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_
 set core_area [expr {$core_width * $core_height}]
 
 puts "floorplan: cells [format %.0f $cell_area] um2 + SRAMs [format %.0f $sram_area] um2"
-puts "floorplan: core target [format %.0f $core_target] um2 at [expr {$utilization * 100}]%"
+if {$::env(FLOORPLAN_DIE_HEIGHT) eq ""} {
+  puts "floorplan: core target [format %.0f $core_target] um2 at [expr {$utilization * 100}]%"
+} else {
+  puts "floorplan: die height $::env(FLOORPLAN_DIE_HEIGHT) um set by the level"
+}
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um ($core_rows rows), die [format %.2f $die_width] x [format %.2f $die_height] um"
 puts "floorplan: die aspect [format %.4f [expr {$die_width / $die_height}]], utilization [format %.2f [expr {100 * ($cell_area + $sram_area) / $core_area}]]%"
 

@@ -17,8 +17,22 @@ puts "timing: $buffers_before synthesis buffers, $buffers_after kept"
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 
-# Spread the cells with timing weights
-global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+# Pad the masters whose pins crowd the routes where a level's congestion
+# map shows them
+if {$::env(PAD_MASTERS) ne ""} {
+  set_placement_padding -masters [get_lib_cells $::env(PAD_MASTERS)] \
+    -left $::env(PAD_MASTER_SITES) -right $::env(PAD_MASTER_SITES)
+  set padded 0
+  foreach master $::env(PAD_MASTERS) {
+    incr padded [llength [get_cells -filter "ref_name == $master" *]]
+  }
+  puts "timing: $padded cells of [llength $::env(PAD_MASTERS)] masters padded"
+}
+
+# Spread the cells with timing weights, at the level's target density and
+# padding
+global_placement -timing_driven {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
 # Report timing at the spread placement
 estimate_parasitics -placement

@@ -23,6 +23,16 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
+
+# A level can repair slew after the hold repair, which may have turned a
+# slew buffer on a long net into a delay cell. The repair reads placement
+# estimates: on the global routes it counts every net of seven or eight
+# loads over the fanout limit of eight, which timing reports show met, and
+# buffers some 1,300 of them.
+if {$::env(LATE_SLEW_REPAIR)} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 30
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
@@ -31,6 +41,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_corner_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Keep the routing guides for the congestion map
+write_guides $build_dir/5_1_global_route.guide
 
 # Protect long nets with diodes and update their routes
 repair_antennas sg13g2_antennanp -ratio_margin 10

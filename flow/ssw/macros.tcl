@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 # Keep cells off the SRAM edges with a hard halo
-set halo 5.0
+set halo $::env(SRAM_HALO)
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set box [$inst getBBox]
@@ -67,6 +67,33 @@ foreach row [list $north_y $core_south] {
       [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$row + $sram_height}]]]
     $blockage setSoft
   }
+}
+
+# Cap the cell density where a level's congestion map shows a cause. The
+# pocket of the west strip beside the south SRAM row is a dead end whose
+# wires all leave north past the SRAM's corner, and the trunk end at the die
+# centre takes the root clock gates, the clock roots and the gate enables.
+set partial_blockages {}
+if {$::env(POCKET_DENSITY) ne ""} {
+  set sram_box [[[ord::get_db_block] findInst [find_sram u_rec_ram2]] getBBox]
+  lappend partial_blockages [list pocket $::env(POCKET_DENSITY) [$core xMin] [$core yMin] \
+    [expr {[$sram_box xMin] - [ord::microns_to_dbu $halo]}] [expr {[$sram_box yMax] + [ord::microns_to_dbu $halo]}]]
+}
+if {$::env(TRUNK_DENSITY) ne ""} {
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set reach [ord::microns_to_dbu [expr {$::env(TRUNK_BLOCKAGE_SIZE) / 2.0}]]
+  lappend partial_blockages [list trunk $::env(TRUNK_DENSITY) [expr {$centre_x - $reach}] [expr {$centre_y - $reach}] \
+    [expr {$centre_x + $reach}] [expr {$centre_y + $reach}]]
+}
+foreach entry $partial_blockages {
+  lassign $entry name density x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $density
+  set area [expr {[ord::dbu_to_microns [expr {$x1 - $x0}]] * [ord::dbu_to_microns [expr {$y1 - $y0}]]}]
+  puts [format "macros: %s blockage at most %s%% from (%.2f, %.2f) to (%.2f, %.2f) um, %.0f um2" $name $density \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $area]
 }
 
 save_stage 2_3_macros

@@ -61,17 +61,112 @@ proc snake {flops} {
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# Cut the clk flops into seven vertical stripes of equal count, one a chain
-set core_chains 7
-set by_x [lsort -real -index 1 $core_flops]
-set total [llength $by_x]
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [snake [lrange $by_x $first $last]]
+# Centre of a port's pin, in microns
+proc pin_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set box [$bterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-lappend chains [snake $apb_flops]
+
+# Order a chain's flops from the one nearest its scan_in pin to the one
+# nearest its scan_out pin. The rest split by angle round the pins into two
+# halves: the chain runs out through the half of its first flop and back
+# through the other, each as a snake of 20 um bands of distance from the pins.
+proc pin_order {flops in_xy out_xy origin} {
+  lassign $origin ox oy
+  proc distance {flop xy} {
+    lassign $flop inst x y
+    lassign $xy px py
+    expr {hypot($x - $px, $y - $py)}
+  }
+  set first [lindex [lsort -real -index 0 [lmap flop $flops {list [distance $flop $in_xy] $flop}]] 0 1]
+  set rest [lsearch -all -inline -not -exact $flops $first]
+  set last [lindex [lsort -real -index 0 [lmap flop $rest {list [distance $flop $out_xy] $flop}]] 0 1]
+  set rest [lsearch -all -inline -not -exact $rest $last]
+  set polar [lmap flop $rest {
+    lassign $flop inst x y
+    list [expr {atan2($y - $oy, $x - $ox)}] [expr {hypot($x - $ox, $y - $oy)}] $inst
+  }]
+  set polar [lsort -real -index 0 $polar]
+  set half [expr {[llength $polar] / 2}]
+  set low [lrange $polar 0 [expr {$half - 1}]]
+  set high [lrange $polar $half end]
+  lassign $first first_inst fx fy
+  set first_angle [expr {atan2($fy - $oy, $fx - $ox)}]
+  if {$half > 0 && $first_angle > [lindex $high 0 0]} {
+    lassign [list $high $low] out back
+  } else {
+    lassign [list $low $high] out back
+  }
+  # A snake outward: bands of 20 um, each swept by angle, alternately
+  proc bands {entries outward} {
+    set keyed [lmap entry $entries {
+      lassign $entry angle radius inst
+      set band [expr {int($radius / 20.0)}]
+      list $band [expr {$band % 2 ? -$angle : $angle}] $inst
+    }]
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+    expr {$outward ? $ordered : [lreverse $ordered]}
+  }
+  concat [list $first_inst] [bands $out 1] [bands $back 0] [list [lindex $last 0]]
+}
+
+if {$::env(SCAN_ORDER) eq "stripes"} {
+  # Cut the clk flops into seven vertical stripes of equal count, one a chain
+  set core_chains 7
+  set by_x [lsort -real -index 1 $core_flops]
+  set total [llength $by_x]
+  set chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend chains [snake [lrange $by_x $first $last]]
+  }
+  lappend chains [snake $apb_flops]
+} elseif {$::env(SCAN_ORDER) eq "pins"} {
+  # Cut the clk flops into seven wedges of equal count round the centre of
+  # the core chains' scan pins, and give the wedge that lies furthest east
+  # to the chain whose pins lie furthest east
+  set core_chains 7
+  set pins_x 0.0
+  set pins_y 0.0
+  set pin_places {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set in_xy [pin_center "scan_in\[$chain\]"]
+    set out_xy [pin_center "scan_out\[$chain\]"]
+    lappend pin_places [list $chain [expr {([lindex $in_xy 0] + [lindex $out_xy 0]) / 2}]]
+    set pins_x [expr {$pins_x + [lindex $in_xy 0] + [lindex $out_xy 0]}]
+    set pins_y [expr {$pins_y + [lindex $in_xy 1] + [lindex $out_xy 1]}]
+  }
+  set origin [list [expr {$pins_x / (2 * $core_chains)}] [expr {$pins_y / (2 * $core_chains)}]]
+  lassign $origin ox oy
+  set by_angle [lmap flop $core_flops {
+    lassign $flop inst x y
+    list [expr {atan2($y - $oy, $x - $ox)}] $flop
+  }]
+  set by_angle [lmap entry [lsort -real -index 0 $by_angle] { lindex $entry 1 }]
+  set total [llength $by_angle]
+  set east_first [lmap entry [lsort -real -decreasing -index 1 $pin_places] { lindex $entry 0 }]
+  set wedges {}
+  for {set wedge 0} {$wedge < $core_chains} {incr wedge} {
+    set first [expr {$wedge * $total / $core_chains}]
+    set last [expr {($wedge + 1) * $total / $core_chains - 1}]
+    dict set wedges [lindex $east_first $wedge] [lrange $by_angle $first $last]
+  }
+  set chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend chains [pin_order [dict get $wedges $chain] [pin_center "scan_in\[$chain\]"] \
+      [pin_center "scan_out\[$chain\]"] $origin]
+  }
+  set in_xy [pin_center "scan_in\[$core_chains\]"]
+  set out_xy [pin_center "scan_out\[$core_chains\]"]
+  lappend chains [pin_order $apb_flops $in_xy $out_xy \
+    [list [expr {([lindex $in_xy 0] + [lindex $out_xy 0]) / 2}] [expr {([lindex $in_xy 1] + [lindex $out_xy 1]) / 2}]]]
+} else {
+  error "SCAN_ORDER is '$::env(SCAN_ORDER)', not stripes or pins"
+}
 
 # Find or make the net of a pin
 proc output_net {inst pin} {
@@ -114,7 +209,15 @@ foreach flops $chains {
   set pin_box [$scan_out getBBox]
   $out_gate setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
   $out_gate setPlacementStatus PLACED
-  puts "scan: chain $chain has [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  lassign [pin_center "scan_in\[$chain\]"] in_x in_y
+  lassign [pin_center "scan_out\[$chain\]"] out_x out_y
+  lassign [[lindex $flops 0] getLocation] first_x first_y
+  lassign [[lindex $flops end] getLocation] last_x last_y
+  puts [format "scan: chain %d has %d flops, from %s (%.0f um from scan_in) to %s (%.0f um from scan_out)" \
+    $chain [llength $flops] [[lindex $flops 0] getName] \
+    [expr {hypot([ord::dbu_to_microns $first_x] - $in_x, [ord::dbu_to_microns $first_y] - $in_y)}] \
+    [[lindex $flops end] getName] \
+    [expr {hypot([ord::dbu_to_microns $last_x] - $out_x, [ord::dbu_to_microns $last_y] - $out_y)}]]
   incr chain
 }
 

@@ -81,7 +81,7 @@ set routing_layers Metal2-Metal5
 
 # SRAM columns: the east column is flush with the core's east edge and the
 # others follow westward with a channel between neighbors.
-set sram_channel 30.0
+set sram_channel $::env(SRAM_CHANNEL)
 proc sram_columns {} {
   global sram_master sram_channel
   set block [ord::get_db_block]

@@ -1,0 +1,56 @@
+# Settings of every level, with the base's values. A level's own file,
+# read after this one, sets only what differs.
+
+# Core clock period, ns, and the margins file read after each mode's SDC
+CLK_PERIOD := 7.2727
+LEVEL_SDC :=
+
+# Die: derived from the synthesized area at 54% unless a height is given
+FLOORPLAN_DIE_HEIGHT :=
+# Pins: placed by edge, or copied from a layout DEF
+PINS_BASE_DEF :=
+
+# SRAMs: channel between neighbours in a row and the halo round each, um
+SRAM_CHANNEL := 30.0
+SRAM_HALO := 5.0
+
+# Grid: Metal5 and TopMetal1 strap pitches and offsets, and the Metal5
+# pitch over the SRAMs, um
+PDN_METAL5_PITCH := 49.14
+PDN_TOP_PITCH := 75.6
+PDN_TOP_OFFSET := 30.0
+PDN_SRAM_METAL5_PITCH := 20.16
+
+# Global placement: target density and the padding of every cell in sites
+PLACE_DENSITY := 0.65
+PLACE_PADDING := 1
+# Further options of global placement
+PLACE_OPTIONS :=
+# Masters padded by the given sites each side in global placement
+PAD_MASTERS :=
+PAD_MASTER_SITES := 1
+
+# Scan chains: stripes (vertical stripes of equal count, each a snake of
+# 20 um bands) or pins (wedges round the scan pins, each chain from the flop
+# nearest its scan_in pin out and back to the flop nearest its scan_out pin)
+SCAN_ORDER := stripes
+
+# Clock each SRAM this many tree levels ahead of the registers at its pins
+SRAM_CLOCK_ADVANCE := 0
+
+# Repair slew again after the hold repair on the global routes: 0 or 1
+LATE_SLEW_REPAIR := 0
+
+# Bounds of the utilization measure
+UTILIZATION_BOUND :=
+
+# Further options of the floorplan check
+FLOORPLAN_CHECK_ARGS :=
+
+# Partial placement blockages, in percent of the rows that cells may fill:
+# over the pocket of the west strip beside the south SRAM row, and over a
+# square of the given side, um, at the trunk end in the die's centre. Empty
+# for none.
+POCKET_DENSITY :=
+TRUNK_DENSITY :=
+TRUNK_BLOCKAGE_SIZE := 60

@@ -1,0 +1,33 @@
+# Compact derivative of ssw at 137.5 MHz, in a 3:2 slot of at most 1.67 mm2
+# at about 70% starting utilization. The plan's section "Compact derivative"
+# derives each figure below.
+
+# The margins of first-silicon correlation from the first layout
+LEVEL_SDC := constraints/ssw_correlated.sdc
+
+# 279 rows high; the die follows at 3:2, 1,581.93 x 1,054.62 um
+FLOORPLAN_DIE_HEIGHT := 1054.62
+
+# TopMetal1 straps at twice the base's pitch: their via stacks to the rails
+# then take about 5.6% of the vertical Metal2 and Metal4 tracks, not 11%
+PDN_TOP_PITCH := 151.2
+
+# Place at the level's own density, without padding across the block
+PLACE_DENSITY := 0.9
+PLACE_PADDING := 0
+
+# Chains run from the flop nearest scan_in out and back to scan_out
+SCAN_ORDER := pins
+
+# Hold repair on the global routes is followed by a slew repair
+LATE_SLEW_REPAIR := 1
+
+# Report the floorplan's utilization against 70%, half a point either way
+UTILIZATION_BOUND := --target 70 --tolerance 0.5
+
+# Hold the floorplan check to the level's die, target and chain ends
+FLOORPLAN_CHECK_ARGS := --utilization 0.70 --tolerance 0.005 --die-height 1054.62 --max-die-area 1670000 --chain-ends
+
+# Keep half the rows free at the trunk end, where the root clock gates, the
+# clock roots and the gate enables meet; run 18 overflowed there
+TRUNK_DENSITY := 50
