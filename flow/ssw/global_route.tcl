@@ -14,7 +14,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Route the nets on the gcell grid
+# Route the nets on the gcell grid, with no congestion report left from an
+# earlier run
+file delete -force $build_dir/5_1_congestion.rpt
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # Repair hold on the routed estimate, with scan_en freed for the shift paths,
