@@ -5,8 +5,9 @@ Before design work started, the Bentbill-SSW block plan was read against the
 requirements with the aim of breaking it. Concrete cases were worked through
 it step by step, and its budgets were recomputed. Only faults that could be
 shown with a failing case are listed. Rows R1 to R8 come from the first
-reading, rows S1 to S6 from a second reading of the revised plan, and rows
-G1 to G3 from a reading of the plan's 156.25 MHz grade. The plan carries
+reading, rows S1 to S6 from a second reading of the revised plan, rows
+G1 to G3 from a reading of the plan's 156.25 MHz grade, and rows C1 to C4
+from a reading of its compact derivative. The plan carries
 every fix below.
 
 The bench runs named here are runs of the top-level testbench.
@@ -188,6 +189,49 @@ The bench runs named here are runs of the top-level testbench.
        outline, and its abstract is compared with the base's.
      - The ``goals`` and ``frozen`` sign-off checks of ``ssw_156`` (runs 15
        and 16), and ``make views-grade``, which compares the two abstracts
+   * - C1
+     - The base's global placement (target density 0.65, one site of
+       padding each side) meets 71% of the compact's rows unpadded and about
+       87% padded, so placement stops at once. Padded cells after repair
+       would need 99% of the rows, so padding across the block is no lever.
+     - Blocks the flow
+     - The level places at its own target density of 0.9 without padding
+       across the block. Padding or partial blockages go only where the
+       congestion map shows a cause, with their area counted: one blockage
+       of 1,800 um2 at the trunk end was taken, a pocket blockage and mux
+       cell padding were tried and not taken.
+     - The compact's placement in CI, and runs 18 and 19 with their
+       congestion and density maps
+   * - C2
+     - Scaled from the grade's tightest area (86% of what detailed routing
+       can fill), the compact's hot spots reach 100% to 120%. A coarser
+       Metal5 pitch frees about 4.5% of Metal5, the least used layer, and
+       nothing on Metal2. The TopMetal1 via stacks to the rails take about
+       11% of the vertical Metal2 and Metal4 tracks at the 75.6 um pitch.
+     - Blocks routing
+     - The TopMetal1 pitch comes first: 151.2 um gave back 7.1% of the
+       Metal2 and 6.2% of the Metal4 tracks. Then density at the trunk end.
+       The Metal5 pitch stays, with the SRAM grid at 20.16 um.
+     - Global route overflow by layer and the congestion maps of runs 18
+       and 19: no edge over its adjusted capacity, tightest area 110%
+   * - C3
+     - The base's row rounding gives 275 rows (1,692,340 um2) and rounding
+       down 274 rows (1,680,316 um2), both over the 1,670,000 um2 bound.
+       Only a die set by the level reaches 273 core rows, and the whole-site
+       core width then gives 70.36%.
+     - Blocks the die goal
+     - The level sets the die height (1,054.62 um) and the die follows at
+       3:2, 1,581.93 x 1,054.62 um. Utilization is a result, reported
+       against 70% with half a point either way.
+     - ``goals`` of the compact's sign-off (run 20), its floorplan check
+       and its utilization measure
+   * - C4
+     - The same power in a core 1.31 times smaller raises rail and via drop
+       by about that factor, to about 0.08%, not 0.06%.
+     - None as shown
+     - The plan states 0.08% at the base's grid, and under twice that with
+       TopMetal1 at 151.2 um.
+     - The compact's ``ir`` sign-off check (runs 18 and 20)
 
 The budget check also found that the plan read the SRAM input hold at a
 sharp clock edge (0.85 ns). It is 0.92 ns at a clock slew of 0.19 ns. One

@@ -7,22 +7,28 @@ the servo processor from its east edge, and is programmed over APB on its
 south edge. It runs at 137.5 MHz, or at 156.25 MHz in its second grade,
 and contains six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. The die is
 1,808.73 x 1,205.82 um (core 1,789.44 x 1,183.14 um), and this outline is
-fixed for every revision and grade.
+fixed for every revision and grade. The compact derivative has an outline
+of its own, 1,581.93 x 1,054.62 um.
 
-Three databases are delivered. Stepping A is the base at 137.5 MHz.
+Four databases are delivered. Stepping A is the base at 137.5 MHz.
 Stepping B is an ECO on it with 60 ps of hold uncertainty instead of 40 ps
 and a 0.8 ns transition limit instead of 1.2 ns. The 156.25 MHz grade
 (``ssw_156``) is built afresh from the same RTL at 6.4 ns, with stepping B's
-margins. All three have the same outline, pins, SRAM places and power grid,
-so you can swap one for another without changing the chip floorplan.
+margins. These three have the same outline, pins, SRAM places and power
+grid, so you can swap one for another without changing the chip floorplan.
+The compact derivative (``ssw_compact``) is built afresh from the same RTL
+at 137.5 MHz with stepping B's margins, in a 3:2 slot of at most 1.67 mm2
+for a cost-reduced chip. It keeps the pin edges but not the pin places,
+and it cannot replace the others in the same floorplan.
 
 Delivered views
 ---------------
 
 ``make views`` builds the base's views in ``build/ssw/views``, ``make
-views-stepb`` those of stepping B in ``build/ssw_stepb/views`` and ``make
-LEVEL=ssw_156 views`` those of the grade in ``build/ssw_156/views``, each
-from a clean checkout. ``make views-all`` builds both revisions' views and
+views-stepb`` those of stepping B in ``build/ssw_stepb/views``, ``make
+LEVEL=ssw_156 views`` those of the grade in ``build/ssw_156/views`` and
+``make LEVEL=ssw_compact views`` those of the compact in
+``build/ssw_compact/views``, each from a clean checkout. ``make views-all`` builds both revisions' views and
 compares their abstracts, and ``make views-grade`` does the same for the
 base and the grade.
 
@@ -168,6 +174,65 @@ their budgets outside the block stay as they are. The floorplan, the
 block's placement, the chip's straps over it and the routing to its pins
 stay. The block's power rises with the clock, about 14% (see Power).
 
+The compact derivative
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping A and B
+     - Compact ``ssw_compact``
+   * - ``clk``, ``pclk``, every clock in ``shift``
+     - 137.5 MHz, 50 MHz, 20 MHz
+     - the same
+   * - Hold uncertainty, transition limit
+     - 40 ps and 1.2 ns (B: 60 ps and 0.8 ns)
+     - 60 ps and 0.8 ns
+   * - Port budgets outside the block, scan port budgets
+     - 2.9, 3.3, 3.6 and 8 ns; 1.455 ns
+     - the same
+   * - Die
+     - 1,808.73 x 1,205.82 um, 2,181,003 um2
+     - 1,581.93 x 1,054.62 um, 1,668,335 um2
+   * - Core
+     - 1,789.44 x 1,183.14 um
+     - 1,562.40 x 1,031.94 um, at (9.60, 11.34) um
+   * - Pin edges and layers
+     - see Pins and power
+     - the same edges and layers, other places
+   * - Supply pins
+     - TopMetal1 straps, 4 um wide, every 75.6 um
+     - TopMetal1 straps, 4 um wide, every 151.2 um
+   * - SRAMs
+     - two rows against the east core edge, pins facing the band
+     - the same arrangement in the smaller core
+   * - RTL, registers, bench figures in cycles
+     - frozen RTL
+     - the same, proved equivalent
+
+The compact's west edge carries the 51 pins of ``clk``, ``rst_n``,
+``adc_valid`` and ``adc_data``, the east edge the 51 ``wcs_*`` and
+``srv_*`` pins, and the south edge the 103 APB and test pins from x = 20.6
+to 252.0 um, west of ``u_rec_ram2``. The pin placer sets the places and
+the order along each edge, so they differ from the base's, and the
+``adc_data`` bits are not in index order. Take them from the compact's own
+abstract (``build/ssw_compact/views/ssw.lef``).
+
+The supply pins are 10 ``VDD`` and 11 ``VSS`` straps on TopMetal1, running
+the core's height, with short TopMetal1 pieces of the SRAM grid beside
+them. The straps stand twice as far apart as in the base, which frees
+routing tracks under them. The chip's TopMetal2 grid can still cross every
+strap. The block's own static drop is 0.12% per rail with ideal supplies at
+these pins (run 20).
+
+Use the compact's own SDC, Liberty, SPEF and netlist. Its constraints are
+stepping B's: the base's modes with 60 ps of hold uncertainty and the
+0.8 ns transition limit.
+Power on the workload is 24.1 mW at the typical corner (run 20), close to
+the base's, since the function and clock are the same and the wires are
+shorter.
+
 Pins and power
 --------------
 
@@ -203,8 +268,8 @@ TopMetal1 pins. That is the block's own share. At the chip level the drops of
 the package, the chip grid and the block add, so the chip must share out its
 total budget and keep the drop at the block's pins within what remains. The
 sign-off measured the block's own drop at 0.059% on the workload, in both
-revisions (run 11), and at 0.049% in the grade (run 15), with the supplies
-ideal at the pins.
+revisions (run 11), at 0.049% in the grade (run 15) and at 0.12% in the
+compact (run 20), with the supplies ideal at the pins.
 
 Clocks and modes
 ----------------
@@ -335,5 +400,6 @@ On the sign-off's workload at the typical corner the block takes 24.3 mW
 in either revision (run 11) and 26.8 mW in the grade at 156.25 MHz (run
 15). With the block enabled between search windows and no samples, the
 standard cells take 10.6% of their full-load power in both revisions
-(``make idle-power``, run 11) and 10.2% in the grade (run 16). The README
+(``make idle-power``, run 11) and 10.2% in the grade (run 16). The compact
+takes 24.1 mW on the workload, and 9.8% of it idle (run 20). The README
 gives each database's figures with the run that made them.

@@ -755,7 +755,7 @@ is checked at the fast corner (1.32 V) as well.
      - 0.22 ns
      - sign-off
    * - Hold uncertainty
-     - 0.04 ns (stepping B and the grade 0.06 ns)
+     - 0.04 ns (stepping B, the grade and the compact 0.06 ns)
      - sign-off
    * - Input delay, ``adc_*``
      - 2.9 ns
@@ -782,7 +782,7 @@ is checked at the fast corner (1.32 V) as well.
      - 85% at least
      - project script
    * - Max transition
-     - 1.2 ns (stepping B and the grade 0.8 ns)
+     - 1.2 ns (stepping B, the grade and the compact 0.8 ns)
      - sign-off
    * - Hold buffers
      - under 8% of cell area
@@ -791,7 +791,8 @@ is checked at the fast corner (1.32 V) as well.
      - 3% per rail
      - sign-off
    * - Starting utilization
-     - 54% (the grade at most 60%)
+     - 54% (the grade at most 60%, the compact 70% with half a point
+       either way)
      - project script
    * - Cells
      - 64,000 at most (ceiling), 32,000 planned
@@ -817,7 +818,7 @@ frequency word.
 
 The base's locked limits hold no transition bar, because each revision has
 its own. ``signoff/ssw.toml`` sets 1.2 ns and ``signoff/ssw_stepb.toml`` sets
-0.8 ns. The grade's locked limits hold 0.8 ns themselves. Each level's SDC
+0.8 ns. The grade's and the compact's locked limits hold 0.8 ns themselves. Each level's SDC
 sets the same value.
 
 Stepping B
@@ -1078,3 +1079,164 @@ core, against 53.58% for the base, well under the 60% bound. Synthesis adds
 little at 6.4 ns because it already mapped the base for speed. Placement,
 repair and the tree then bring the grade's standard cells to about
 1.03 mm2 after routing, like the base's.
+
+Compact derivative
+------------------
+
+The compact ``ssw_compact`` serves a cost-reduced servo controller chip,
+which gives the block a 3:2 slot of at most 1.67 mm2, about 23% less than
+the base's 2.18 mm2. It is the frozen RTL built afresh at 137.5 MHz, with
+its own outline, pins, SRAM places, grid, placement, clock tree and routing.
+Ports, port budgets, edges, layers, function and bench figures are the
+base's. Like every database built after first-silicon correlation it
+carries 60 ps of hold uncertainty and the 0.8 ns transition limit from its
+first layout. Its abstract is not interchangeable with the base's.
+
+``make LEVEL=ssw_compact`` reads ``flow/ssw/levels/ssw_compact.mk``, which
+sets only what differs from the base's values in
+``flow/ssw/levels/defaults.mk``: the die height, the margins file, the
+TopMetal1 pitch, the placement density and padding, the chain order, the
+late slew repair, the blockage at the trunk end and the floorplan check's
+targets.
+
+Outline
+~~~~~~~
+
+The base sizes its core from the synthesized area at its target
+utilization and rounds the height to whole rows. At 70% that gives::
+
+   standard cells, synthesis at 7.2727 ns         837,496 um2
+   six SRAMs of 416.64 x 118.78 um                296,931 um2
+   core for 70%                                 1,620,610 um2
+   rows, rounded to the nearest, with margins     275 rows, die 1,692,340 um2
+   rows, rounded down, with margins               274 rows, die 1,680,316 um2
+
+Both dies exceed the slot, so the level sets the die height, as the grade
+does, and the width follows at 3:2::
+
+   die      279 rows = 1,054.62 um high, 1,581.93 um wide   1,668,335 um2
+   core     273 rows, 1,562.40 um of whole sites wide        1,612,303 um2
+   utilization  (837,496 + 296,931) / 1,612,303            70.36%
+
+The pin margins are the base's: three rows at the north and south edges
+and 20 sites at the east and west. The locked limits bound the die at
+1,670,000 um2 and the aspect ratio at 1.49 to 1.51. Utilization is a result
+of the die and the margins, and the floorplan check holds it to 70% with
+half a point either way.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps the base's topology. The two SRAM rows stand against
+the east core edge with their pins facing the band, at x = 262.08, 708.72
+and 1,155.36 um, with 30-um channels under soft blockages and 5-um hard
+halos. The band between the rows is 794 um high (base 946 um). The west
+strip is 252.5 um wide, and 247.5 um to the SRAM halos (base 479 um). The
+103 APB and test pins take the south edge from x = 20.6 to 252.0 um, at
+about 2.3 um apart, and the west and east edges carry 51 pins each.
+
+The scripts query every place from the netlist and the die: the SRAM
+columns from the core's east edge, the pin regions from the first SRAM
+column, and the partial blockage at the trunk end from the die's centre.
+
+Density and routing budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Density is the level's risk. The base's global placement runs at a target
+density of 0.65 with one site of padding each side, 63% padded. At 71%
+unpadded, and about 87% padded, the compact cannot be placed with those
+settings, and padding across the block has no room: padded cells after
+repair would need 99% of the rows. The level therefore places at a target
+density of 0.9 without padding. Partial blockages or padding go only where
+the congestion map at global route shows a cause, and their area counts
+against the rows.
+
+The estimates below scale the base's and the grade's measured figures by
+the area. The last column is the compact's measured figure and its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Base, measured
+     - Compact, estimated
+     - Compact, measured
+   * - Rows left to standard cells, after the SRAMs and their halos
+     - 1.80 mm2
+     - 1.29 mm2
+     - 1.284 mm2 (run 18)
+   * - Cells at global placement, with scan flops (0.92 mm2)
+     - 51%
+     - 71%
+     - 72.8%, and 76.5% after timing-driven sizing (run 19)
+   * - Cells after the tree and repair at 60 ps and 0.8 ns
+     - 57%
+     - about 80%
+     - 80% (run 19)
+   * - Global route usage, Metal2 to Metal5
+     - 45, 43, 34, 24% (run 4)
+     - about 63, 60, 48, 34%
+     - 40, 47, 37, 25% (run 19)
+   * - Tightest routing area, share of what detailed routing can fill
+     - 86% (the grade, run 14)
+     - 100% to 120% with the base's grid
+     - 110% over 0.2% of the die (run 19)
+   * - Static drop per rail
+     - 0.059%
+     - about 0.08% at the base's TopMetal1 pitch
+     - 0.11% on VDD, 0.055% on VSS (run 18)
+
+Routing demand came out lower than the estimate, because the smaller die
+also shortens the wires: 3.75 m of global routes against the base's 4.41 m
+(run 18).
+
+The levers act on a cause, in this order, and each was judged at global
+route:
+
+- The TopMetal1 strap pitch. Each strap joins the Metal1 rails through a
+  via stack every 7.56 um along it, and each stack blocks Metal2 to Metal5.
+  At the base's 75.6 um the stacks take about 11% of the vertical Metal2 and
+  Metal4 tracks. The compact uses 151.2 um, which gave back 7.1% of the
+  Metal2 and 6.2% of the Metal4 tracks and cut the overflow of the first
+  routes by 38% (run 18). The straps are the block's supply pins, and the
+  chip needs no match with the base's.
+- Cell density where the map shows a cause. The trunk end at the die's
+  centre takes the eight root clock gates, the roots of the ``clk`` tree
+  and the gate enables of every unit. A partial blockage keeps half of a
+  60 x 60 um square free there (1,800 um2 of rows), which removed the last
+  edge over its capacity (run 19). A blockage over the pocket of the west
+  strip beside ``u_rec_ram2`` and padding of the ``a221oi`` and ``a22oi``
+  cells were tried and not taken.
+- The SRAM arrangement and channel widths, fewer repair buffers, and the
+  Metal5 strap pitch were not needed. Metal5 is the least used layer at
+  25%, so its core pitch stays at 49.14 um and the SRAM grid at 20.16 um.
+
+Static drop
+~~~~~~~~~~~
+
+The same power in a core 1.31 times smaller raises the current density,
+and with it the rail and via drop, by about that factor: from the base's
+0.059% to about 0.08% at the base's grid. The strap and via-stack shares
+grow with the TopMetal1 pitch, which doubles, so the estimate at 151.2 um is
+under 0.16%. Sign-off read 0.11% on VDD and 0.055% on VSS, far under the
+3% limit (run 18).
+
+Scan chains and slew
+~~~~~~~~~~~~~~~~~~~~
+
+Each chain runs from the flop nearest its ``scan_in`` pin out and back to
+the flop nearest its ``scan_out`` pin. The ``clk`` flops are cut into seven
+wedges of equal count round the scan pins, and the chain whose pins lie
+furthest east takes the wedge that lies furthest east. Inside a wedge the
+chain runs out through one half and back through the other, as snakes of
+20-um bands. The floorplan check holds each chain's two ends to this rule.
+
+Hold repair at global route can turn a slew buffer on a long net into a
+delay cell, so the compact repairs slew again after it. That repair reads
+placement estimates: with global-route estimates the repair counts every
+net of seven or eight loads over the fanout limit of eight, which the timer
+shows met, and buffers over 1,300 of them (run 18).
+
+The repair margins are the grade's: transitions 30% under the limit before
+routing, hold 0.1 ns above the 60-ps uncertainty at both corners, and setup
+0.05 ns above zero after the clock tree.

@@ -323,3 +323,7 @@ whole sign-off, quotes the check itself::
    PASS  gatesim      22 of 22 items passed
 
 and run 16 gives the ``gatesim`` line of each of the three levels.
+
+Run 20, the compact's whole sign-off, gives the same line for its
+synthesized and final netlists, which run the same eleven runs against the
+same bench goals.

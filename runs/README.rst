@@ -153,12 +153,37 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - 0 router violations
      - 0
      - 1,028,600, 1,031,710 and 1,033,811
+   * - 18 compact, first layout, TopMetal1 pitch judged at global route
+     - GDS of ``ssw_compact``, sign-off without record
+     - +0.970
+     - 0
+     - +0.085 (60 ps)
+     - 1 track on 1 gcell edge
+     - 0 router violations
+     - about 1,018,700
+   * - 19 compact hot spots judged at global route
+     - GDS of ``ssw_compact``
+     - +0.834 (flow)
+     - 0
+     - +0.087 (flow, 60 ps)
+     - none
+     - 0 router violations
+     - 1,023,541
+   * - 20 compact whole sign-off, SIGNOFF PASS
+     - sign-off of ``ssw_compact``
+     - +0.886
+     - 0
+     - +0.098 (60 ps)
+     - none
+     - 0 markers, 862 rules
+     - 1,023,541
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
 run 8 reads run 7's reports, run 13 holds run 11's figures because its
-layouts are byte for byte those of run 11, and run 14 reads the flow's
-timing. ``signoff.csv`` holds
-the figures of the base from run 7 (unchanged in runs 11 and 16), those of
-stepping B from run 11 and those of the grade from run 15, written by
-``signoff run --record``.
+layouts are byte for byte those of run 11, and runs 14 and 19 read the
+flow's timing. Run 18 is the sign-off command's, from a run without
+``--record``, and run 20 is its recorded run of the compact.
+``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
+11 and 16), those of stepping B from run 11, those of the grade from run 15
+and those of the compact from run 20, written by ``signoff run --record``.
