@@ -177,13 +177,30 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - none
      - 0 markers, 862 rules
      - 1,023,541
+   * - 21 clean checkout, four levels, SIGNOFF PASS
+     - sign-off of all four
+     - +0.794, +0.793, +0.599, +0.886
+     - 0
+     - +0.075, +0.071, +0.094, +0.098
+     - 0 router violations
+     - 0
+     - 1,028,600, 1,031,710, 1,033,811 and 1,023,541
+   * - 22 release runs, SIGNOFF PASS
+     - release sign-off of all four
+     - +0.794, +0.793, +0.599, +0.886
+     - 0
+     - +0.075, +0.071, +0.094, +0.098
+     - 0 router violations
+     - 0
+     - 1,028,600, 1,031,710, 1,033,811 and 1,023,541
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
 run 8 reads run 7's reports, run 13 holds run 11's figures because its
 layouts are byte for byte those of run 11, and runs 14 and 19 read the
 flow's timing. Run 18 is the sign-off command's, from a run without
-``--record``, and run 20 is its recorded run of the compact.
+``--record``, and runs 20 to 22 are the sign-off command's, run 20 its
+recorded run of the compact.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
 and those of the compact from run 20, written by ``signoff run --record``.
