@@ -152,7 +152,7 @@ reports the touched instances, and runs the self-tests of the stepping B
 checks. Last, it runs the grade through detailed placement, with its
 equivalence proof, its early sign-off and its floorplan check against the
 base, and the compact the same way, its floorplan check held to its own
-die, utilization target and chain ends. It takes about 17 minutes.
+die, utilization target and chain ends. It takes about 17 to 20 minutes.
 
 | Target | What it does |
 |---|---|
