@@ -1,5 +1,5 @@
 # Bentbill-SSW sign-off, base revision
-include = ["signoff/ssw.limits.toml", "signoff/ssw_block.toml", "signoff/ssw_base.toml"]
+include = ["signoff/ssw.limits.toml", "signoff/ssw_design.toml", "signoff/ssw_block.toml", "signoff/ssw_base.toml"]
 
 # The kit's extra DRC rules take over an hour on this die, so they run on
 # their own (signoff/ssw_drc.toml). They passed on the signed-off GDS of

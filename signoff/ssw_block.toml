@@ -1,5 +1,4 @@
-# ssw block settings shared by both revisions
-design = "design.json"
+# ssw block settings shared by every level
 patience = 2                   # 60,000 cells and six SRAMs on a 2.2 mm2 die
 
 # The flow uses the kit's own technology and cell views, whose via rules
