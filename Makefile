@@ -12,13 +12,15 @@ LEVEL_FILES := flow/ssw/levels/defaults.mk $(LEVEL_MK)
 include $(LEVEL_FILES)
 export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT PINS_BASE_DEF SRAM_CLOCK_ADVANCE \
   SRAM_CHANNEL SRAM_HALO PDN_METAL5_PITCH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_SRAM_METAL5_PITCH \
-  PLACE_DENSITY PLACE_PADDING PLACE_OPTIONS PAD_MASTERS PAD_MASTER_SITES SCAN_ORDER LATE_SLEW_REPAIR POCKET_DENSITY TRUNK_DENSITY TRUNK_BLOCKAGE_SIZE
+  PLACE_DENSITY PLACE_PADDING PLACE_OPTIONS PAD_MASTERS PAD_MASTER_SITES SCAN_ORDER LATE_SLEW_REPAIR POCKET_DENSITY TRUNK_DENSITY TRUNK_BLOCKAGE_SIZE \
+  SPARE_GRID SPARE_MIX
 
 DESIGN := ssw
 BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 FLOW := flow/$(DESIGN)
+FLOW_SETUP := $(FLOW)/setup.tcl $(FLOW)/spares.tcl
 export BUILD_DIR := $(BUILD)
 
 # Sources from design.json; override RTL_FILES to point at other sources
@@ -65,27 +67,27 @@ synth: $(BUILD)/1_synth.v
 
 # Floorplan stages: die, pins, SRAMs, scan flops, grid
 $(STAMPS)/2_1_floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl,$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/floorplan.tcl,$(PNR_RUN))
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call run_stage,2_1_floorplan,floorplan)
 
 $(STAMPS)/2_2_pins.sha: $(BUILD)/2_1_floorplan.odb $(PINS_BASE_DEF) FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(PINS_BASE_DEF) $(FLOW)/setup.tcl $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(PINS_BASE_DEF) $(FLOW_SETUP) $(FLOW)/pins.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
 	$(call run_stage,2_2_pins,pins)
 
 $(STAMPS)/2_3_macros.sha: $(BUILD)/2_2_pins.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/macros.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/macros.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros.sha
 	$(call run_stage,2_3_macros,macros)
 
 $(STAMPS)/2_4_scan_replace.sha: $(BUILD)/2_3_macros.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/scan_replace.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/scan_replace.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_4_scan_replace.odb: $(STAMPS)/2_4_scan_replace.sha
 	$(call run_stage,2_4_scan_replace,scan_replace)
 
 $(STAMPS)/2_5_pdn.sha: $(BUILD)/2_4_scan_replace.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/pdn.tcl $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/pdn.tcl $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn.sha
 	$(call run_stage,2_5_pdn,pdn)
 
@@ -99,13 +101,13 @@ endif
 
 # Placement stages: spread, stitch the chains, legalize
 $(STAMPS)/3_1_global_place.sha: $(BUILD)/2_5_pdn.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sha
 	$(call run_stage,3_1_global_place,global_place)
 	@$(call check_sdc_log,$(LOGS)/3_1_global_place.log) || { echo "3_1_global_place: a constraint matched nothing"; exit 1; }
 
 $(STAMPS)/3_2_scan_stitch.sha: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/scan_stitch.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/scan_stitch.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 	$(call run_stage,3_2_scan_stitch,scan_stitch)
 	@$(call check_sdc_log,$(LOGS)/3_2_scan_stitch.log) || { echo "3_2_scan_stitch: a constraint matched nothing"; exit 1; }
@@ -113,7 +115,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch.sha
 gpl: $(BUILD)/3_2_scan_stitch.odb
 
 $(STAMPS)/3_3_detail_place.sha: $(BUILD)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/detail_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sha
 	$(call run_stage,3_3_detail_place,detail_place)
 	@$(call check_sdc_log,$(LOGS)/3_3_detail_place.log) || { echo "3_3_detail_place: a constraint matched nothing"; exit 1; }
@@ -123,7 +125,7 @@ place: $(BUILD)/3_3_detail_place.odb
 
 # Clock tree, with setup and hold repaired at both corners
 $(STAMPS)/4_cts.sha: $(BUILD)/3_3_detail_place.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/cts.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/cts.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha
 	$(call run_stage,4_cts,cts)
 	@$(call check_sdc_log,$(LOGS)/4_cts.log) || { echo "4_cts: a constraint matched nothing"; exit 1; }
@@ -132,12 +134,12 @@ cts: $(BUILD)/4_cts.odb
 
 # Routing stages: global route and antennas, detailed route
 $(STAMPS)/5_1_global_route.sha: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/global_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/global_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sha
 	$(call run_stage,5_1_global_route,global_route)
 
 $(STAMPS)/5_2_detail_route.sha: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/detail_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/detail_route.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/5_2_detail_route.odb: $(STAMPS)/5_2_detail_route.sha
 	$(call run_stage,5_2_detail_route,detail_route)
 
@@ -145,7 +147,7 @@ route: $(BUILD)/5_2_detail_route.odb
 
 # Fill, supplies and the final database, DEF and netlist
 $(STAMPS)/6_final.sha: $(BUILD)/5_2_detail_route.odb FORCE
-	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW)/setup.tcl $(FLOW)/final.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
+	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/final.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
 	$(call run_stage,6_final,final)
 
@@ -178,9 +180,13 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb
 	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) $(FLOORPLAN_CHECK_ARGS)
 
 # Show the check failing on an SRAM turned the wrong way, on a pin moved
-# from the base's place, on a chain stitched from its far end, and on a
-# utilization off the level's target
+# from the base's place, on a chain stitched from its far end, on a
+# utilization off the level's target, on damaged spare clusters and on
+# spares used in a revision that must leave them all
 CASE := tests/cases/check_floorplan
+# The spare cases hold six clusters of exactly this mix
+SPARE_CASE_ARGS := --spares spare_ --spare-clusters 6 --spare-distance 520 \
+  --spare-mix sg13g2_sdfrbpq_1:2,sg13g2_inv_1:1,sg13g2_inv_4:1,sg13g2_buf_2:1,sg13g2_buf_4:1,sg13g2_nand2_1:2,sg13g2_nor2_1:2,sg13g2_nand3_1:1,sg13g2_nor3_1:1,sg13g2_a21oi_1:1,sg13g2_o21ai_1:1,sg13g2_a22oi_1:1,sg13g2_mux2_1:2,sg13g2_xor2_1:1,sg13g2_antennanp:1,sg13g2_tielo:5,sg13g2_tiehi:1
 check-floorplan-selftest:
 	@mkdir -p $(LOGS)
 	@python3 scripts/check_floorplan.py --def $(CASE)/flipped_sram.def --floorplan $(CASE)/flipped_sram.def \
@@ -216,6 +222,39 @@ check-floorplan-selftest:
 	    echo "check-floorplan-selftest: the utilization off its target was not caught (exit $$status)"; exit 1; \
 	  fi
 
+	@python3 scripts/check_floorplan.py --def $(CASE)/damaged_spares.def --floorplan $(CASE)/damaged_spares.def \
+	  --flow $(FLOW) --lef $(CASE)/logic_area.lef $(SPARE_CASE_ARGS) --spares-unused > $(LOGS)/check_floorplan_spares_selftest.log; \
+	  status=$$?; cat $(LOGS)/check_floorplan_spares_selftest.log; missed=""; \
+	  for miss in 'spare masters: .*spare_c02_buf_4_0 is sg13g2_buf_2' 'spare count: sg13g2_buf_4 5 of 6' \
+	    'spare mix: .*c04 sg13g2_buf_2 0 of 1' 'spare placement: .*spare_c05_nor2_1_1 PLACED' 'spare distance: worst' \
+	    'spare tie nets: .*spare_c00_lo_3 from spare_c01_tielo_3' 'tie loads: .*spare_c00_tielo_0 9' \
+	    'spare ties: .*spare_c03_sdfrbpq_1_1 RESET_B' 'spare flop scan: spare_c01_sdfrbpq_1_1 SCE'; do \
+	    grep -q "^MISS  $$miss" $(LOGS)/check_floorplan_spares_selftest.log || missed="$$missed, $$miss"; \
+	  done; \
+	  if [ $$status -eq 1 ] && [ -z "$$missed" ]; then \
+	    echo "check-floorplan-selftest: the damaged spare clusters were caught"; \
+	  else \
+	    echo "check-floorplan-selftest: the damaged spare clusters were not caught (exit $$status$$missed)"; exit 1; \
+	  fi
+	@python3 scripts/check_floorplan.py --def $(CASE)/used_spares.def --floorplan $(CASE)/used_spares.def \
+	  --flow $(FLOW) --lef $(CASE)/logic_area.lef $(SPARE_CASE_ARGS) --spares-unused > $(LOGS)/check_floorplan_unused_selftest.log; \
+	  status=$$?; cat $(LOGS)/check_floorplan_unused_selftest.log; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS  spare use: 2 used: spare_c01_nand2_1_0, spare_c01_sdfrbpq_1_0$$' $(LOGS)/check_floorplan_unused_selftest.log; then \
+	    echo "check-floorplan-selftest: the spares used in A0 were caught"; \
+	  else \
+	    echo "check-floorplan-selftest: the spares used in A0 were not caught (exit $$status)"; exit 1; \
+	  fi
+	@python3 scripts/check_floorplan.py --def $(CASE)/used_spares.def --floorplan $(CASE)/used_spares.def \
+	  --flow $(FLOW) --lef $(CASE)/logic_area.lef $(SPARE_CASE_ARGS) --spare-usage $(LOGS)/spare_usage_selftest.txt \
+	  > $(LOGS)/check_floorplan_usage_selftest.log; \
+	  status=$$?; cat $(LOGS)/check_floorplan_usage_selftest.log; \
+	  if [ $$status -eq 0 ] && grep -q '^Total  *2  *112$$' $(LOGS)/spare_usage_selftest.txt \
+	    && grep -q '^c01  *2  *17  nand2_1_0, sdfrbpq_1_0$$' $(LOGS)/spare_usage_selftest.txt; then \
+	    echo "check-floorplan-selftest: the spares used as in A1 were counted"; \
+	  else \
+	    echo "check-floorplan-selftest: the spares used as in A1 were not counted (exit $$status)"; exit 1; \
+	  fi
+
 # Placement picture
 $(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
 	@echo "== picture"
@@ -248,6 +287,7 @@ FINAL_NETLIST := $(BUILD)/6_final.v
 
 # Stepping B, an ECO on the final database, and its layout checks
 include eco/eco.mk
+include eco/a1/a1.mk
 include scripts/frozen.mk
 
 # Worst paths and transitions of a sign-off run

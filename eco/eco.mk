@@ -9,7 +9,7 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_LEVEL_SDC := constraints/ssw_correlated.sdc
 ECO_SDC := $(FUNC_SDC) $(ECO_LEVEL_SDC)
-ECO_COMMON := flow/ssw/setup.tcl eco/setup.tcl $(ECO_SDC) $(PNR_SETTINGS)
+ECO_COMMON := flow/ssw/setup.tcl flow/ssw/spares.tcl eco/setup.tcl $(ECO_SDC) $(PNR_SETTINGS)
 
 .PHONY: eco eco-repair eco-route eco-final eco-picture eco-report eco-report-selftest
 

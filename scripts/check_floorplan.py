@@ -2,9 +2,11 @@
 """Floorplan and scan check of the placed ssw"""
 
 import argparse
+import math
 import os
 import re
 import sys
+from collections import Counter, defaultdict
 from pathlib import Path
 
 UTILIZATION = 0.54
@@ -22,6 +24,11 @@ APB_CHAIN = 7
 UNSCANNED = r"meta_q|u_core_reset\.stage[12]"
 # Equal distances within half a database unit count as a tie
 DISTANCE_TOLERANCE = 0.0005
+ROW_HEIGHT = 3.78
+SPARE_LIBRARY = "sg13g2_"
+TIE_PINS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+TIE_LEVELS = {"sg13g2_tielo": "lo", "sg13g2_tiehi": "hi"}
+TIE_LOADS = 8
 
 
 class CheckError(Exception):
@@ -39,6 +46,9 @@ class Report:
 
     def skip(self, name, reason):
         print(f"skip  {name}: {reason}", flush=True)
+
+    def note(self, name, detail):
+        print(f"note  {name}: {detail}", flush=True)
 
 
 def read_lef(paths):
@@ -72,7 +82,7 @@ def read_lef(paths):
 
 def read_def(path):
     text = Path(path).read_text()
-    design = {"components": {}, "pins": {}, "ports": {}, "blockages": [], "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "ports": {}, "blockages": [], "nets": {}, "rows": [], "row_lines": []}
     match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not match:
         raise CheckError(f"{path}: no UNITS line")
@@ -85,6 +95,8 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
         design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale,
                                (y + (count_y - 1) * step_y) / scale))
+        design["row_lines"] += [(x / scale, (x + count_x * step_x) / scale, (y + index * step_y) / scale)
+                                for index in range(count_y)]
 
     def section(name):
         found = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.M | re.S)
@@ -181,7 +193,7 @@ def check_floorplan(report, floorplan, sizes, settings, bound=None, target=None)
     if not floorplan["rows"]:
         raise CheckError("the floorplan DEF has no rows")
     core = [min(row[0] for row in floorplan["rows"]), min(row[1] for row in floorplan["rows"]),
-            max(row[2] for row in floorplan["rows"]), max(row[3] for row in floorplan["rows"]) + 3.78]
+            max(row[2] for row in floorplan["rows"]), max(row[3] for row in floorplan["rows"]) + ROW_HEIGHT]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
     for name, (master, _) in floorplan["components"].items():
@@ -418,8 +430,7 @@ def check_pins(report, design, placed, settings):
                  if not high else "; ".join(high))
 
 
-def check_chains(report, design, directions):
-    print("checking scan chains", flush=True)
+def connect(design, directions):
     components = design["components"]
     drivers = {}
     readers = {}
@@ -442,6 +453,29 @@ def check_chains(report, design, directions):
     for net, terms in design["nets"].items():
         for instance, pin in terms:
             net_of[(instance, pin)] = net
+    return drivers, readers, net_of
+
+
+def from_scan_en(design, netlist, net, depth=0, inverted=False):
+    drivers, _, net_of = netlist
+    driver = drivers.get(net)
+    if driver is None or depth > 64:
+        return False
+    instance, pin = driver
+    if instance == "PIN":
+        return pin == "scan_en" and not inverted
+    master = design["components"][instance][0]
+    if re.match(r"sg13g2_(buf|dlygate)", master):
+        return from_scan_en(design, netlist, net_of.get((instance, "A")), depth + 1, inverted)
+    if re.match(r"sg13g2_inv_", master):
+        return from_scan_en(design, netlist, net_of.get((instance, "A")), depth + 1, not inverted)
+    return False
+
+
+def check_chains(report, design, netlist):
+    print("checking scan chains", flush=True)
+    components = design["components"]
+    drivers, readers, net_of = netlist
 
     def clock_root(net, depth=0):
         driver = drivers.get(net)
@@ -476,20 +510,6 @@ def check_chains(report, design, directions):
                     found += next_flops(output, depth + 1, not inverted)
         return found
 
-    def from_scan_en(net, depth=0, inverted=False):
-        driver = drivers.get(net)
-        if driver is None or depth > 64:
-            return False
-        instance, pin = driver
-        if instance == "PIN":
-            return pin == "scan_en" and not inverted
-        master = components[instance][0]
-        if re.match(r"sg13g2_(buf|dlygate)", master):
-            return from_scan_en(net_of.get((instance, "A")), depth + 1, inverted)
-        if re.match(r"sg13g2_inv_", master):
-            return from_scan_en(net_of.get((instance, "A")), depth + 1, not inverted)
-        return False
-
     def reaches_port(net, port, depth=0, inverted=False):
         for instance, pin in design["nets"].get(net, []):
             if instance == "PIN" and pin == port:
@@ -507,7 +527,7 @@ def check_chains(report, design, directions):
             if master and re.match(r"sg13g2_and2_", master) and pin in ("A", "B") and depth < 16:
                 other = net_of.get((instance, "B" if pin == "A" else "A"))
                 output = net_of.get((instance, "X"))
-                if output and from_scan_en(other) and reaches_port(output, port, depth + 1, inverted):
+                if output and from_scan_en(design, netlist, other) and reaches_port(output, port, depth + 1, inverted):
                     return True
         return False
 
@@ -618,6 +638,281 @@ def check_chain_ends(report, design, chains):
         report.check(name, first_ok and last_ok, detail)
 
 
+# Take MASTER:COUNT items split by commas, or the flow's MASTER COUNT pairs
+def parse_mix(text):
+    words = re.split(r"[\s,:]+", text.strip())
+    if len(words) % 2:
+        raise ValueError(f"'{text}' does not pair every master with a count")
+    mix = {}
+    for master, count in zip(words[::2], words[1::2]):
+        if not re.fullmatch(r"\w+", master) or not count.isdigit():
+            raise ValueError(f"'{master} {count}' is not a master and a count")
+        if master in mix:
+            raise ValueError(f"{master} is given twice")
+        mix[master] = int(count)
+    return mix
+
+
+def find_spares(report, design, prefix):
+    print("checking spare cells", flush=True)
+    pattern = re.compile(rf"{re.escape(prefix)}c(\d+)_(\w+)_(\d+)")
+    spares = {}
+    unreadable = []
+    resized = []
+    for name, (master, location) in design["components"].items():
+        if not name.startswith(prefix):
+            continue
+        match = pattern.fullmatch(name)
+        if not match:
+            unreadable.append(name)
+            continue
+        if SPARE_LIBRARY + match.group(2) != master:
+            resized.append(f"{name} is {master}")
+        spares[name] = (int(match.group(1)), master, location)
+    problems = [f"{len(unreadable)} names unread ({', '.join(unreadable[:3])})"] if unreadable else []
+    problems += [f"{len(resized)} not the master of their name ({'; '.join(resized[:3])})"] if resized else []
+    if not spares:
+        problems.append(f"no cell named {prefix}cNN_<master>_<k>")
+    report.check("spare masters", not problems, "; ".join(problems) or
+                 f"{len(spares)} cells named {prefix}cNN_<master>_<k>, each of its own name's master")
+    return spares
+
+
+def check_spare_counts(report, spares, clusters, mix):
+    found = Counter(master for _, master, _ in spares.values())
+    fixed = Counter(master for _, master, location in spares.values() if location and location[0] == "FIXED")
+    by_cluster = defaultdict(Counter)
+    for cluster, master, _ in spares.values():
+        by_cluster[cluster][master] += 1
+
+    # Print the counts by master
+    masters = list(mix) + sorted(set(found) - set(mix))
+    width = max(len(master) for master in masters + ["Total"])
+    print(f"      {'Master':<{width}}  Cluster  Expected  Found  Fixed", flush=True)
+    for master in masters:
+        print(f"      {master:<{width}}  {mix.get(master, 0):7d}  {mix.get(master, 0) * clusters:8d}  "
+              f"{found[master]:5d}  {fixed[master]:5d}", flush=True)
+    print(f"      {'Total':<{width}}  {sum(mix.values()):7d}  {sum(mix.values()) * clusters:8d}  "
+          f"{sum(found.values()):5d}  {sum(fixed.values()):5d}", flush=True)
+
+    # Compare clusters, totals and each cluster with the plan
+    planned = set(range(clusters))
+    missing = [f"c{cluster:02d}" for cluster in sorted(planned - set(by_cluster))]
+    extra = [f"c{cluster:02d}" for cluster in sorted(set(by_cluster) - planned)]
+    problems = [f"{len(missing)} missing ({', '.join(missing[:5])})"] if missing else []
+    problems += [f"{len(extra)} beyond the plan ({', '.join(extra[:5])})"] if extra else []
+    report.check("spare clusters", not problems, f"c00 to c{clusters - 1:02d}, {clusters} clusters"
+                 if not problems else f"{len(by_cluster)} found, {clusters} planned: {'; '.join(problems)}")
+    wrong = [f"{master} {found[master]} of {mix.get(master, 0) * clusters}"
+             for master in masters if found[master] != mix.get(master, 0) * clusters]
+    report.check("spare count", not wrong, f"{sum(found.values())} cells, {clusters} times a mix of "
+                 f"{sum(mix.values())}" if not wrong else "; ".join(wrong[:6]))
+    uneven = []
+    for cluster, counts in sorted(by_cluster.items()):
+        differ = [f"{master} {counts[master]} of {mix.get(master, 0)}"
+                  for master in masters if counts[master] != mix.get(master, 0)]
+        if differ:
+            uneven.append(f"c{cluster:02d} {', '.join(differ)}")
+    report.check("spare mix", not uneven, f"{len(by_cluster)} clusters hold the mix exactly"
+                 if not uneven else f"{len(uneven)} clusters differ: {'; '.join(uneven[:4])}")
+    loose = [f"{name} {location[0] if location else 'unplaced'}"
+             for name, (_, _, location) in sorted(spares.items()) if location is None or location[0] != "FIXED"]
+    report.check("spare placement", not loose, f"{len(spares)} cells FIXED"
+                 if not loose else f"{len(loose)} not FIXED: {', '.join(loose[:5])}")
+
+
+def cluster_centres(spares, sizes):
+    boxes = {}
+    for name, (cluster, master, location) in spares.items():
+        if location is None:
+            continue
+        if master not in sizes:
+            raise CheckError(f"no LEF size for {master} of {name}")
+        _, x, y, orientation = location
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = boxes.setdefault(cluster, [x, y, x + width, y + height])
+        box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height)]
+    return {cluster: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for cluster, box in boxes.items()}
+
+
+def check_spare_distance(report, design, spares, sizes, bound):
+    print("checking the distance to spare cells", flush=True)
+    if not design["row_lines"]:
+        raise CheckError("the placed DEF has no rows")
+    centres = cluster_centres(spares, sizes)
+    if not centres:
+        report.check("spare distance", False, "no spare cluster is placed")
+        return
+    ordered = sorted((x, y, cluster) for cluster, (x, y) in centres.items())
+    columns = [-math.inf] + [x for x, _, _ in ordered] + [math.inf]
+
+    # Split each row edge at the cluster columns. Within a piece the distance
+    # to the nearest cluster west rises and to the nearest east falls, both
+    # at slope 1, so the farthest point is where they meet or at an end.
+    worst = (-1.0, None, None)
+    for west_end, east_end, row_y in design["row_lines"]:
+        for y in (row_y, row_y + ROW_HEIGHT):
+            west = [(math.inf, None)]
+            for x, centre_y, cluster in ordered:
+                west.append(min(west[-1], (abs(y - centre_y) - x, cluster), key=lambda item: item[0]))
+            east = [(math.inf, None)]
+            for x, centre_y, cluster in reversed(ordered):
+                east.append(min(east[-1], (abs(y - centre_y) + x, cluster), key=lambda item: item[0]))
+            east.reverse()
+            for piece in range(len(ordered) + 1):
+                low, high = max(west_end, columns[piece]), min(east_end, columns[piece + 1])
+                if low > high:
+                    continue
+                (west_offset, west_cluster), (east_offset, east_cluster) = west[piece], east[piece]
+                if west_cluster is None:
+                    x = low
+                elif east_cluster is None:
+                    x = high
+                else:
+                    x = min(max((east_offset - west_offset) / 2, low), high)
+                distance, cluster = min((x + west_offset, west_cluster), (east_offset - x, east_cluster),
+                                        key=lambda item: item[0])
+                if distance > worst[0]:
+                    worst = (distance, (x, y), cluster)
+    distance, (x, y), cluster = worst
+    centre = centres[cluster]
+    detail = (f"worst {distance:.1f} um at ({x:.2f}, {y:.2f}), nearest c{cluster:02d} centred at "
+              f"({centre[0]:.2f}, {centre[1]:.2f}), over {len(centres)} placed clusters")
+    if bound is None:
+        report.note("spare distance", detail)
+    else:
+        report.check("spare distance", distance <= bound, f"{detail}, at most {bound:g} um")
+
+
+def usage_table(spares, used, prefix, order, title):
+    usable = {name: spare for name, spare in spares.items() if spare[1] not in TIE_PINS}
+    masters = Counter(master for _, master, _ in usable.values())
+    clusters = Counter(cluster for cluster, _, _ in usable.values())
+    used_masters = Counter(usable[name][1] for name in used)
+    used_clusters = defaultdict(list)
+    for name in sorted(used):
+        used_clusters[usable[name][0]].append(name)
+    lines = [title, ""]
+
+    # Tabulate by master
+    width = max(len(master) for master in list(masters) + ["Master"])
+    rule = f"{'=' * width}  ====  ===="
+    lines += [rule, f"{'Master':<{width}}  Used  Left", rule]
+    for master in sorted(masters, key=lambda master: (order.index(master) if master in order else len(order), master)):
+        lines.append(f"{master:<{width}}  {used_masters[master]:4d}  {masters[master] - used_masters[master]:4d}")
+    lines += [f"{'Total':<{width}}  {len(used):4d}  {len(usable) - len(used):4d}", rule, ""]
+
+    # Tabulate the clusters in use, and the rest in one line
+    rule = "=======  ====  ====  ==========="
+    lines += [rule, "Cluster  Used  Left  Cells used", rule]
+    for cluster, names in sorted(used_clusters.items()):
+        cells = ", ".join(name[len(prefix):].split("_", 1)[1] for name in names)
+        lines.append(f"c{cluster:02d}      {len(names):4d}  {clusters[cluster] - len(names):4d}  {cells}")
+    untouched = [cluster for cluster in clusters if cluster not in used_clusters]
+    left = sum(clusters[cluster] for cluster in untouched)
+    lines += [f"Others   {0:4d}  {left:4d}  none, in {len(untouched)} clusters", rule]
+    return lines
+
+
+def check_spare_use(report, design, directions, netlist, spares, prefix, chains, unused):
+    print("checking spare connections", flush=True)
+    components = design["components"]
+    drivers, _, net_of = netlist
+
+    # Take the tie nets that the cluster's own tie cell drives
+    tie_nets = {}
+    strays = []
+    pattern = re.compile(rf"{re.escape(prefix)}c(\d+)_(lo|hi)_\d+")
+    for net in design["nets"]:
+        match = pattern.fullmatch(net)
+        if not match:
+            continue
+        cluster, level = int(match.group(1)), match.group(2)
+        driver = drivers.get(net, (None, None))[0]
+        spare = spares.get(driver)
+        if spare is None or spare[0] != cluster or TIE_LEVELS.get(spare[1]) != level:
+            strays.append(f"{net} from {driver or 'nothing'}")
+            continue
+        tie_nets[net] = (cluster, level)
+    if strays:
+        detail = f"{len(strays)} not from their cluster's tie cell: {'; '.join(strays[:4])}"
+    elif not tie_nets:
+        detail = f"no net named {prefix}cNN_lo_<k> or {prefix}cNN_hi_<k>"
+    else:
+        detail = f"{len(tie_nets)} nets, each from a tie cell of its own cluster"
+    report.check("spare tie nets", bool(tie_nets) and not strays, detail)
+
+    # Count the loads of every tie cell in the design
+    loads = {}
+    for name, (master, _) in components.items():
+        if master in TIE_PINS:
+            net = net_of.get((name, TIE_PINS[master]))
+            loads[name] = len(design["nets"][net]) - 1 if net else 0
+    heavy = [f"{name} {count}" for name, count in sorted(loads.items()) if count > TIE_LOADS]
+    if heavy:
+        detail = f"{len(heavy)} over {TIE_LOADS} loads: {', '.join(heavy[:5])}"
+    elif not loads:
+        detail = "no tie cell"
+    else:
+        most = max(loads, key=loads.get)
+        detail = (f"{len(loads)} tie cells, {sum(name in spares for name in loads)} of them spare, "
+                  f"at most {loads[most]} loads ({most}), limit {TIE_LOADS}")
+    report.check("tie loads", bool(loads) and not heavy, detail)
+
+    # Sort the spares into used and left. A flop counts as used by its D or
+    # RESET_B alone, because its clock and scan pins are wired in A0 already.
+    used = {}
+    misplaced = []
+    for name, (cluster, master, _) in sorted(spares.items()):
+        if master in TIE_PINS:
+            continue
+        pins = directions.get(master)
+        if not pins:
+            raise CheckError(f"no LEF pins for {master} of {name}")
+        flop = "CLK" in pins
+        inputs = ["D", "RESET_B"] if flop else sorted(pin for pin, direction in pins.items() if direction == "INPUT")
+        reasons = []
+        wrong_level = []
+        for pin in inputs:
+            net = net_of.get((name, pin))
+            tie = tie_nets.get(net)
+            if tie is None or tie[0] != cluster:
+                reasons.append(f"{pin} on {net}" if net else f"{pin} open")
+            elif tie[1] != ("hi" if pin == "RESET_B" else "lo"):
+                wrong_level.append(f"{name} {pin} on {net}")
+        outputs = [] if flop else [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        for pin in outputs:
+            net = net_of.get((name, pin))
+            if net and len(design["nets"][net]) > 1:
+                reasons.append(f"{pin} drives {net}")
+        if reasons:
+            used[name] = reasons
+        else:
+            misplaced += wrong_level
+    report.check("spare ties", not misplaced, "every spare left is tied low, RESET_B high" if not misplaced
+                 else f"tied the wrong way, {len(misplaced)} in all: {'; '.join(misplaced[:4])}")
+
+    # Check that every spare flop sits on a whole chain and shifts with scan_en
+    flops = [name for name, (_, master, _) in sorted(spares.items()) if "CLK" in directions.get(master, {})]
+    chained = {flop for members in chains.values() if members for flop in members}
+    outside = [f"{flop} on no whole chain" for flop in flops if flop not in chained]
+    outside += [f"{flop} SCE not from scan_en" for flop in flops
+                if flop in chained and not from_scan_en(design, netlist, net_of.get((flop, "SCE")))]
+    if not flops:
+        outside.append("no spare flop")
+    report.check("spare flop scan", not outside, "; ".join(outside[:4]) or
+                 f"{len(flops)} spare flops, each on a whole chain with SCE from scan_en")
+
+    for name, reasons in sorted(used.items()):
+        print(f"      used {name}: {', '.join(reasons)}", flush=True)
+    if unused:
+        report.check("spare use", not used, "no spare used" if not used
+                     else f"{len(used)} used: {', '.join(sorted(used)[:5])}")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -636,7 +931,31 @@ def main():
     parser.add_argument("--max-die-area", type=float, help="die area limit, um2")
     parser.add_argument("--chain-ends", action="store_true",
                         help="check that each chain starts and ends at the flops nearest its scan pins")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="name prefix of the spare cells, which turns their checks on")
+    parser.add_argument("--spare-clusters", type=int, metavar="COUNT", help="planned number of spare clusters")
+    parser.add_argument("--spare-mix", metavar="MASTER:COUNT,...",
+                        help="cells of each spare cluster by master, also as the flow's 'MASTER COUNT ...'")
+    parser.add_argument("--spare-distance", type=float, metavar="UM",
+                        help="bound on the Manhattan distance from any row point to the nearest cluster")
+    parser.add_argument("--spare-usage", metavar="FILE", help="write the table of spares used and left to FILE")
+    parser.add_argument("--spares-unused", action="store_true", help="fail on any spare in use")
     arguments = parser.parse_args()
+    spare_options = (arguments.spare_clusters, arguments.spare_mix, arguments.spare_distance, arguments.spare_usage)
+    if arguments.spares is None and (any(value is not None for value in spare_options) or arguments.spares_unused):
+        parser.error("the --spare options apply only with --spares")
+    mix = None
+    if arguments.spares is not None:
+        if arguments.spare_clusters is None or arguments.spare_mix is None:
+            parser.error("--spares needs --spare-clusters and --spare-mix")
+        if arguments.spare_clusters < 1:
+            parser.error("--spare-clusters must be at least 1")
+        if arguments.spare_distance is not None and arguments.spare_distance <= 0:
+            parser.error("--spare-distance must be above 0")
+        try:
+            mix = parse_mix(arguments.spare_mix)
+        except ValueError as error:
+            parser.error(f"--spare-mix: {error}")
     if arguments.max_utilization is not None and arguments.base is None:
         parser.error("--max-utilization applies only with --base")
     if arguments.tolerance is not None and arguments.utilization is None:
@@ -682,9 +1001,23 @@ def main():
         placed = check_srams(report, design, sizes, core)
         check_blockages(report, design, sizes, placed)
         check_pins(report, design, placed, settings)
-        chains = check_chains(report, design, directions)
+        netlist = connect(design, directions)
+        chains = check_chains(report, design, netlist)
         if arguments.chain_ends:
             check_chain_ends(report, design, chains)
+        if mix is not None:
+            spares = find_spares(report, design, arguments.spares)
+            check_spare_counts(report, spares, arguments.spare_clusters, mix)
+            check_spare_distance(report, design, spares, sizes, arguments.spare_distance)
+            used = check_spare_use(report, design, directions, netlist, spares, arguments.spares, chains,
+                                   arguments.spares_unused)
+            lines = usage_table(spares, used, arguments.spares, list(mix),
+                                f"Spare cells used and left in {arguments.placed}")
+            print("\n".join(f"      {line}" if line else "" for line in lines), flush=True)
+            if arguments.spare_usage:
+                Path(arguments.spare_usage).parent.mkdir(parents=True, exist_ok=True)
+                Path(arguments.spare_usage).write_text("\n".join(lines) + "\n")
+                print(f"wrote {arguments.spare_usage}", flush=True)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}", flush=True)
         return 2

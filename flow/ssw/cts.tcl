@@ -52,6 +52,12 @@ foreach inst [$block getInsts] {
 # and the skew limit leaves room for the SRAM clock pins.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.2
 
+# Hold the spare flops as they are from here on, now that the tree reaches
+# them
+foreach inst [spare_insts] {
+  $inst setDoNotTouch 1
+}
+
 # Find the clock nets of the flops that a net reaches, through buffers
 proc capture_clocks {net} {
   set clocks {}

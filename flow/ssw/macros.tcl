@@ -96,4 +96,10 @@ foreach entry $partial_blockages {
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $area]
 }
 
+# Place the spare cell clusters of a level that carries them, fixed before
+# global placement
+if {$::env(SPARE_GRID) ne ""} {
+  place_spare_clusters {*}$::env(SPARE_GRID) $::env(SPARE_MIX)
+}
+
 save_stage 2_3_macros

@@ -31,6 +31,18 @@ proc clock_root {net} {
   return $root
 }
 
+# Clock the spare flops from their nearest gated neighbour
+set spares [spare_insts]
+if {[llength $spares] > 0} {
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} continue
+    lassign [clock_root [[$inst findITerm CLK] getNet]] root behind_gate
+    if {$root eq "clk" && $behind_gate} { lappend gated [list $inst {*}[$inst getLocation]] }
+  }
+  clock_spare_flops $gated
+}
+
 # Sort the scan flops into the two clock domains
 set core_flops {}
 set apb_flops {}

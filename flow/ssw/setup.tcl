@@ -95,7 +95,8 @@ proc sram_columns {} {
   return $columns
 }
 
-# Remove buffers and tie cells whose outputs drive nothing
+# Remove buffers and tie cells whose outputs drive nothing, apart from spare
+# cells
 proc remove_unloaded {} {
   set block [ord::get_db_block]
   set removed 0
@@ -104,6 +105,7 @@ proc remove_unloaded {} {
     set again 0
     foreach inst [$block getInsts] {
       if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} continue
+      if {[string match spare_c* [$inst getName]]} continue
       foreach term [$inst getITerms] {
         if {![$term isOutputSignal]} continue
         set net [$term getNet]
@@ -118,3 +120,6 @@ proc remove_unloaded {} {
   }
   return $removed
 }
+
+# Spare cell clusters
+source flow/ssw/spares.tcl

@@ -25,9 +25,18 @@ LATE_SLEW_REPAIR := 1
 # Report the floorplan's utilization against 70%, half a point either way
 UTILIZATION_BOUND := --target 70 --tolerance 0.5
 
-# Hold the floorplan check to the level's die, target and chain ends
-FLOORPLAN_CHECK_ARGS := --utilization 0.70 --tolerance 0.005 --die-height 1054.62 --max-die-area 1670000 --chain-ends
+# Hold the floorplan check to the level's die, target and chain ends, and
+# count the spare cells, which no step may use, remove or resize
+SPARE_CHECK_ARGS = --spares spare_ --spare-clusters 38 --spare-mix '$(SPARE_MIX)' --spare-distance 200
+FLOORPLAN_CHECK_ARGS = --utilization 0.70 --tolerance 0.005 --die-height 1054.62 --max-die-area 1670000 --chain-ends \
+  $(SPARE_CHECK_ARGS) --spares-unused
 
 # Keep half the rows free at the trunk end, where the root clock gates, the
 # clock roots and the gate enables meet; run 18 overflowed there
 TRUNK_DENSITY := 50
+
+# Spare cells for the metal-only changes of later revisions: 38 clusters on
+# a staggered grid of five rows of 8 and 7, 223 um apart in a row and 224 um
+# between rows, so that every point of the rows lies within about 180 um of
+# one
+SPARE_GRID := 7 5
