@@ -58,6 +58,93 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Find the scan data pins, and the scan output gates' inputs, that a net
+# reaches through buffers
+proc scan_data_loads {net} {
+  set loads {}
+  if {$net eq "NULL"} { return $loads }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set pin [[$term getMTerm] getName]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set loads [concat $loads [scan_data_loads [[$inst findITerm X] getNet]]]
+    } elseif {$pin eq "SCD" || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+# Measure from a flop's origin to a port's pin centre
+proc pin_distance {inst port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  lassign [$inst getLocation] x y
+  expr {hypot($x - ([$box xMin] + [$box xMax]) / 2.0, $y - ([$box yMin] + [$box yMax]) / 2.0)}
+}
+
+# Take each chain's ends again after legalization, which can move a flop
+# nearer a scan pin than the end that was stitched at global placement.
+# The end and the nearer flop trade places in the chain. Every flop of the
+# chain within 20 um of an end's distance to its pin is then locked, since
+# the clock tree's legalization moved such a flop 7 um nearer than the end.
+set end_margin 20.0
+set locked 0
+if {$::env(SCAN_ORDER) eq "pins"} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set loads [scan_data_loads $head_net]
+    set flops {}
+    while {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "SCD"} {
+      set flop [[lindex $loads 0] getInst]
+      if {[llength $flops] == 0} { set head_net [[lindex $loads 0] getNet] }
+      lappend flops $flop
+      set loads [scan_data_loads [[$flop findITerm Q] getNet]]
+    }
+    if {[llength $loads] != 1} { error "chain $chain is broken after [llength $flops] flops" }
+    set out_pin [lindex $loads 0]
+    set order $flops
+    set nearest [lindex [lsort -real -index 0 [lmap flop $order {list [pin_distance $flop "scan_in\[$chain\]"] $flop}]] 0 1]
+    set index [lsearch -exact $order $nearest]
+    set order [lreplace [lreplace $order $index $index [lindex $order 0]] 0 0 $nearest]
+    set nearest [lindex [lsort -real -index 0 [lmap flop [lrange $order 1 end] {list [pin_distance $flop "scan_out\[$chain\]"] $flop}]] 0 1]
+    set index [lsearch -exact $order $nearest]
+    set order [lreplace [lreplace $order $index $index [lindex $order end]] end end $nearest]
+    foreach {end port} [list [lindex $order 0] "scan_in\[$chain\]" [lindex $order end] "scan_out\[$chain\]"] {
+      set reach [expr {[pin_distance $end $port] + [ord::microns_to_dbu $end_margin]}]
+      foreach flop $order {
+        if {[pin_distance $flop $port] <= $reach && [$flop getPlacementStatus] ne "LOCKED"} {
+          $flop setPlacementStatus LOCKED
+          incr locked
+        }
+      }
+    }
+    if {$order eq $flops} continue
+
+    # Stitch the links that changed
+    set relinked 0
+    set source $head_net
+    foreach flop $order {
+      set term [$flop findITerm SCD]
+      if {$term ni [scan_data_loads $source]} {
+        $term disconnect
+        $term connect $source
+        incr relinked
+      }
+      set source [[$flop findITerm Q] getNet]
+    }
+    if {$out_pin ni [scan_data_loads $source]} {
+      $out_pin disconnect
+      $out_pin connect $source
+      incr relinked
+    }
+    puts [format "scan: chain %d ends taken again after legalization, from %s to %s, %d links changed" $chain \
+      [[lindex $order 0] getName] [[lindex $order end] getName] $relinked]
+  }
+  puts "scan: [remove_unloaded] unloaded buffers removed"
+  puts "scan: $locked flops near the chain ends locked in place"
+}
+
 # Check the supplies reach every cell and SRAM
 check_power_grid -net VDD
 check_power_grid -net VSS
