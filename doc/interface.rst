@@ -681,3 +681,53 @@ stream is free.
 Firmware accesses to the tables go through the table port with the lowest
 priority (see Loop). A firmware access to a record buffer reaches the held
 buffer only.
+
+Revision A1
+-----------
+
+Revision A1 of the compact derivative (``ssw_compact_a1``) adds a position
+limit interrupt and a revision register. Everything above holds for it
+unchanged, ports and reset values included. Revision A0 (``ssw_compact``),
+like every other level, has neither: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5
+read 0 and ignore writes, and 0x0FC is an unlisted address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x008
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] fit, [1] invalid, [2] dropped, [3] nomark, [4] held, [5] limit
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x0FC
+     - ``REVISION``
+     - RO
+     - 0x0000_00A1
+     - [3:0] metal revision 1, [7:4] base layers A (0xA)
+
+A limit event occurs in every ``clk`` cycle in which ``srv_pos_valid`` is
+high and ``srv_pos_err`` is 0x7FFF or 0x8000, the two limits of sat16. Such
+an error means that the head is off its track by more than the measurement
+spans, so the servo processor must not use it as a measurement. The event
+sets ``IRQ_STATUS.limit`` at the next ``clk`` edge, the edge at which a
+reader of the port samples the error, and one cycle after the fit of the
+same record sets ``IRQ_STATUS.fit``. The bit is cleared, set again by an
+event that meets its clearing write, and reaches ``apb_irq`` exactly as bits
+0 to 4 do. With only bit 5 enabled, ``apb_irq`` therefore rises the same
+number of ``clk`` and ``pclk`` edges after the limit event as it rises after
+a valid fit with only bit 0 enabled, whether or not an APB transfer or any
+other event is under way.
+
+A read of ``REVISION`` returns 0x0000_00A1 with ``apb_slverr`` low. A write
+to it ends with ``apb_slverr`` high, changes nothing, and reads 0, as for
+any read-only location.
