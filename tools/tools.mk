@@ -22,6 +22,10 @@ check_sdc_log = ! grep -E '$(SDC_MISSES)' $(1)
 # Versions, for stamps and records
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>/dev/null | head -1; $(PNR) -version 2>/dev/null | head -1)
 
+# laypnr's detailed routing options for a metal-only change: antennas cured
+# by metal bridges alone, and no timing-driven repeaters
+export ECO_ROUTE_OPTIONS := -bridge_antennas -no_timing
+
 # laypnr's own settings, sourced by every stage that reads a saved database
 export PNR_SETTINGS := tools/pnr_settings.tcl
 
