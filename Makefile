@@ -27,7 +27,7 @@ export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc $(LEVEL_SDC)
 
-.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture doc-pictures route-maps views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade signoff-compact early picture check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture spare-picture doc-pictures route-maps views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade signoff-compact early picture check-floorplan check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
@@ -264,6 +264,16 @@ $(BUILD)/3_3_detail_place.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
 
 picture: $(BUILD)/3_3_detail_place.png
 
+# Placement picture with the spare cells marked and their clusters named
+$(BUILD)/3_3_spares.png: $(BUILD)/3_3_detail_place.odb $(FLOW)/picture.tcl
+	@echo "== spare picture"
+	@PICTURE_SPARES=1 PICTURE_DEF=$(BUILD)/3_3_detail_place.def PICTURE_PNG=$@ $(VIEWER_RUN) $(FLOW)/picture.tcl > $(LOGS)/spare_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/spare_picture.log; exit 1; }
+	@test -s $@ || { echo "spare picture: no image written"; exit 1; }
+	@echo "wrote $@"
+
+spare-picture: $(BUILD)/3_3_spares.png
+
 # Congestion and density maps of the global route, reduced, with their
 # summary
 route-maps: $(BUILD)/5_1_global_route.odb scripts/route_map.py
@@ -435,6 +445,7 @@ ci:
 include scripts/checks.mk
 include scripts/measures.mk
 include tools/equiv.mk
+include tools/equiv_a1.mk
 
 # Remove the stage results, keeping notes that live beside them
 clean:
