@@ -27,7 +27,7 @@ export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc $(LEVEL_SDC)
 
-.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture spare-picture doc-pictures route-maps views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade signoff-compact early picture check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture spare-picture doc-pictures route-maps views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade signoff-compact early picture check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
@@ -177,6 +177,11 @@ early: $(BUILD)/3_3_detail_place.odb
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/3_3_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_detail_place.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
+	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) $(FLOORPLAN_CHECK_ARGS)
+
+# Floorplan, scan and spare cell targets of the final layout
+check-floorplan-final: $(BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_final.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
 	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) $(FLOORPLAN_CHECK_ARGS)
 
 # Show the check failing on an SRAM turned the wrong way, on a pin moved
@@ -373,6 +378,7 @@ signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory signoff-stepb || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=ssw_156 signoff-grade || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=ssw_compact signoff-compact || status=1; \
+	  $(MAKE) --no-print-directory LEVEL=ssw_compact signoff-a1 || status=1; \
 	  exit $$status
 
 signoff-base: $(BUILD)/6_final.gds
@@ -421,8 +427,10 @@ views-grade:
 # placement, the proof of its netlist, its early sign-off and floorplan
 # check, then the stepping B ECO on the routed base with its layout checks,
 # the self-tests of the stepping B checks, the grade through placement with
-# its proof, early sign-off and floorplan check against the base, and the
-# compact the same way in its own outline
+# its proof, early sign-off and floorplan check against the base, the
+# compact the same way in its own outline and on to its final database with
+# its spare cells counted, and revision A1 on that database with the proof
+# of its connection patch, its bench and its frozen check
 ci:
 	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) --no-print-directory place
@@ -440,6 +448,9 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=ssw_compact equiv-gpl EQUIV_FLOW=build/ssw_compact/3_3_detail_place.odb \
 	  EQUIV_NETLIST=build/ssw_compact/3_3_detail_place.v EQUIV_SYNTH_NETLIST=build/ssw_compact/1_synth.v EQUIV_DIR=build/equiv_ssw_compact
 	$(MAKE) --no-print-directory LEVEL=ssw_compact early check-floorplan
+	$(MAKE) --no-print-directory LEVEL=ssw_compact final check-floorplan-final
+	$(MAKE) --no-print-directory LEVEL=ssw_compact a1 a1-hold-selftest equiv-a1
+	$(SIGNOFF) run signoff/ssw_compact_a1.toml --only lock,design,bench,frozen -j 8 --out build/signoff/ci_a1
 
 # Project checks of the placed design
 include scripts/checks.mk

@@ -8,6 +8,9 @@ from pathlib import Path
 
 import layout
 
+# Spare cells, counted within the cells and reported beside them
+SPARE_PREFIX = "spare_c"
+
 
 def log(message):
     print(f"utilization: {message}", flush=True)
@@ -19,8 +22,9 @@ def utilization(path, sizes, sites):
     design = layout.Layout(path)
     cell_area = 0.0
     sram_area = 0.0
+    spare_area = 0.0
     unknown = set()
-    for _, master in design.components:
+    for name, master in design.components:
         if layout.PHYSICAL_ONLY.match(master):
             continue
         if master not in sizes:
@@ -31,6 +35,8 @@ def utilization(path, sizes, sites):
             sram_area += width * height
         else:
             cell_area += width * height
+            if name.startswith(SPARE_PREFIX):
+                spare_area += width * height
     if unknown:
         raise layout.LayoutError(f"no LEF size for {', '.join(sorted(unknown))}")
     x0, y0, x1, y1 = design.core_box(sites)
@@ -38,6 +44,9 @@ def utilization(path, sizes, sites):
     share = 100.0 * (cell_area + sram_area) / core_area
     line = (f"{path}: cells {cell_area:.0f} um2, SRAMs {sram_area:.0f} um2, "
             f"core {x1 - x0:.2f} x {y1 - y0:.2f} um ({core_area:.0f} um2), utilization {share:.2f}%")
+    if spare_area:
+        line += (f", spare cells {spare_area:.0f} um2 beside it ({100.0 * spare_area / cell_area:.2f}% of the cells, "
+                 f"{100.0 * spare_area / core_area:.2f}% of the core)")
     log(f"{line} ({time.time() - started:.1f} s)")
     return share, line
 

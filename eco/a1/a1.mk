@@ -15,7 +15,7 @@ A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 A1_LEVEL_SDC := constraints/ssw_correlated.sdc
 A1_COMMON := flow/ssw/setup.tcl flow/ssw/spares.tcl $(FUNC_SDC) $(A1_LEVEL_SDC) $(PNR_SETTINGS)
 
-.PHONY: a1 a1-sources a1-synth a1-derive a1-patch a1-route a1-final a1-hold-selftest
+.PHONY: a1 a1-sources a1-synth a1-derive a1-patch a1-route a1-final a1-hold-selftest signoff-a1 views-a1
 
 # Revision A0's final layout, from its own level
 ifneq ($(LEVEL),ssw_compact)
@@ -133,6 +133,34 @@ $(A1_BUILD)/6_final.gds: $(A1_BUILD)/6_final.odb $(FLOW)/merge_gds.py
 	@tail -1 $(A1_LOGS)/6_gds.log
 
 a1: $(A1_BUILD)/6_final.gds
+
+# The floorplan check of A1 counts the spares used and left instead of
+# requiring every one unused
+A1_FLOORPLAN_CHECK_ARGS = $(filter-out --spares-unused,$(FLOORPLAN_CHECK_ARGS)) --spare-usage $(A1_BUILD)/spare_usage.txt
+
+# Whole sign-off of A1 with its figures recorded, the project's own checks,
+# its views, and its abstract against A0's. Every check runs, and the
+# target fails if any of them did.
+signoff-a1: $(A1_BUILD)/6_final.gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/ssw_compact_a1.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/ssw_compact_a1 || status=1; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(A1_BUILD)/6_final.v CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
+	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(A1_BUILD)/6_final.v CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
+	  $(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(A1_BUILD)/6_final.v CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
+	  $(MAKE) --no-print-directory measures FINAL_DEF=$(A1_BUILD)/6_final.def FLOORPLAN_DEF=$(A0_BUILD)/2_1_floorplan.def \
+	    MEASURES_DIR=build/measures_ssw_compact_a1 || status=1; \
+	  python3 scripts/check_floorplan.py --def $(A1_BUILD)/6_final.def --floorplan $(A0_BUILD)/2_1_floorplan.def --flow $(FLOW) \
+	    $(A1_FLOORPLAN_CHECK_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory equiv-a1-final || status=1; \
+	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/ssw_compact_a1 RECORDS_DIR=build/records_ssw_compact_a1 || status=1; \
+	  $(MAKE) --no-print-directory views-a1 || status=1; \
+	  exit $$status
+
+# A1's views, and its abstract against A0's
+views-a1: $(A1_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory LEVEL=ssw_compact views
+	$(call write_views,$(A1_BUILD),$(A1_LEVEL_SDC))
+	$(MAKE) --no-print-directory compare-lef LEF_A=$(A0_BUILD)/views/ssw.lef LEF_B=$(A1_BUILD)/views/ssw.lef
 
 # Show the wire comparison passing on a routed change, and failing on a
 # moved held wire, on a changed net on Metal5 and on a changed net whose A0
