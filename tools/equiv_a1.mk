@@ -15,7 +15,7 @@ A1_EQUIV_RTL = $(A1_RTL_FILES)
 # never reach. The checker's key for unread registers would also require
 # golden_x: free, and the reference holds x from its case defaults.
 
-.PHONY: equiv-a1 equiv-a1-selftest
+.PHONY: equiv-a1 equiv-a1-final equiv-a1-selftest
 
 # Synthesize the A1 RTL again, keeping stages and hints
 $(A1_EQUIV_DIR)/synth/ssw.v: $(A1_SRC)/applied $(EQUIV_SDC) tools/synth.tcl tools/equiv_synth.tcl
@@ -77,6 +77,21 @@ equiv-a1: $(A1_EQUIV_DIR)/synth/ssw.v $(A1_EQUIV_DIR)/reference/ssw.v
 	  else \
 	    tail -5 $(A1_EQUIV_DIR)/patched.out; \
 	    echo "equiv-a1: FAIL, no proof of $(A1_BASE_NETLIST) with $(A1_CONNECTIONS) (exit $$status; 1 differs, 2 undecided, 3-5 refused or could not run)"; \
+	    exit 1; \
+	  fi
+
+# Prove A1's final netlist, as routed, equal to the A1 RTL
+equiv-a1-final: $(A1_EQUIV_DIR)/synth/ssw.v $(A1_EQUIV_DIR)/reference/ssw.v
+	@mkdir -p $(A1_EQUIV_DIR)/final
+	@test -s $(A1_BUILD)/6_final.v || { echo "equiv A1: $(A1_BUILD)/6_final.v is missing or empty"; exit 1; }
+	@$(EQUIV_JOB) netlist $(A1_BUILD)/6_final.v $(A1_EQUIV_DIR)/final/net.v $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS))
+	$(call a1_equiv_run,final)
+	@status=$$(cat $(A1_EQUIV_DIR)/final.status); \
+	  if [ "$$status" = 0 ]; then \
+	    echo "equiv-a1-final: PASS, $(A1_BUILD)/6_final.v is equal to the A1 RTL"; \
+	  else \
+	    tail -5 $(A1_EQUIV_DIR)/final.out; \
+	    echo "equiv-a1-final: FAIL, no proof of $(A1_BUILD)/6_final.v (exit $$status; 1 differs, 2 undecided, 3-5 refused or could not run)"; \
 	    exit 1; \
 	  fi
 
