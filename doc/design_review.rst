@@ -6,9 +6,10 @@ requirements with the aim of breaking it. Concrete cases were worked through
 it step by step, and its budgets were recomputed. Only faults that could be
 shown with a failing case are listed. Rows R1 to R8 come from the first
 reading, rows S1 to S6 from a second reading of the revised plan, rows
-G1 to G3 from a reading of the plan's 156.25 MHz grade, and rows C1 to C4
-from a reading of its compact derivative. The plan carries
-every fix below.
+G1 to G3 from a reading of the plan's 156.25 MHz grade, rows C1 to C4
+from a reading of its compact derivative, and rows M1 to M4 from a reading
+of revision A1 of the compact, hunting faults at limits, on errors and at
+mode changes. The plan carries every fix below.
 
 The bench runs named here are runs of the top-level testbench.
 
@@ -232,6 +233,64 @@ The bench runs named here are runs of the top-level testbench.
      - The plan states 0.08% at the base's grid, and under twice that with
        TopMetal1 at 151.2 um.
      - The compact's ``ir`` sign-off check (runs 18 and 20)
+   * - M1
+     - ``irq_level`` is clocked by the register file's gated clock, whose
+       wake covers marks, fits, drops and APB work but not
+       ``srv_pos_valid``, which leaves one cycle after the fit event. With
+       ``IRQ_ENABLE`` = 0x20 and no APB traffic, a limit event sets bit 5
+       while that clock is off, and ``apb_irq`` stays low until the next
+       event, for good once ``CTRL.enable`` is cleared.
+     - Blocks function
+     - The limit event joins the register file's wake in the A1 RTL, and
+       the ECO splices it into the clock gate's enable through a spare
+       gate, timed as a clock-gating check. The status and enable flops
+       take the register file's gated clock.
+     - A1 bench run ``limit`` (the limit as the only event, against a fit
+       at three ``pclk`` phases, with ``CTRL.enable`` cleared in three
+       cases), A1's equivalence proofs, and the clock-gating check of
+       ``u_cg_regs`` in A1's sign-off (run 25)
+   * - M2
+     - The flow's removal of unloaded buffers and tie cells, after scan
+       replacement and after stitching, destroys every buffer and tie cell
+       whose output drives nothing, and buffer removal at global placement
+       can take more. Spare buffers with open outputs and their tie cells
+       would be gone from A0's masks, and nothing would show it until A1.
+     - Blocks the ECO
+     - Spare cells carry the prefix ``spare_cNN_`` and are fixed and
+       don't-touch (the flops from the clock tree on). The removal of
+       unloaded cells skips them, and buffer removal and the tie fanout
+       repair keep don't-touch cells. The floorplan check counts them by
+       master and cluster after placement and on the final database.
+     - Floorplan check of A0's placed and final layouts in CI and in run
+       23 (950 of 950 spares), with the failing case ``damaged_spares.def``
+       (a removed and a resized buffer among nine faults)
+   * - M3
+     - A1's ``[frozen]`` table kept only base layers, pins and outline.
+       Metal5 carries a quarter of the routed demand and the east and west
+       pins. An incremental route of a changed net that used it, or of a
+       neighbour that the router rips up, changes Metal5 or Via4 and still
+       passes.
+     - Costs the metal-only target
+     - ``[frozen]`` also keeps Metal5, Via4, TopVia1, TopMetal1, TopVia2
+       and TopMetal2. Every other wire is held as a special net while the
+       changed nets alone are routed on Metal2 to Metal4. The patch touches
+       no net that reaches Metal5 in A0, which rules out the Q nets of 14
+       of the 16 position-error registers, so the limit flag is registered
+       from their D inputs.
+     - A1's ``frozen`` sign-off check (run 25), and the wire comparison of
+       ``make a1-route`` against A0 with its self-test, which fails a
+       moved held wire and a changed net that lost its Metal5 wiring
+   * - M4
+     - 80 spare flops on ungated leaves cost about 8.6 uW each at idle,
+       0.69 mW in all, and take the idle ratio from 9.83% to about 11.85%
+       against 12%, more with 40 ungated branches across the die.
+     - Costs margin
+     - Spare flops take the clock net of the nearest gated flop, so they
+       stop at idle, and a used flop keeps or takes its function's gated
+       clock.
+     - Idle-power measure of A0 (run 23: 11.05%; the spare flops add
+       nothing at idle, while the ungated part of the tree grew by 17
+       buffers) and of A1 (run 25)
 
 The budget check also found that the plan read the SRAM input hold at a
 sharp clock edge (0.85 ns). It is 0.92 ns at a clock slew of 0.19 ns. One

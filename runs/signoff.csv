@@ -43,20 +43,20 @@ ssw_compact,bench_fit_latency_cycles,113
 ssw_compact,bench_idle_end_ns,378628
 ssw_compact,bench_idle_start_ns,356812
 ssw_compact,bench_mark_to_freq_cycles,12
-ssw_compact,cell_area_um2,1.02354e+06
+ssw_compact,cell_area_um2,1.03186e+06
 ssw_compact,core_area_um2,1.6123e+06
 ssw_compact,die_area_um2,1.66834e+06
 ssw_compact,die_aspect,1.5
 ssw_compact,excepted_endpoints,11348
 ssw_compact,exceptions,12
-ssw_compact,hold_slack_ns,0.097981
+ssw_compact,hold_slack_ns,0.052788
 ssw_compact,max_delays_ns,42.2
 ssw_compact,period_ns,7.2727
-ssw_compact,power_mw,24.0883
-ssw_compact,setup_slack_ns,0.885887
+ssw_compact,power_mw,24.0935
+ssw_compact,setup_slack_ns,0.766677
 ssw_compact,synth_cells,59305
-ssw_compact,timed_endpoints,37602
-ssw_compact,wire_length_um,2.6336e+06
+ssw_compact,timed_endpoints,37754
+ssw_compact,wire_length_um,2.63651e+06
 ssw_stepb,bench_crossing_interval_cycles,275
 ssw_stepb,bench_crossings_dropped,0
 ssw_stepb,bench_fit_latency_cycles,113
