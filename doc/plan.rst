@@ -1240,3 +1240,85 @@ shows met, and buffers over 1,300 of them (run 18).
 The repair margins are the grade's: transitions 30% under the limit before
 routing, hold 0.1 ns above the 60-ps uncertainty at both corners, and setup
 0.05 ns above zero after the clock tree.
+
+Revision A1 of the compact
+--------------------------
+
+The compact is the database that goes to its chip's first mask set, so it
+carries spare cells, and its first functional change is made in the metal
+layers alone. Two levels result. ``ssw_compact`` is revision A0: the frozen
+RTL laid out afresh with spare cells in its base layers. ``ssw_compact_a1``
+is revision A1: the function of the section "Revision A1" of the interface
+specification, made on A0's signed-off routed database by rewiring spare
+cells, with every cell, fill cell and base layer of A0 unchanged. The
+compact's layout of release 1.2 is superseded and stays buildable from that
+release's commit.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters are placed and fixed in the SRAM stage, before global
+placement, on a staggered grid: five rows of clusters, alternately 8 and 7,
+223 um apart in a row and 224 um from row to row, the rows of 7 offset by
+half a pitch and the outer rows 0.3 of a pitch in from the core's edges.
+Such a diamond lattice covers Manhattan distance with the fewest clusters.
+A grid point on an SRAM or its halo, or on a blockage, moves to the nearest
+place where the cluster lies on rows, which puts twelve clusters along the
+band's edges beside the SRAM rows. The floorplan check measures the worst
+distance from any point of the rows to the nearest cluster: 177.5 um (west
+core edge at y = 238 um). A plain grid of 8 by 5 reached 214.9 um, in the
+pockets of the west strip beside the SRAM rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one cluster
+     - Count
+     - Area, um2
+   * - ``sdfrbpq_1``, scan flop with asynchronous reset
+     - 2
+     - 127.0
+   * - ``mux2_1``
+     - 2
+     - 36.3
+   * - ``xor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_1``
+     - 4
+     - 43.5
+   * - ``nand3_1``, ``nor3_1``, ``nand2_1`` (2), ``nor2_1`` (2)
+     - 6
+     - 47.2
+   * - ``buf_4``, ``buf_2``, ``inv_4``, ``inv_1``
+     - 4
+     - 39.9
+   * - ``antennanp``, an antenna diode for long new nets
+     - 1
+     - 5.4
+   * - ``tielo`` (5), ``tiehi``
+     - 6
+     - 43.5
+   * - One cluster, three rows of about 34 um
+     - 25
+     - 342.9
+
+The 38 clusters take 950 cells and 13,031 um2: 1.56% of the synthesized
+cell area and 1.0% of the 1.284 mm2 of rows that the SRAMs leave. The
+starting utilization is still the synthesized cells and SRAMs over the core
+(70.36%), and the spare area is reported beside it.
+
+Every input of a spare gate, the diode and each flop's D are tied low
+through the cluster's ``tielo`` cells, eight loads at most to a tie cell,
+and each flop's reset is tied high through the ``tiehi``. Outputs stay open.
+Spare cells carry the prefix ``spare_cNN_``, are fixed, and are don't-touch
+except for the flops, which the clock tree builder must be free to reach
+until the tree is built. Removal of unloaded buffers and tie cells, buffer
+removal at global placement, the tie fanout repair and every later repair
+therefore skip them. The floorplan check counts them by master and cluster
+after placement and on the final database, with their ties, chains and use.
+
+The spare flops join the clock net of the nearest flop behind a clock gate
+of ``clk`` after global placement, so the tree builder hangs them on a
+gated leaf beside that flop, and they stop at idle with their neighbours.
+Ungated, the 76 spare flops would cost about 0.65 mW at idle, 8.6 uW each,
+and take the idle ratio from 9.83% to about 11.8% against 12%. They are
+stitched into their chains by place like every other scan flop, so every
+chain stays whole after a spare flop is used.

@@ -105,12 +105,12 @@ $(A1_BUILD)/8_3_routed.def: $(A1_BUILD)/8_2_scratch.def eco/a1/route_changed.tcl
 	  || { grep '^route_changed' $(A1_LOGS)/8_3_route.log; tail -5 $(A1_LOGS)/8_3_route.log; rm -f $@; exit 1; }
 	@grep '^route_changed' $(A1_LOGS)/8_3_route.log
 
-$(A1_BUILD)/8_4_route.def: $(A1_BUILD)/8_3_routed.def $(A1_BUILD)/8_1_patch.def $(A0_BUILD)/6_final.def eco/a1/hold_wires.py
+$(A1_BUILD)/8_4_route.def: $(A1_BUILD)/8_3_routed.def $(A1_BUILD)/8_1_patch.def $(A0_BUILD)/6_final.def $(A1_PATCH) eco/a1/hold_wires.py
 	@echo "== A1 8_4_splice"
 	@python3 -B eco/a1/hold_wires.py splice --def $(A1_BUILD)/8_1_patch.def --routed $< \
 	  --changed $(A1_BUILD)/8_1_changed.txt --out $@.new
 	@python3 -B eco/a1/hold_wires.py compare --before $(A1_BUILD)/8_1_patch.def --after $@.new \
-	  --changed $(A1_BUILD)/8_1_changed.txt --base $(A0_BUILD)/6_final.def \
+	  --changed $(A1_BUILD)/8_1_changed.txt --base $(A0_BUILD)/6_final.def --patch $(A1_PATCH) \
 	  --report $(A1_BUILD)/8_4_held_wires.rpt \
 	  || { rm -f $@.new; exit 1; }
 	@mv $@.new $@

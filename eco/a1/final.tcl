@@ -1,14 +1,16 @@
 # Revision A1 final layout of the compact
 
 source flow/ssw/setup.tcl
-load_stage ""
-read_def $build_dir/8_4_route.def
-router_settings
 define_corners slow fast
 read_liberty -corner slow $stdcell_lib
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $fast_stdcell_lib
 read_liberty -corner fast $fast_sram_lib
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_def $build_dir/8_4_route.def
+router_settings
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_constraints

@@ -468,7 +468,15 @@ def compare(arguments):
                 faults.append(f"changed net {name} has a via {via} on {cut}")
 
     # Against A0, every held net is unchanged too, and no changed net had
-    # wiring on the layers that the change must keep
+    # wiring on the layers that the change must keep, unless the patch
+    # declares that it gives that wiring up
+    notes = []
+    given_up = set()
+    if arguments.patch:
+        for line in Path(arguments.patch).read_text().splitlines():
+            words = line.split()
+            if words[:2] == ["#", "metal5"] and len(words) == 3:
+                given_up.add(plain(words[2]))
     if arguments.base:
         base = Design(arguments.base, tech)
         log(f"read {base.path}")
@@ -485,7 +493,9 @@ def compare(arguments):
             rects, vias, _ = net_shapes(base, name, *base.split(name))
             lost = sorted({layer for layer, *_ in rects if layer not in ECO_METALS} |
                           {base.cut_of(via) for _, via, _, _ in vias if base.cut_of(via) not in ECO_CUTS})
-            if lost:
+            if lost and name in given_up:
+                notes.append(f"changed net {name} gave up its wiring on {' '.join(lost)}, as the patch declares")
+            elif lost:
                 faults.append(f"changed net {name} lost its wiring on {' '.join(lost)}, which the base layers must keep")
 
     # Report the wiring of the change
@@ -497,6 +507,8 @@ def compare(arguments):
             rows.append(f"{layer:8} {lengths[layer] / after.units:9.1f}")
     rows.append(f"{'total':8} {sum(lengths.values()) / after.units:9.1f} {sum(cuts.values()):5}")
     report = [f"{rerouted} changed nets routed, {held} held nets compared", *rows]
+    for note in notes:
+        report.append(f"NOTE: {note}")
     for fault in faults[:20]:
         report.append(f"FAIL: {fault}")
     if len(faults) > 20:
@@ -530,6 +542,7 @@ def main():
     compare_parser.add_argument("--changed", required=True)
     compare_parser.add_argument("--base", help="the base DEF, A0's final one")
     compare_parser.add_argument("--report")
+    compare_parser.add_argument("--patch", help="the connection patch, whose '# metal5 NET' lines name nets that give up Metal5")
     compare_parser.add_argument("--lef", default=TECH_LEF)
     arguments = parser.parse_args()
     try:

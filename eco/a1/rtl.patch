@@ -1,34 +1,18 @@
 diff -ru a/rtl/ssw.sv b/rtl/ssw.sv
 --- a/rtl/ssw.sv
 +++ b/rtl/ssw.sv
-@@ -481,6 +481,7 @@
-     logic [31:0] tab_odd_wdata;
-     logic [31:0] tab_odd_wmask;
-     logic [31:0] tab_odd_rdata;
-+    logic        srv_pos_limit;
- 
-     ssw_loop u_loop (
-         .clk                  (clk_loop),
-@@ -518,6 +519,7 @@
-         .srv_pos_err          (srv_pos_err),
-         .srv_pos_spiral       (srv_pos_spiral),
-         .srv_pos_valid        (srv_pos_valid),
-+        .srv_pos_limit        (srv_pos_limit),
-         .mark_event           (mark_event),
-         .mark_error           (mark_error),
-         .mark_event_spiral    (mark_event_spiral),
-@@ -582,6 +584,10 @@
+@@ -582,6 +582,10 @@
      logic        core_resp_error;
      logic        core_req_pending;
      logic        irq_level;
 +    logic        limit_event;
 +
 +    // Flag a position error that leaves at a limit of sat16
-+    assign limit_event = srv_pos_valid & srv_pos_limit;
++    assign limit_event = srv_pos_valid & ((srv_pos_err == 16'h7FFF) | (srv_pos_err == 16'h8000));
  
      ssw_regs u_regs (
          .clk                  (clk_regs),
-@@ -659,6 +665,7 @@
+@@ -659,6 +663,7 @@
          .fw_rec_done          (fw_rec_done),
          .fw_rec_error         (fw_rec_error),
          .fw_rec_rdata         (fw_rec_rdata),
@@ -36,44 +20,6 @@ diff -ru a/rtl/ssw.sv b/rtl/ssw.sv
          .irq_level            (irq_level),
          .wake                 (regs_wake)
      );
-diff -ru a/rtl/ssw_loop.sv b/rtl/ssw_loop.sv
---- a/rtl/ssw_loop.sv
-+++ b/rtl/ssw_loop.sv
-@@ -36,6 +36,7 @@
-     output logic [15:0] srv_pos_err,
-     output logic [8:0]  srv_pos_spiral,
-     output logic        srv_pos_valid,
-+    output logic        srv_pos_limit,
-     output logic        mark_event,
-     output logic [15:0] mark_error,
-     output logic [8:0]  mark_event_spiral,
-@@ -169,6 +170,7 @@
-     logic [18:0] center_half;
-     logic signed [33:0] position_sum;
-     logic [15:0] position_error;
-+    logic [15:0] srv_pos_err_next;
-     logic        learn_position_valid;
-     logic [15:0] learn_position_pc;
- 
-@@ -522,6 +524,18 @@
-         end
-     end
- 
-+    // Flag a position error at a limit of sat16 as it is registered, from
-+    // the value that the error register takes
-+    assign srv_pos_err_next = position_stage_valid ? position_error : srv_pos_err;
-+
-+    always_ff @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+            srv_pos_limit <= 1'b0;
-+        end else begin
-+            srv_pos_limit <= (srv_pos_err_next == 16'h7FFF) | (srv_pos_err_next == 16'h8000);
-+        end
-+    end
-+
-     always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
-             srv_pos_valid <= 1'b0;
 diff -ru a/rtl/ssw_regs.sv b/rtl/ssw_regs.sv
 --- a/rtl/ssw_regs.sv
 +++ b/rtl/ssw_regs.sv
