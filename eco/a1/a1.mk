@@ -141,7 +141,7 @@ A1_FLOORPLAN_CHECK_ARGS = $(filter-out --spares-unused,$(FLOORPLAN_CHECK_ARGS)) 
 # Whole sign-off of A1 with its figures recorded, the project's own checks,
 # its views, and its abstract against A0's. Every check runs, and the
 # target fails if any of them did.
-signoff-a1: $(A1_BUILD)/6_final.gds
+signoff-a1: $(A1_BUILD)/6_final.gds $(A1_BUILD)/1_synth.v
 	@status=0; \
 	  $(SIGNOFF) run signoff/ssw_compact_a1.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/ssw_compact_a1 || status=1; \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(A1_BUILD)/6_final.v CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
