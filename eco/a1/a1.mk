@@ -73,7 +73,8 @@ A1_DERIVE_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdc
 a1-derive: $(A0_BUILD)/6_final.def
 	@mkdir -p $(A1_BUILD) $(A1_LOGS)
 	@python3 -B eco/a1/derive_patch.py --netlist $(A0_BUILD)/6_final.v --def $(A0_BUILD)/6_final.def \
-	  $(addprefix --liberty ,$(A1_DERIVE_LIBS)) --avoid eco/a1/blocked_spares.txt --output $(A1_BUILD)/connections.patch \
+	  $(addprefix --liberty ,$(A1_DERIVE_LIBS)) --avoid eco/a1/blocked_spares.txt --stage eco/a1/staged_nets.txt \
+	  --output $(A1_BUILD)/connections.patch \
 	  > $(A1_LOGS)/derive.log 2>&1 || { tail -20 $(A1_LOGS)/derive.log; exit 1; }
 	@grep -E '^derive: (used|gates|clusters)' $(A1_LOGS)/derive.log || true
 	@diff -u $(A1_PATCH) $(A1_BUILD)/connections.patch && echo "a1-derive: $(A1_PATCH) is the derived patch"

@@ -36,3 +36,9 @@ report_corner_slacks
 report_checks -path_delay max -to [get_pins u_cg_regs.u_cg/GATE] -corner slow -format full_clock_expanded
 report_checks -path_delay min -to [get_pins u_cg_regs.u_cg/GATE] -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# List the pins over 0.7 ns, which the sign-off's larger wire capacitance
+# at the slow corner can take over the 0.8 ns limit
+set_max_transition 0.7 [current_design]
+puts "eco: pins over 0.7 ns of transition"
+report_check_types -max_slew -violators
