@@ -11,6 +11,7 @@ CHECK_DEF ?= build/ssw/3_3_detail_place.def
 PLACED_NETLIST := $(CHECKS_DIR)/ssw_placed.v
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 XCHECK_NETLIST ?=
+XCHECK_DESIGN ?=
 GATING_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest clock-gating clock-gating-selftest checks-selftest
@@ -46,7 +47,7 @@ scan-shift-selftest: $(SCAN_NETLIST)
 # Check that no output is unknown after reset
 reset-xcheck:
 	python3 -B scripts/reset_xcheck.py --simulator "$(SIM_RUN)" --out $(CHECKS_DIR)/reset_xcheck \
-	  $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST))
+	  $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST)) $(if $(XCHECK_DESIGN),--design $(XCHECK_DESIGN))
 
 # Show the check failing on a register left out of the reset
 reset-xcheck-selftest:

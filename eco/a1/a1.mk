@@ -146,7 +146,8 @@ signoff-a1: $(A1_BUILD)/6_final.gds $(A1_BUILD)/1_synth.v
 	@status=0; \
 	  $(SIGNOFF) run signoff/ssw_compact_a1.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/ssw_compact_a1 || status=1; \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(A1_BUILD)/6_final.v CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
-	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(A1_BUILD)/6_final.v CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
+	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(A1_BUILD)/6_final.v XCHECK_DESIGN=eco/a1/design.json \
+	    CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
 	  $(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(A1_BUILD)/6_final.v CHECKS_DIR=build/checks_ssw_compact_a1 || status=1; \
 	  $(MAKE) --no-print-directory measures FINAL_DEF=$(A1_BUILD)/6_final.def FLOORPLAN_DEF=$(A0_BUILD)/2_1_floorplan.def \
 	    MEASURES_DIR=build/measures_ssw_compact_a1 || status=1; \
