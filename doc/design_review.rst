@@ -273,12 +273,14 @@ The bench runs named here are runs of the top-level testbench.
      - Costs the metal-only target
      - ``[frozen]`` also keeps Metal5, Via4, TopVia1, TopMetal1, TopVia2
        and TopMetal2. Every other wire is held as a special net while the
-       changed nets alone are routed on Metal2 to Metal4. The patch touches
-       no net that reaches Metal5 in A0, which rules out the Q nets of 14
-       of the 16 position-error registers, so the limit flag is registered
-       from their D inputs.
-     - A1's ``frozen`` sign-off check (run 25), and the wire comparison of
-       ``make a1-route`` against A0 with its self-test, which fails a
+       changed nets alone are routed on Metal2 to Metal4, and the patch
+       touches no other net that reaches Metal5 in A0. The outputs of 14 of
+       the 16 position-error registers reach Metal5 too, and no other net
+       carries their value: the patch names them, and they give up their
+       Metal5 and Via4 shapes, which stays open.
+     - A1's ``frozen`` sign-off check (run 25: 8 of 10 items, with
+       ``layer/Metal5`` and ``layer/Via4`` open), and the wire comparison
+       of ``make a1-route`` against A0 with its self-test, which fails a
        moved held wire and a changed net that lost its Metal5 wiring
    * - M4
      - 80 spare flops on ungated leaves cost about 8.6 uW each at idle,

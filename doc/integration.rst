@@ -27,10 +27,12 @@ Delivered views
 ``make views`` builds the base's views in ``build/ssw/views``, ``make
 views-stepb`` those of stepping B in ``build/ssw_stepb/views``, ``make
 LEVEL=ssw_156 views`` those of the grade in ``build/ssw_156/views`` and
-``make LEVEL=ssw_compact views`` those of the compact in
-``build/ssw_compact/views``, each from a clean checkout. ``make views-all`` builds both revisions' views and
-compares their abstracts, and ``make views-grade`` does the same for the
-base and the grade.
+``make LEVEL=ssw_compact views`` those of the compact's revision A0 in
+``build/ssw_compact/views``, and ``make LEVEL=ssw_compact views-a1`` those
+of its revision A1 in ``build/ssw_compact_a1/views``, each from a clean
+checkout. ``make views-all`` builds both steppings' views and compares
+their abstracts, ``make views-grade`` does the same for the base and the
+grade, and ``views-a1`` for A0 and A1.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +225,41 @@ The supply pins are 10 ``VDD`` and 11 ``VSS`` straps on TopMetal1, running
 the core's height, with short TopMetal1 pieces of the SRAM grid beside
 them. The straps stand twice as far apart as in the base, which frees
 routing tracks under them. The chip's TopMetal2 grid can still cross every
-strap. The block's own static drop is 0.12% per rail with ideal supplies at
-these pins (run 20).
+strap. The block's own static drop is 0.15% per rail with ideal supplies at
+these pins in revision A0 (run 23).
 
 Use the compact's own SDC, Liberty, SPEF and netlist. Its constraints are
 stepping B's: the base's modes with 60 ps of hold uncertainty and the
 0.8 ns transition limit.
-Power on the workload is 24.1 mW at the typical corner (run 20), close to
+Power on the workload is 24.1 mW at the typical corner (run 23), close to
 the base's, since the function and clock are the same and the wires are
 shorter.
+
+Revisions A0 and A1 of the compact
+----------------------------------
+
+The compact's first mask set is revision A0, ``ssw_compact``: the layout of
+run 23, with 38 clusters of spare cells in its base layers. It supersedes
+the compact's layout of release 1.2, which has no spare cells and stays
+buildable from that release's commit. Revision A1, ``ssw_compact_a1``, is
+a metal change of A0 that adds the position limit interrupt and the
+``REVISION`` register (interface specification, section "Revision A1").
+
+A1 drops in for A0. Ports, pins, pin order, outline, supply pins and the
+abstract are A0's, and every cell and fill cell of A0 stands in the same
+place with the same master. A1 changes only wires and vias, on Metal1 to
+Metal4, and on Metal5 and Via4 it removes the shapes of 14 nets, the
+outputs of the position-error registers, which it routes again below
+Metal5. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. Take A1's
+own netlist, Liberty, SPEF and SDC: the new nets and the spare cells that
+they use change its internal timing, and its Liberty models the same ports
+with slightly different delays. The constraints are A0's.
+
+Firmware can tell the revisions apart by reading 0x0FC: A1 returns
+0x0000_00A1 with ``apb_slverr`` low, and A0 ends the read with
+``apb_slverr`` high and read data 0. On A0, bit 5 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` reads 0 and ignores writes, so firmware written for A1 runs
+on A0 without the limit interrupt.
 
 Pins and power
 --------------
@@ -268,8 +296,8 @@ TopMetal1 pins. That is the block's own share. At the chip level the drops of
 the package, the chip grid and the block add, so the chip must share out its
 total budget and keep the drop at the block's pins within what remains. The
 sign-off measured the block's own drop at 0.059% on the workload, in both
-revisions (run 11), at 0.049% in the grade (run 15) and at 0.12% in the
-compact (run 20), with the supplies ideal at the pins.
+revisions (run 11), at 0.049% in the grade (run 15) and at 0.15% in the
+compact's revision A0 (run 23), with the supplies ideal at the pins.
 
 Clocks and modes
 ----------------
@@ -400,6 +428,8 @@ On the sign-off's workload at the typical corner the block takes 24.3 mW
 in either revision (run 11) and 26.8 mW in the grade at 156.25 MHz (run
 15). With the block enabled between search windows and no samples, the
 standard cells take 10.6% of their full-load power in both revisions
-(``make idle-power``, run 11) and 10.2% in the grade (run 16). The compact
-takes 24.1 mW on the workload, and 9.8% of it idle (run 20). The README
+(``make idle-power``, run 11) and 10.2% in the grade (run 16). The
+compact's revision A0 takes 24.1 mW on the workload, and 11.1% of it idle
+(run 23), where its spare flops stop but the ungated part of its clock
+tree is larger than in release 1.2. The README
 gives each database's figures with the run that made them.

@@ -1322,3 +1322,122 @@ Ungated, the 76 spare flops would cost about 0.65 mW at idle, 8.6 uW each,
 and take the idle ratio from 9.83% to about 11.8% against 12%. They are
 stitched into their chains by place like every other scan flop, so every
 chain stays whole after a spare flop is used.
+
+The A1 change
+~~~~~~~~~~~~~
+
+The A1 RTL is the frozen RTL with ``eco/a1/rtl.patch``: ``ssw.sv`` decodes
+the limit event from ``srv_pos_valid`` and ``srv_pos_err``, and
+``ssw_regs`` gains bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the limit
+term in ``irq_level`` and in the wake of its clock gate, and ``REVISION``.
+Synthesis of the A1 RTL gives exactly two registers more than A0,
+``u_regs.irq_status[5]`` and ``u_regs.irq_enable[5]``, and a proof of A0's
+netlist against the A1 RTL differs at ``resp_rdata[0]``, ``[5]`` and
+``[7]``, ``resp_error``, ``irq_level`` and the wake. The ECO builds the
+difference from spare cells and splices it in at those registers' inputs
+and at the clock gate's enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Clusters
+   * - Limit decode: ones and zeros of bits 0 to 14, bit 15 selects, AND
+       with ``srv_pos_valid``
+     - 20 gates (``nand3``, ``nor3``, ``nand2``, ``nor2``, AOI and OAI
+       with tied inputs, ``mux2``)
+     - c19, c20, c26, c27, c28 above ``u_loop``'s output registers, and
+       c11
+   * - Status and enable bit 5: set, clear by writing 1, write
+     - 2 flops, 5 gates
+     - c17 and c18 beside ``u_regs``, and c09 for a copy of write data
+       bit 5
+   * - ``irq_level`` and the wake, spliced at the flop's D and the gate's
+       enable
+     - 3 gates
+     - c17, c19
+   * - ``REVISION`` decode, bit 5 read, and the splices at ``resp_rdata``
+       and ``resp_error``
+     - 11 gates
+     - c10, c11, c17, c18
+   * - Repeaters of new nets, and stages for far taps of weak A0 drivers
+     - 17 cells: buffers and inverter pairs
+     - on the way, and c01 beside one A0 driver
+   * - In all
+     - 56 gates and 2 flops, 56 nets created
+     - 11 of 38 clusters
+
+The generator ``eco/a1/derive_patch.py`` finds every A0 net that it uses
+by its function, by random simulation of A0's netlist, so a net that the
+layout renamed is still found. It places each gate on a free spare near
+the cells that it serves, with the wire to a spliced register weighed four
+times and a net of A0 counted once for each cluster that it reaches. It
+puts a spare buffer beside a gate whose output runs beyond its reach
+(0.6 ns at the slow corner, 0.173 fF/um of wire), carries the limit net on
+through repeaters every 300 um, and gives a tap of a weak A0 driver, or a
+net of A0 tapped from several clusters, a spare buffer or an inverter pair
+near its driver. Nets whose taps still took them over 0.7 ns in a routed
+trial are named in ``eco/a1/staged_nets.txt`` and get such a stage too. It writes
+the committed patch ``eco/a1/connections.patch``, one line per connection
+(``create_net``, ``disconnect``, ``connect``), and ``make a1-derive`` shows
+that the committed patch is the derived one.
+
+The status and enable flops use spare flops of c18 and c17, which already
+sit on leaves of the register file's gated clock (``clknet_leaf_64`` and
+``clknet_leaf_22``), so their clocks stay. Their resets move to two of the register file's reset
+nets with room for a load. The wake is spliced at ``u_cg_regs``'s enable
+through a spare ``mux2`` and is timed as the gate's clock-gating check.
+
+The plan first took the limit decode from the error register's outputs,
+on the register side of the port buffers. In A0, 14 of those 16 nets run
+on Metal5 for part of their way, since they also reach the learning logic
+and the port buffers at the east edge. A flag registered from the
+registers' inputs, which stay on Metal1 to Metal4, missed setup by about
+2 ns, because those inputs have only 1.0 ns to spare. The decode therefore
+taps the register outputs, and those 14 nets are routed again below
+Metal5: the ECO gives up their Metal5 and Via4 shapes, and changes those
+two layers by removal only. The sign-off's ``frozen`` check shows it, and it
+stands as an open item.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+``make LEVEL=ssw_compact a1`` works on A0's signed-off database in four
+stages, with no cell added, removed, moved or resized:
+
+#. ``8_1_patch`` applies the patch to A0's final database, checks every
+   line and every changed net's loads (eight at most), and takes the
+   wiring off each changed net.
+#. ``8_2_scratch`` writes a copy of the DEF in which every other net is a
+   special net with exactly its shapes.
+#. ``8_3_route`` routes the changed nets alone on Metal2 to Metal4, with
+   the router's options that cure antennas by metal bridges and add no
+   cell, and stops on any marker or a pin without an access point.
+#. ``8_4_route`` splices the new wiring into the patched DEF and proves
+   every other net's wiring unchanged against A0, byte for byte, and no
+   changed net on Metal5 or above, except the nets that the patch names.
+
+The final stage writes the database, DEF and netlist and reports timing on
+the extracted wires. Before any layout work, ``make equiv-a1`` proves A0's
+netlist with the patch equal to the A1 RTL.
+
+Timing of the new nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The limit net starts at a NAND beside ``u_loop``'s valid register and runs
+781 um west to the register file through three repeaters, with a branch to
+the wake's mux near the trunk. It starts from registers and a decode of
+five gate levels, so the status flop's input has most of the cycle left.
+The clock gate's enable, which must settle before the gate's early clock,
+had +0.859 ns at the slow corner in A1's sign-off, on a path of A0's own
+wake terms rather than the limit.
+
+The tightest new paths are the reads of ``REVISION`` and of bit 5: the
+address leaves the bridge's ``pclk`` registers under the 7.2 ns bound of
+the crossing, and the splices at ``resp_rdata`` add a gate and their wire
+to paths that had 1.0 ns to spare in A0. A1's sign-off read +0.079 ns at
+``resp_rdata[5]``. The flow's own extraction read the same paths about
+0.4 ns better than the sign-off, so the ECO was judged against the
+sign-off's ``slack`` and ``electrical`` checks before the whole run
+(run 24).

@@ -327,3 +327,46 @@ and run 16 gives the ``gatesim`` line of each of the three levels.
 Run 20, the compact's whole sign-off, gives the same line for its
 synthesized and final netlists, which run the same eleven runs against the
 same bench goals.
+
+Revision A1
+-----------
+
+The A1 function is verified by the same testbench with the patches of
+``eco/a1``, which ``make a1-sources`` applies to copies in
+``build/ssw_compact_a1/src``. The model's patch adds bit 5 and ``REVISION``.
+The testbench's patch only adds lines, so every check of every existing run
+stays, and on A1 the existing runs compare bit 5 and the new address with
+the patched model. It adds one run, the twelfth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it presents
+   * - ``limit``
+     - ``REVISION`` reads and a write to it, ``IRQ_ENABLE`` bit 5, the limit
+       as the only event (errors of 0x7FFF and 0x8000, exact and saturated,
+       with ``IRQ_ENABLE`` = 0x20 and no APB traffic) against a valid fit
+       with ``IRQ_ENABLE`` = 0x01, at three ``pclk`` phases and with
+       ``CTRL.enable`` cleared before the result in three cases, a clearing
+       write that meets the event, a core reset with bit 5 set, and every
+       error one bit away from a limit
+
+The delays from the event to ``apb_irq`` must be equal in ``clk`` and
+``pclk`` edges. With the limit term taken out of the register file's wake,
+the run fails, since bit 5 is never set. It also fails with the 0x8000 term
+dropped from the decode, with bit 0 ignored in the 0x7FFF compare, with a
+clear beating a set in the same cycle, and with the event one cycle late.
+Those five variants were built by hand from the A1 RTL and are not part of
+the sign-off's mutant draw.
+
+``signoff run signoff/ssw_compact_a1.toml --only design,bench,coverage,mutants``
+passed on the A1 RTL in A1's whole sign-off (run 25): all twelve runs,
+99.1% of lines and 97.9% of branches, and 28 of 30 mutants over all modules
+and 19 of 20 in control logic, and ``gatesim`` ran the twelve runs on A1's
+synthesized and final netlists (24 of 24). The two mutants drawn in the A1 logic (the limit event
+stuck at 1, ``irq_level`` stuck at 0) were caught. The survivors are the
+lost resets of ``u_loop.ready_firmware``, ``u_record_writer.enable_q`` and
+``u_sync_detect.best_pass``, the same as A0's and answered above. The A0
+bench is the unpatched one and still passes on A0.

@@ -193,14 +193,32 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - 0 router violations
      - 0
      - 1,028,600, 1,031,710, 1,033,811 and 1,023,541
+   * - 23 compact revision A0 with spare cells, SIGNOFF PASS
+     - sign-off of ``ssw_compact``
+     - +0.767
+     - 0
+     - +0.053 (60 ps)
+     - none
+     - 0 markers, 862 rules
+     - 1,031,858
+   * - 24 A1 metal change on A0
+     - GDS of ``ssw_compact_a1``
+     - +0.141 (flow)
+     - 0
+     - +0.058 (flow, 60 ps)
+     - none (global route of the changed nets)
+     - 0 router markers
+     - 1,031,858
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
 run 8 reads run 7's reports, run 13 holds run 11's figures because its
 layouts are byte for byte those of run 11, and runs 14 and 19 read the
 flow's timing. Run 18 is the sign-off command's, from a run without
-``--record``, and runs 20 to 22 are the sign-off command's, run 20 its
-recorded run of the compact.
+``--record``, and runs 20 to 23 are the sign-off command's, run 20 its
+recorded run of the compact's release 1.2 layout and run 23 that of its
+revision A0. Run 24 reads the flow's timing.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
-and those of the compact from run 20, written by ``signoff run --record``.
+and those of the compact's revision A0 from run 23, written by ``signoff
+run --record``.
