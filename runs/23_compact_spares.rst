@@ -11,7 +11,8 @@ records and the views. It took about 45 minutes::
    figures: ... cell_area_um2=1.03186e+06 power_mw=24.0935 setup_slack_ns=0.766677 hold_slack_ns=0.052788
             wire_length_um=2.63651e+06 ...
 
-The layout is DEF ``93be0bd2``. The base, stepping B and the grade rebuilt
+The layout is DEF ``93be0bd2`` and GDS ``bea6b5a6``. The kit's DRC deck with the extra rules
+(862 rules) found 0 markers on its GDS in 2,542 s. The base, stepping B and the grade rebuilt
 byte for byte after the flow change (DEF and GDS ``9725e3d0``/``865901ef``,
 ``ee2b8704``/``fe678c80``, ``ec11446d``/``bd79e116``).
 

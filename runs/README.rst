@@ -203,11 +203,19 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - 1,031,858
    * - 24 A1 metal change on A0
      - GDS of ``ssw_compact_a1``
-     - +0.141 (flow)
+     - +0.403 (flow); +0.079 (sign-off, slack only)
      - 0
      - +0.058 (flow, 60 ps)
      - none (global route of the changed nets)
      - 0 router markers
+     - 1,031,858
+   * - 25 A1 whole sign-off, SIGNOFF OPEN (frozen)
+     - sign-off of ``ssw_compact_a1``
+     - +0.079
+     - 0
+     - +0.053 (60 ps)
+     - none
+     - 0 markers, 862 rules
      - 1,031,858
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
@@ -217,8 +225,10 @@ layouts are byte for byte those of run 11, and runs 14 and 19 read the
 flow's timing. Run 18 is the sign-off command's, from a run without
 ``--record``, and runs 20 to 23 are the sign-off command's, run 20 its
 recorded run of the compact's release 1.2 layout and run 23 that of its
-revision A0. Run 24 reads the flow's timing.
+revision A0. Run 24 reads the flow's timing and one sign-off run of the
+slack and electrical checks, and run 25 is the sign-off command's recorded
+run of revision A1.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
-and those of the compact's revision A0 from run 23, written by ``signoff
-run --record``.
+those of the compact's revision A0 from run 23 and those of revision A1 from
+run 25, written by ``signoff run --record``.

@@ -57,6 +57,26 @@ ssw_compact,setup_slack_ns,0.766677
 ssw_compact,synth_cells,59305
 ssw_compact,timed_endpoints,37754
 ssw_compact,wire_length_um,2.63651e+06
+ssw_compact_a1,bench_crossing_interval_cycles,275
+ssw_compact_a1,bench_crossings_dropped,0
+ssw_compact_a1,bench_fit_latency_cycles,113
+ssw_compact_a1,bench_idle_end_ns,378628
+ssw_compact_a1,bench_idle_start_ns,356812
+ssw_compact_a1,bench_mark_to_freq_cycles,12
+ssw_compact_a1,cell_area_um2,1.03186e+06
+ssw_compact_a1,core_area_um2,1.6123e+06
+ssw_compact_a1,die_area_um2,1.66834e+06
+ssw_compact_a1,die_aspect,1.5
+ssw_compact_a1,excepted_endpoints,11360
+ssw_compact_a1,exceptions,12
+ssw_compact_a1,hold_slack_ns,0.052787
+ssw_compact_a1,max_delays_ns,42.2
+ssw_compact_a1,period_ns,7.2727
+ssw_compact_a1,power_mw,24.099
+ssw_compact_a1,setup_slack_ns,0.079296
+ssw_compact_a1,synth_cells,59305
+ssw_compact_a1,timed_endpoints,37762
+ssw_compact_a1,wire_length_um,2.65127e+06
 ssw_stepb,bench_crossing_interval_cycles,275
 ssw_stepb,bench_crossings_dropped,0
 ssw_stepb,bench_fit_latency_cycles,113

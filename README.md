@@ -10,7 +10,8 @@ corrected from learned repeatable-error tables. It is one flat hard block,
 `ssw`, in IHP SG13G2 at 137.5 MHz, and at 156.25 MHz in its second grade,
 with about 59,300 synthesized cells and six 256x32 SRAMs on a 1,808.73 x
 1,205.82 um die, or on a 1,581.93 x 1,054.62 um die in its compact
-derivative.
+derivative. The compact's revision A0 carries spare cells, and its revision
+A1 adds a position limit interrupt and a revision register by rewiring them.
 
 ![Routed layout of ssw](doc/ssw_routed.png)
 
@@ -43,59 +44,84 @@ records. Four databases are delivered:
   places and grid, with TopMetal1 straps at twice the base's pitch, and
   places at a target density of 0.9.
 
-The RTL is frozen at commit 21ec334, and every level is proved equivalent
-to it. The block is flat, so the sign-off timing is the block's own. One
+**Revisions A0 and A1 of the compact are not released yet.** Since
+release 1.2 the compact has become revision A0, `ssw_compact`: the frozen
+RTL laid out afresh with 38 clusters of spare cells, 950 cells and
+13,031 um2, fixed before global placement on a staggered grid so that every
+point of the rows lies within 177.5 um of a cluster. It passed the whole
+sign-off (`SIGNOFF PASS ssw_compact`, run 23) with every own check. Revision
+A1, `ssw_compact_a1`, is a metal change of A0's database that adds bit 5
+(`limit`) to `IRQ_STATUS` and `IRQ_ENABLE` and the `REVISION` register at
+0x0FC. It uses 56 spare gates and 2 spare flops in 11 clusters, adds,
+removes, moves and resizes no cell, fill included, and routes 136 nets on
+Metal2 to Metal4 with every other wire held (run 24). It does not keep
+Metal5 and Via4 whole: 14 nets, the outputs of the position-error registers
+that the limit decode taps, give up their shapes on those two layers, which
+is an open item in `signoff/pending`, so A1's sign-off ends OPEN, not PASS
+(run 25). A0's layout is that of commit 90409a5 (DEF 93be0bd2, GDS bea6b5a6)
+and A1's that of commit ed0f2a3 (DEF bc5643cd, GDS ef82e863). Later commits change only the own checks' options,
+documents and run records. Release 1.3, a clean-checkout `make signoff` of
+all five levels and their release runs, has not been made. The compact's layout of release
+1.2 is superseded by A0 and stays buildable from commit 15a433c.
+
+The RTL is frozen at commit 21ec334, and every level built from it is proved
+equivalent to it. Revision A1's RTL is the frozen RTL with the patch in
+`eco/a1`, and A1 is proved equivalent to that. The block is flat, so the sign-off timing is the block's own. One
 flow builds the base, the grade and the compact (`make LEVEL=ssw`,
 `LEVEL=ssw_156` or `LEVEL=ssw_compact`), with every setting's base value
 in `flow/ssw/levels/defaults.mk` and each level's own values beside it.
 
 ![Routed layout of the grade ssw_156](doc/ssw_156_routed.png)
 
-![Routed layout of the compact ssw_compact](doc/ssw_compact_routed.png)
+![Routed layout of the compact's revision A0](doc/ssw_compact_routed.png)
 
 ## Targets and results
 
-Slow corner 1.08 V, 125 C, with 5% OCV; hold also at the fast corner. All
-figures come from run 21 (`runs/21_clean_signoff.rst`), the clean-checkout
-`make signoff` of commit 15a433c, from the sign-off command unless the
-last column names a check of the project's own. The limits of stepping B,
-the grade and the compact are those of the base except where the table
-gives them.
+Slow corner 1.08 V, 125 C, with 5% OCV; hold also at the fast corner. The
+figures of stepping A, stepping B and the grade come from run 21
+(`runs/21_clean_signoff.rst`), the clean-checkout `make signoff` of commit
+15a433c, those of A0 from run 23 and those of A1 from runs 24 and 25, from
+the sign-off command unless the last column names a check of the
+project's own. The limits of stepping B, the grade, A0 and A1 are those of
+the base except where the table gives them.
 
-| Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact `ssw_compact` | Measured by |
-|---|---|---|---|---|---|---|
-| Core clock | 7.2727 ns (grade 6.4 ns) | 7.2727 ns | 7.2727 ns | 6.4 ns | 7.2727 ns | sign-off, clocks |
-| Setup WNS, func and shift, every corner | >= 0 ns | +0.794 ns | +0.793 ns | +0.599 ns | +0.886 ns | sign-off, slack |
-| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact 60 ps) | +0.075 ns | +0.071 ns | +0.094 ns | +0.098 ns | sign-off, slack |
-| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.058 ns | met, 0.058 ns | met, 0.066 ns | met, 0.044 ns | sign-off, slack and clocks |
-| Max transition, slow corner | <= 1.2 ns (B, grade, compact 0.8 ns) | 0.916 ns | 0.731 ns | 0.779 ns | 0.599 ns | sign-off, electrical; worst pin by `make slew-record` |
-| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.142 ns | 0.142 ns | 0.283 ns | 0.132 ns | `make clock-tree` |
-| Clock insertion, clk | <= 2.7 ns | 2.349 ns | 2.349 ns | 2.271 ns | 2.423 ns | `make clock-tree` |
-| Flops behind clock gates | >= 85% | 95.9% | 95.9% | 95.9% | 95.9% | `make clock-gating` |
-| Hold buffers | < 8% of cell area | 1.22% | 1.51% | 1.34% | 1.38% | `make hold-buffers` |
-| Static IR drop | <= 3% per rail | 0.059% | 0.059% | 0.049% | 0.12% | sign-off, ir |
-| Idle power over full-load power | <= 12% | 10.60% | 10.60% | 10.22% | 9.83% | `make idle-power` |
-| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.58% | same floorplan | 53.67% | 70.36% | `make utilization` |
-| Die | 1,808.73 x 1,205.82 um (compact <= 1,670,000 um2, aspect 1.49 to 1.51) | 2,181,003 um2 | frozen | the base's | 1,581.93 x 1,054.62 um, 1,668,335 um2 | sign-off, goals and frozen |
-| Global route overflow | none before detailed routing | | | | none | router's report (run 19) |
-| Pins, pin order, outline | the base's (compact: edges only) | | frozen | frozen, 205 pins | 205 pins on the planned edges | sign-off, frozen; `make check-floorplan` |
-| SRAM places and supply grid | the base's (compact: its own) | | 6 SRAMs, 41,586 shapes equal | 6 SRAMs, 41,586 shapes equal | own rows, TopMetal1 at 151.2 um | `make check-frozen-layout`; `make check-floorplan` |
-| Scan chain ends | nearest their pins (compact) | | | | 8 of 8 chains | `make check-floorplan` |
-| Abstract against the base's | interchangeable (compact: not required) | | 215 items pass | 215 items pass | own abstract | `make views-all`, `make views-grade` |
-| Instances touched by the ECO | <= 4% | | 0.66% | | | sign-off, frozen and goals; `make eco-report` |
-| Fit latency | <= 600 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | bench `workload` |
-| Crossings dropped | 0 | 0 | 0 | 0 | 0 | bench `workload` |
-| Crossing interval presented | <= 300 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | bench `workload` |
-| Sync mark to frequency word | <= 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench `workload` |
-| Cells | <= 64,000 | 59,305 | 59,305 | 59,709 | 59,305 | sign-off, size |
+| Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact A0 `ssw_compact` | Compact A1 `ssw_compact_a1` | Measured by |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock | 7.2727 ns (grade 6.4 ns) | 7.2727 ns | 7.2727 ns | 6.4 ns | 7.2727 ns | 7.2727 ns | sign-off, clocks |
+| Setup WNS, func and shift, every corner | >= 0 ns | +0.794 ns | +0.793 ns | +0.599 ns | +0.767 ns | +0.079 ns | sign-off, slack |
+| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact 60 ps) | +0.075 ns | +0.071 ns | +0.094 ns | +0.053 ns | +0.053 ns | sign-off, slack |
+| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.058 ns | met, 0.058 ns | met, 0.066 ns | met, 0.052 ns | met, 0.054 ns | sign-off, slack and clocks |
+| Max transition, slow corner | <= 1.2 ns (B, grade, compact 0.8 ns) | 0.916 ns | 0.731 ns | 0.779 ns | 0.597 ns | 0.770 ns | sign-off, electrical; worst pin by `make slew-record` |
+| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.142 ns | 0.142 ns | 0.283 ns | 0.194 ns | 0.196 ns | `make clock-tree` |
+| Clock insertion, clk | <= 2.7 ns | 2.349 ns | 2.349 ns | 2.271 ns | 2.239 ns | 2.241 ns | `make clock-tree` |
+| Flops behind clock gates | >= 85% | 95.9% | 95.9% | 95.9% | 95.9% | 95.9% | `make clock-gating` |
+| Hold buffers | < 8% of cell area | 1.22% | 1.51% | 1.34% | 1.29% | 1.29% | `make hold-buffers` |
+| Static IR drop | <= 3% per rail | 0.059% | 0.059% | 0.049% | 0.146% | 0.146% | sign-off, ir |
+| Idle power over full-load power | <= 12% | 10.60% | 10.60% | 10.22% | 11.05% | 11.05% | `make idle-power` |
+| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.58% | same floorplan | 53.67% | 70.36%, spare cells 1.26% of the cells beside it | A0's | `make utilization` |
+| Die | 1,808.73 x 1,205.82 um (compact <= 1,670,000 um2, aspect 1.49 to 1.51) | 2,181,003 um2 | frozen | the base's | 1,581.93 x 1,054.62 um, 1,668,335 um2 | frozen | sign-off, goals and frozen |
+| Global route overflow | none before detailed routing |  |  |  | 3 edges by 1 track on Metal2 | changed nets only, none | router's report (runs 23, 24) |
+| Pins, pin order, outline | the base's (compact: edges only; A1: A0's) |  | frozen | frozen, 205 pins | 205 pins on the planned edges | frozen | sign-off, frozen; `make check-floorplan` |
+| SRAM places and supply grid | the base's (compact: its own) |  | 6 SRAMs, 41,586 shapes equal | 6 SRAMs, 41,586 shapes equal | own rows, TopMetal1 at 151.2 um | frozen | `make check-frozen-layout`; `make check-floorplan`; sign-off, frozen |
+| Scan chain ends | nearest their pins (compact) |  |  |  | 8 of 8 chains | 8 of 8 chains | `make check-floorplan` |
+| Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 950 in 38 clusters, 177.5 um, all unused | 58 used in 11 clusters, 664 left (74 flops), 27 clusters untouched | `make check-floorplan` |
+| Metal-only change | no cell added, removed, moved or resized; Metal5 and above kept (A1) |  |  |  |  | cells and base layers kept; Metal5 and Via4 of 14 nets given up (open); TopVia1 and above kept | sign-off, frozen; `make a1-route` |
+| Abstract against the base's | interchangeable (compact: not required; A1: against A0) |  | 215 items pass | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
+| Instances touched by the ECO | <= 4% |  | 0.66% |  |  | 0 cells | sign-off, frozen and goals; `make eco-report` |
+| Fit latency | <= 600 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | bench `workload` |
+| Crossings dropped | 0 | 0 | 0 | 0 | 0 | 0 | bench `workload` |
+| Crossing interval presented | <= 300 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | bench `workload` |
+| Sync mark to frequency word | <= 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench `workload` |
+| Cells | <= 64,000 | 59,305 | 59,305 | 59,709 | 59,305 | 59,305 (A1 synthesis) | sign-off, size |
 
 Power on the workload at the typical corner is 24.3 mW in both revisions,
 26.8 mW in the grade, whose workload runs at 6.4 ns, and 24.1 mW in the
-compact. Coverage reaches 99.1% of lines and 97.9% of branches, and the
-mutants 93% over all modules and 95% in control logic
+compact's A0 and A1. Coverage reaches 99.1% of lines and 97.9% of
+branches, and the mutants 93% over all modules and 95% in control logic,
+on the frozen RTL with its bench and on the A1 RTL with its patched bench
 (`doc/verification.rst` answers every survivor). The kit's full DRC deck,
-extra rules included, found no marker on any of the four GDS (runs 10, 15
-and 20).
+extra rules included, found no marker on the GDS of the base, stepping B,
+the grade, A0 and A1 (runs 10, 15, 23 and 25).
 
 The compact's congestion and placement density maps at global route are
 in `runs/19_congestion.png` and `runs/19_density.png` (`make
@@ -103,6 +129,34 @@ LEVEL=ssw_compact route-maps`).
 
 ## Open items
 
+- Revision A1 gives up the Metal5 and Via4 shapes of 14 nets, the outputs
+  of 14 of the 16 position-error registers, which the limit decode taps and
+  which are routed again on Metal2 to Metal4. Every cell and base layer,
+  and TopVia1 with every layer above it, are A0's, and no other wire
+  changed (run 24). Three ways of keeping those shapes failed: a new branch
+  from a held net's old pin (no access point under the net's own held
+  shapes), the old wiring kept as regular wiring (the router rewired 26 of
+  38 nets), and a flag registered from the registers' inputs (about 2 ns
+  short of setup). The sign-off's `frozen` items `layer/Metal5` and
+  `layer/Via4` stand in `signoff/pending`, so A1's sign-off ends OPEN, and
+  an A1 mask set takes those two layers too.
+- Release 1.3 has not been made: `make signoff` of all five levels from a
+  clean checkout, and `signoff run --release` on each, were not run. A0 and
+  A1 were each signed off from this working tree (runs 23 and 25), and the
+  base, stepping B and the grade were rebuilt byte for byte after every
+  flow change, but not signed off again since release 1.2.
+- A0's idle ratio rose from 9.83% to 11.05% against 12%. The spare flops
+  stop at idle, but the part of the `clk` tree ahead of the clock gates has
+  17 more buffers (run 23).
+- A0's global route ended with 3 gcell edges on Metal2 one track over, at
+  the west end of the south SRAM row near (260, 120) um. Detailed routing
+  closed with no violation. The tightest area is 104% over 0.1% of the die.
+- The A1 patch's placement rests on the generator's estimates of reach and
+  wire. The flow's timing read the first A1 layout 0.4 ns better than the
+  sign-off, and two rounds of routed trials named two A0 nets in
+  `eco/a1/staged_nets.txt` and eight spares whose pins A0's wiring shuts in
+  (`eco/a1/blocked_spares.txt`). A later metal change would need the same
+  rounds.
 - Density rules were not run on any level. The block carries no metal
   fill, so the chip's fill step must cover it.
 - Eight mutants of the two draws survive and are argued equivalent at the
@@ -116,24 +170,11 @@ LEVEL=ssw_compact route-maps`).
 - The grade's worst transition, 0.779 ns against 0.8 ns, stays as
   released, on the scan input hop of chain 5, where the hold repair at
   global route made a delay cell of a slew buffer. The grade's layout is
-  kept bit for bit, so the compact's fixes for it (chains ordered by their
-  pins, a slew repair after the hold repair) apply to the compact only,
-  where the worst pin is 0.599 ns (run 20).
-- The compact's tightest routing area at global route is 110% of what
-  detailed routing can fill, over 0.2% of the die, above the register
-  file's read multiplexer (run 19). It routed with no violation, and no
-  edge ended over its capacity.
-- The compact's chain ends are chosen at global placement. Legalization
-  and repair move flops by a few microns, and on chains 0 to 6 of run 18's
-  layout the nearest flop to a `scan_in` pin led the next by only 1.6 to
-  4.7 um at detailed placement. The floorplan check passes the rule on the placed and the final
-  layout, but a later change of the layout could break it without breaking
-  the chain.
+  kept bit for bit.
 - The congestion map's capacity model leaves out the TopMetal1 via stacks,
   so it reads Metal2 and Metal4 a few points low, and it reads the north
   SRAM row's pin edges at up to 125% on Metal2 where the router reports no
   overflow (run 18).
-- There is no row in `signoff/pending`, because no sign-off check is open.
 
 ## Using it
 
@@ -152,7 +193,12 @@ reports the touched instances, and runs the self-tests of the stepping B
 checks. Last, it runs the grade through detailed placement, with its
 equivalence proof, its early sign-off and its floorplan check against the
 base, and the compact the same way, its floorplan check held to its own
-die, utilization target and chain ends. It takes about 17 to 20 minutes.
+die, utilization target, chain ends and spare cells. The compact then goes
+on to its final database, whose spare cells the floorplan check counts
+again, and revision A1 is built on it, with the self-test of the wire
+comparison, the proof of the connection patch, and A1's lock, design, bench
+and frozen checks. It took 26.5 minutes from a clean clone with an empty
+HOME, beside a whole sign-off.
 
 | Target | What it does |
 |---|---|
@@ -165,8 +211,13 @@ die, utilization target and chain ends. It takes about 17 to 20 minutes.
 | `make views`, `make views-stepb` | hand-off views of one revision: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make views-all` | both revisions' views, and the check that their abstracts are interchangeable |
 | `make LEVEL=ssw_156 views`, `make views-grade` | the grade's views; the base's and the grade's, with their abstracts compared |
-| `make LEVEL=ssw_compact views` | the compact's views |
-| `make signoff` | rebuilds all four levels, runs the whole sign-off of each with `--record`, every check of the project's own, the path and transition records, the grade's SRAM, grid and abstract comparisons with the base, and the compact's views; fails if any of them failed |
+| `make LEVEL=ssw_compact views` | the compact's views (revision A0) |
+| `make LEVEL=ssw_compact spare-picture` | A0's placement with the spare cells marked and the clusters named |
+| `make LEVEL=ssw_compact a1` | revision A1 on A0's final database: patch, held-wire routing of the changed nets, final database and GDS, about 1 minute |
+| `make LEVEL=ssw_compact a1-derive` | derives the A1 connection patch again from A0 and shows that the committed one is the derived one |
+| `make LEVEL=ssw_compact equiv-a1`, `equiv-a1-final` | proves A0's netlist with the patch, and A1's final netlist, equal to the A1 RTL |
+| `make LEVEL=ssw_compact signoff-a1`, `views-a1` | A1's whole sign-off with every own check, and its views with the abstract compared with A0's |
+| `make signoff` | rebuilds all five levels, runs the whole sign-off of each with `--record`, every check of the project's own, the path and transition records, the grade's SRAM, grid and abstract comparisons with the base, and the compact's and A1's views; fails if any of them failed |
 | `make scan-shift`, `make reset-xcheck`, `make clock-gating` | scan shift through every chain, four-state reset check, clock-gated share |
 | `make measures` | clock tree, hold buffers, utilization, idle power |
 | `make check-frozen-layout`, `make eco-report` | a level's SRAM placement and supply grid against the base, and the instances that stepping B touched |
@@ -188,10 +239,10 @@ changes.
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC of the `func` and `shift` modes, and the margins of stepping B, the grade and the compact |
 | `flow/ssw/` | the Tcl flow, one script per stage, and each level's settings in `levels/` |
-| `eco/` | the stepping B ECO stages |
+| `eco/` | the stepping B ECO stages, and in `eco/a1/` revision A1: RTL, model and testbench patches, the connection patch and its generator, and the metal change's stages |
 | `tools/` | tool-specific scripts and command lines |
 | `scripts/` | the project's own checks, measures and records |
-| `signoff/` | sign-off configuration of the four levels and the locked limits |
+| `signoff/` | sign-off configuration of the five levels, the locked limits, and the open items in `pending` |
 | `doc/` | plan, interface specification, verification, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that show each own check failing |
