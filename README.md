@@ -23,8 +23,7 @@ levels, and each passed the whole sign-off and every check of the
 project's own (run 21). The base, stepping B and the grade came out byte
 for byte as released. All four passed `signoff run --release` (run 22),
 and the kit's full DRC deck found no marker on any of their GDS (runs 10,
-15 and 20). The commits after 15a433c change only documents and run
-records. Four databases are delivered:
+15 and 20). Release 1.2 delivers four databases:
 
 - Stepping A, the base at 137.5 MHz: `SIGNOFF PASS ssw`, level
   `signoff/ssw.toml`.
@@ -58,18 +57,21 @@ Metal2 to Metal4 with every other wire held (run 24). It does not keep
 Metal5 and Via4 whole: 14 nets, the outputs of the position-error registers
 that the limit decode taps, give up their shapes on those two layers, which
 is an open item in `signoff/pending`, so A1's sign-off ends OPEN, not PASS
-(run 25). A0's layout is that of commit 90409a5 (DEF 93be0bd2, GDS bea6b5a6)
-and A1's that of commit ed0f2a3 (DEF bc5643cd, GDS ef82e863). Later commits change only the own checks' options,
-documents and run records. Release 1.3, a clean-checkout `make signoff` of
-all five levels and their release runs, has not been made. The compact's layout of release
+(run 25). A0's layout is that of commit 90409a5 (DEF 93be0bd2, GDS
+bea6b5a6) and A1's that of commit ed0f2a3 (DEF bc5643cd, GDS ef82e863).
+Later commits change only the own checks' options, documents and run
+records. Release 1.3, a clean-checkout `make signoff` of all five levels
+and their release runs, has not been made. The compact's layout of release
 1.2 is superseded by A0 and stays buildable from commit 15a433c.
 
 The RTL is frozen at commit 21ec334, and every level built from it is proved
 equivalent to it. Revision A1's RTL is the frozen RTL with the patch in
-`eco/a1`, and A1 is proved equivalent to that. The block is flat, so the sign-off timing is the block's own. One
-flow builds the base, the grade and the compact (`make LEVEL=ssw`,
-`LEVEL=ssw_156` or `LEVEL=ssw_compact`), with every setting's base value
-in `flow/ssw/levels/defaults.mk` and each level's own values beside it.
+`eco/a1`, and A1 is proved equivalent to that. The block is flat, so the
+sign-off timing is the block's own. One flow builds the base, the grade and
+the compact (`make LEVEL=ssw`, `LEVEL=ssw_156` or `LEVEL=ssw_compact`), with
+every setting's base value in `flow/ssw/levels/defaults.mk` and each
+level's own values beside it. Stepping B and A1 are stages on the final
+databases of the base and of A0 (`make eco`, `make LEVEL=ssw_compact a1`).
 
 ![Routed layout of the grade ssw_156](doc/ssw_156_routed.png)
 
