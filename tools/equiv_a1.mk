@@ -49,28 +49,13 @@ define a1_patched_netlist
 	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS))
 endef
 
-# Write the job of $(1) and run it from the real folder, since the checker
-# refuses a path through the build link. The exit status goes to $(1).status.
-define a1_equiv_run
-	@real=$$(readlink -f $(A1_EQUIV_DIR)) && libs="" && \
-	  for lib in $(EQUIV_LIBS); do libs="$$libs --liberty $$(readlink -f $$lib)"; done && \
-	  cd $$real && python3 -B $(CURDIR)/tools/equiv_job.py job $(1).yaml --top ssw --reference reference/ssw.v \
-	    --findings reference/ssw.findings --netlist $(1)/net.v $$libs \
-	    $(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --constant ,$(EQUIV_CONSTANTS)) \
-	    --hints synth/hints --report $(1).json --log $(1).log \
-	    --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS)
-	@echo "== equiv A1: $(1), at most $(EQUIV_BUDGET) s"
-	@real=$$(readlink -f $(A1_EQUIV_DIR)) && start=$$(date +%s) && rm -f $$real/$(1).json && \
-	  (cd $$real && $(EQCHECK) --config $(1).yaml > $(1).out 2>&1); status=$$?; \
-	  echo $$status > $$real/$(1).status; \
-	  $(EQUIV_JOB) summary $$real/$(1).json $$status | tee $$real/$(1).summary; \
-	  echo "== equiv A1: $(1) done in $$(( $$(date +%s) - start )) s"
-endef
+# Run the jobs with equiv.mk's steps in the A1 folder
+equiv-a1 equiv-a1-final equiv-a1-selftest: EQUIV_DIR = $(A1_EQUIV_DIR)
 
 # Prove A0's netlist with the connection patch equal to the A1 RTL
 equiv-a1: $(A1_EQUIV_DIR)/synth/ssw.v $(A1_EQUIV_DIR)/reference/ssw.v
 	$(call a1_patched_netlist,patched,$(A1_CONNECTIONS))
-	$(call a1_equiv_run,patched)
+	$(call equiv_run,patched)
 	@status=$$(cat $(A1_EQUIV_DIR)/patched.status); \
 	  if [ "$$status" = 0 ]; then \
 	    echo "equiv-a1: PASS, $(A1_BASE_NETLIST) with $(A1_CONNECTIONS) is equal to the A1 RTL"; \
@@ -85,7 +70,7 @@ equiv-a1-final: $(A1_EQUIV_DIR)/synth/ssw.v $(A1_EQUIV_DIR)/reference/ssw.v
 	@mkdir -p $(A1_EQUIV_DIR)/final
 	@test -s $(A1_BUILD)/6_final.v || { echo "equiv A1: $(A1_BUILD)/6_final.v is missing or empty"; exit 1; }
 	@$(EQUIV_JOB) netlist $(A1_BUILD)/6_final.v $(A1_EQUIV_DIR)/final/net.v $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS))
-	$(call a1_equiv_run,final)
+	$(call equiv_run,final)
 	@status=$$(cat $(A1_EQUIV_DIR)/final.status); \
 	  if [ "$$status" = 0 ]; then \
 	    echo "equiv-a1-final: PASS, $(A1_BUILD)/6_final.v is equal to the A1 RTL"; \
@@ -105,7 +90,7 @@ equiv-a1-selftest: $(A1_EQUIV_DIR)/synth/ssw.v $(A1_EQUIV_DIR)/reference/ssw.v
 	  sed "s|^$$line .*|$$line $$net|" $(A1_CONNECTIONS) > $(A1_EQUIV_DIR)/selftest/wrong.patch; \
 	  echo "equiv-a1-selftest: '$$line' takes $$net in $(A1_EQUIV_DIR)/selftest/wrong.patch"
 	$(call a1_patched_netlist,selftest,$(A1_EQUIV_DIR)/selftest/wrong.patch)
-	$(call a1_equiv_run,selftest)
+	$(call equiv_run,selftest)
 	@status=$$(cat $(A1_EQUIV_DIR)/selftest.status); \
 	  expected=$$(sed -n 's/^difference //p' $(A1_EQUIV_CASE)); \
 	  if [ "$$status" = 1 ] && grep -qF "equiv: difference at $$expected of the RTL" $(A1_EQUIV_DIR)/selftest.summary; then \
