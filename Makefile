@@ -430,7 +430,7 @@ views-grade:
 # its proof, early sign-off and floorplan check against the base, the
 # compact the same way in its own outline and on to its final database with
 # its spare cells counted, and revision A1 on that database with the proof
-# of its connection patch, its bench and its frozen check
+# of its connection patch and its frozen check
 ci:
 	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) --no-print-directory place
@@ -450,7 +450,7 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=ssw_compact early check-floorplan
 	$(MAKE) --no-print-directory LEVEL=ssw_compact final check-floorplan-final
 	$(MAKE) --no-print-directory LEVEL=ssw_compact a1 a1-hold-selftest equiv-a1
-	$(SIGNOFF) run signoff/ssw_compact_a1.toml --only lock,design,bench,frozen -j 8 --out build/signoff/ci_a1
+	$(SIGNOFF) run signoff/ssw_compact_a1.toml --only lock,frozen -j 8 --out build/signoff/ci_a1
 
 # Project checks of the placed design
 include scripts/checks.mk

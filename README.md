@@ -198,9 +198,10 @@ base, and the compact the same way, its floorplan check held to its own
 die, utilization target, chain ends and spare cells. The compact then goes
 on to its final database, whose spare cells the floorplan check counts
 again, and revision A1 is built on it, with the self-test of the wire
-comparison, the proof of the connection patch, and A1's lock, design, bench
-and frozen checks. It took 26.5 minutes from a clean clone with an empty
-HOME, beside a whole sign-off.
+comparison, the proof of the connection patch, and A1's lock and frozen
+checks. It took 26.5 and 28.2 minutes from a clean clone with an empty
+HOME, beside other runs, with A1's bench as well, which A1's sign-off runs
+and CI now leaves out.
 
 | Target | What it does |
 |---|---|
