@@ -1321,7 +1321,11 @@ gated leaf beside that flop, and they stop at idle with their neighbours.
 Ungated, the 76 spare flops would cost about 0.65 mW at idle, 8.6 uW each,
 and take the idle ratio from 9.83% to about 11.8% against 12%. They are
 stitched into their chains by place like every other scan flop, so every
-chain stays whole after a spare flop is used.
+chain stays whole after a spare flop is used. Measured on A0, the spare
+flops add nothing at idle, but the idle ratio rose from 9.83% to 11.05%:
+the tree builder balanced the gated branches that they joined against the
+part of the tree ahead of the clock gates, which runs at idle and grew by
+17 buffers (run 23).
 
 The A1 change
 ~~~~~~~~~~~~~
