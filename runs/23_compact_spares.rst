@@ -38,10 +38,11 @@ the placed and on the final layout::
    pass  spare flop scan: 76 spare flops, each on a whole chain with SCE from scan_en
    pass  spare use: no spare used
 
-The first layout also showed that every spare survives buffer and tie
-removal and the repairs once it is don't-touch: the flow's removal of
-unloaded buffers and tie cells, buffer removal and the tie fanout repair
-each kept all 950 cells.
+The first layout, with the 40 clusters of the plain grid, showed that every
+spare survives once it is don't-touch: all 1,000 spare cells came through
+the flow's removal of unloaded buffers and tie cells, buffer removal, the
+tie fanout repair and every repair to the final layout, as the 950 of this
+layout did.
 
 Chain ends
 ----------
