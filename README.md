@@ -199,9 +199,10 @@ die, utilization target, chain ends and spare cells. The compact then goes
 on to its final database, whose spare cells the floorplan check counts
 again, and revision A1 is built on it, with the self-test of the wire
 comparison, the proof of the connection patch, and A1's lock and frozen
-checks. It took 26.5 and 28.2 minutes from a clean clone with an empty
-HOME, beside other runs, with A1's bench as well, which A1's sign-off runs
-and CI now leaves out.
+checks. From a clean clone with an empty HOME it took 26.9 minutes at
+commit 9dff099 on an otherwise idle machine, of which the sign-off's
+mutants take 7. Two earlier runs, with A1's bench as well and beside other
+runs, took 26.5 and 28.2 minutes; A1's bench now runs in A1's sign-off.
 
 | Target | What it does |
 |---|---|
