@@ -91,10 +91,10 @@ a1-patch: $(A1_BUILD)/8_1_patch.def
 # Hold every other wire as a special net, route the changed nets alone on
 # Metal2 to Metal4, splice their wiring into the patched DEF, and prove every
 # other wire and the layers from Metal5 up unchanged
-$(A1_BUILD)/8_2_scratch.def: $(A1_BUILD)/8_1_patch.def eco/a1/hold_wires.py
+$(A1_BUILD)/8_2_scratch.def: $(A1_BUILD)/8_1_patch.def $(A0_BUILD)/6_final.def eco/a1/hold_wires.py
 	@echo "== A1 8_2_scratch"
 	@python3 -B eco/a1/hold_wires.py hold --def $< --changed $(A1_BUILD)/8_1_changed.txt \
-	  --out $@ > $(A1_LOGS)/8_2_scratch.log 2>&1 \
+	  --base $(A0_BUILD)/6_final.def --out $@ > $(A1_LOGS)/8_2_scratch.log 2>&1 \
 	  || { cat $(A1_LOGS)/8_2_scratch.log; rm -f $@; exit 1; }
 	@tail -2 $(A1_LOGS)/8_2_scratch.log
 
@@ -109,7 +109,7 @@ $(A1_BUILD)/8_3_routed.def: $(A1_BUILD)/8_2_scratch.def eco/a1/route_changed.tcl
 $(A1_BUILD)/8_4_route.def: $(A1_BUILD)/8_3_routed.def $(A1_BUILD)/8_1_patch.def $(A0_BUILD)/6_final.def $(A1_PATCH) eco/a1/hold_wires.py
 	@echo "== A1 8_4_splice"
 	@python3 -B eco/a1/hold_wires.py splice --def $(A1_BUILD)/8_1_patch.def --routed $< \
-	  --changed $(A1_BUILD)/8_1_changed.txt --out $@.new
+	  --changed $(A1_BUILD)/8_1_changed.txt --base $(A0_BUILD)/6_final.def --out $@.new
 	@python3 -B eco/a1/hold_wires.py compare --before $(A1_BUILD)/8_1_patch.def --after $@.new \
 	  --changed $(A1_BUILD)/8_1_changed.txt --base $(A0_BUILD)/6_final.def --patch $(A1_PATCH) \
 	  --report $(A1_BUILD)/8_4_held_wires.rpt \
@@ -166,9 +166,24 @@ views-a1: $(A1_BUILD)/6_final.gds
 
 # Show the wire comparison passing on a routed change, and failing on a
 # moved held wire, on a changed net on Metal5 and on a changed net whose A0
-# wiring used Metal5
+# wiring used Metal5; and passing on a tapped net that keeps its A0 wiring
+# and gains a branch, and failing on one whose Metal5 wire moved
 A1_HOLD_CASES := tests/cases/eco_hold
+A1_TAP_CASES := tests/cases/eco_tap
+A1_TAP_COMPARE = python3 -B eco/a1/hold_wires.py compare --before $(A1_TAP_CASES)/patched.def \
+  --changed $(A1_TAP_CASES)/changed.txt --base $(A1_TAP_CASES)/a0.def --patch $(A1_TAP_CASES)/connections.patch
 a1-hold-selftest:
+	@mkdir -p $(A1_BUILD)
+	@$(A1_TAP_COMPARE) --after $(A1_TAP_CASES)/a1_tapped.def > $(A1_BUILD)/hold_case_tapped.log 2>&1 \
+	  || { cat $(A1_BUILD)/hold_case_tapped.log; echo "a1-hold-selftest: the tapped net failed"; exit 1; }
+	@echo "a1-hold-selftest: the tapped net passed"
+	@$(A1_TAP_COMPARE) --after $(A1_TAP_CASES)/a1_tap_moved.def > $(A1_BUILD)/hold_case_tap_moved.log 2>&1; \
+	  status=$$?; cat $(A1_BUILD)/hold_case_tap_moved.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL: tapped net .* does not keep its A0 wiring" $(A1_BUILD)/hold_case_tap_moved.log; then \
+	    echo "a1-hold-selftest: a1_tap_moved was caught"; \
+	  else \
+	    echo "a1-hold-selftest: a1_tap_moved was not caught (exit $$status)"; exit 1; \
+	  fi
 	@mkdir -p $(A1_BUILD)
 	@python3 -B eco/a1/hold_wires.py compare --before $(A1_HOLD_CASES)/patched.def --after $(A1_HOLD_CASES)/a1_routed.def \
 	  --changed $(A1_HOLD_CASES)/changed.txt > $(A1_BUILD)/hold_case_routed.log 2>&1 \

@@ -1,17 +1,17 @@
-# metal5 _1716_
-# metal5 net6037
-# metal5 net6038
-# metal5 net6039
-# metal5 net6040
-# metal5 net6042
-# metal5 net6044
-# metal5 net6045
-# metal5 net6046
-# metal5 net6048
-# metal5 net6050
-# metal5 net6052
-# metal5 net6055
-# metal5 net6056
+# tap _1716_
+# tap net6037
+# tap net6038
+# tap net6039
+# tap net6040
+# tap net6042
+# tap net6044
+# tap net6045
+# tap net6046
+# tap net6048
+# tap net6050
+# tap net6052
+# tap net6055
+# tap net6056
 create_net a1_ones_group_1_n
 create_net a1_ones_group_2_n
 create_net a1_ones_group_3_n

@@ -37,6 +37,7 @@ class Tech:
     def __init__(self, path):
         self.widths = {}
         self.via_layers = {}
+        self.via_rects = {}
         block = None
         for line in Path(path).read_text(errors="replace").splitlines():
             words = line.split()
@@ -50,6 +51,7 @@ class Tech:
                     block, name, layer_type = keyword, words[1], None
                     if block == "VIA":
                         self.via_layers[name] = []
+                        self.via_rects[name] = []
                 elif keyword in ("UNITS", "PROPERTYDEFINITIONS"):
                     block, name = keyword, keyword
                 continue
@@ -63,6 +65,9 @@ class Tech:
                 self.widths[name] = float(words[1].rstrip(";"))
             elif block == "VIA" and keyword == "LAYER":
                 self.via_layers[name].append(words[1].rstrip(";"))
+            elif block == "VIA" and keyword == "RECT":
+                box = [float(word.rstrip(";")) for word in words[1:5]]
+                self.via_rects[name].append((self.via_layers[name][-1], *box))
         if not self.widths or not self.via_layers:
             raise HoldError(f"no routing layers or vias found in {path}")
 
@@ -316,6 +321,13 @@ def hold(arguments):
         raise HoldError(f"changed nets not in {design.path}: {' '.join(missing[:10])}")
     log(f"read {design.path}: {len(design.entries)} nets, {len(changed)} changed")
 
+    # Find the tapped nets, whose A0 wiring stays whole
+    taps = {}
+    if arguments.base:
+        base = Design(arguments.base, tech)
+        taps = tap_ports(design, base, changed)
+        log(f"read {base.path}: {len(taps)} tapped nets keep their wiring")
+
     # Turn every other net into a special net with its own shapes
     changed_set = set(changed)
     specials = []
@@ -329,13 +341,29 @@ def hold(arguments):
         specials.append(special_entry(header, rects, vias))
     log(f"held {len(specials)} nets with {shape_count} shapes")
 
-    # Keep the changed nets as regular nets, without wiring
+    # Keep the changed nets as regular nets, without wiring. A tapped net's
+    # A0 pins and its A0 shapes off the layers of the change are held as a
+    # special net of another name, and its shapes on those layers become a
+    # scratch port of the net, to which the router connects the new pins.
     regular = []
+    ports = []
     for name in changed:
         header, wiring = design.split(name)
         if wiring:
             log(f"net {name} still has wiring in the patched DEF, which the scratch DEF leaves out")
-        regular.append(header + " ;\n")
+        if name not in taps:
+            regular.append(header + " ;\n")
+            continue
+        old, new, port, held = taps[name]
+        def_name = design.lines[design.entries[name][0]].split()[1]
+        held_pins = " ".join(f"( {instance} {pin} )" for instance, pin in old)
+        specials.append(special_entry(f"    - {def_name}{TAP_SUFFIX} {held_pins} + USE SIGNAL", held, []))
+        new_pins = " ".join(f"( {instance} {pin} )" for instance, pin in new)
+        regular.append(f"    - {def_name} ( PIN {def_name}{TAP_SUFFIX} ) {new_pins} + USE SIGNAL ;\n")
+        layers = "\n".join(f"        + LAYER {layer} ( {x1} {y1} ) ( {x2} {y2} )" for layer, x1, y1, x2, y2 in port)
+        ports.append(f"    - {def_name}{TAP_SUFFIX} + NET {def_name} + DIRECTION INPUT + USE SIGNAL\n"
+                     f"      + PORT\n{layers}\n        + FIXED ( 0 0 ) N ;\n")
+        log(f"tapped net {name}: {len(new)} new pins, a port of {len(port)} shapes, {len(held)} shapes held")
 
     # Write the scratch DEF, with the held nets after the supplies
     lines = design.lines
@@ -348,16 +376,32 @@ def hold(arguments):
         supplies = lines[supplies_begin + 1:supplies_end]
         supplies_end += 1
     supply_count = int(lines[supplies_begin].split()[1]) if supplies else 0
+
+    # Add the tapped nets' scratch ports to the pins
+    if ports:
+        pins_begin = next((index for index, line in enumerate(lines[:supplies_begin]) if line.startswith("PINS ")), None)
+        if pins_begin is None:
+            raise HoldError(f"{design.path} has no PINS section ahead of the special nets")
+        pins_end = lines.index("END PINS\n", pins_begin)
+        pin_count = int(lines[pins_begin].split()[1])
+        lines = lines[:pins_begin] + [f"PINS {pin_count + len(ports)} ;\n"] + lines[pins_begin + 1:pins_end] + \
+            ports + lines[pins_end:]
+        shift = len(ports)
+        supplies_begin += shift
+        supplies_end += shift
+        nets_begin, nets_end = design.nets_begin + shift, design.nets_end + shift
+    else:
+        nets_begin, nets_end = design.nets_begin, design.nets_end
     with open(arguments.out, "w") as out:
         out.writelines(lines[:supplies_begin])
         out.write(f"SPECIALNETS {supply_count + len(specials)} ;\n")
         out.writelines(supplies)
         out.writelines(specials)
         out.write("END SPECIALNETS\n")
-        out.writelines(lines[supplies_end:design.nets_begin])
+        out.writelines(lines[supplies_end:nets_begin])
         out.write(f"NETS {len(regular)} ;\n")
         out.writelines(regular)
-        out.writelines(lines[design.nets_end:])
+        out.writelines(lines[nets_end:])
     log(f"wrote {arguments.out} in {time.time() - start:.1f} s")
     return 0
 
@@ -366,7 +410,156 @@ PIN = re.compile(r"\(\s+(\S+)\s+(\S+)\s+\)")
 
 
 def pins_of(header):
-    return sorted((plain(instance), pin) for instance, pin in PIN.findall(header))
+    return sorted((plain(instance), pin) for instance, pin in PIN.findall(header) if instance != "PIN")
+
+
+# A tapped net keeps its A0 wiring whole, and the router adds only a branch
+# from its new pins to that wiring, which it reaches as the pin of a scratch
+# port laid over the wiring's shapes on the layers of the change
+TAP_SUFFIX = "__a0"
+TAP_LAYERS = ("Metal2", "Metal3", "Metal4")
+
+
+def tapped_nets(design, base, changed):
+    """Changed nets that only gain pins and whose A0 wiring leaves the
+    layers of the change: their A0 wiring stays, and only the branch to the
+    new pins is routed"""
+    taps = {}
+    for name in changed:
+        if name not in base.entries:
+            continue
+        base_header, base_wiring = base.split(name)
+        if not base_wiring or "( PIN " in base_header:
+            continue
+        rects, vias, _ = net_shapes(base, name, base_header, base_wiring)
+        high = {layer for layer, *_ in rects if layer not in ECO_METALS} | \
+               {base.cut_of(via) for _, via, _, _ in vias if base.cut_of(via) not in ECO_CUTS}
+        old = [pin for pin in PIN.findall(base_header) if pin[0] != "PIN"]
+        now = [pin for pin in PIN.findall(design.split(name)[0]) if pin[0] != "PIN"]
+        old_plain = {(plain(instance), pin) for instance, pin in old}
+        added = [(instance, pin) for instance, pin in now if (plain(instance), pin) not in old_plain]
+        kept = {(plain(instance), pin) for instance, pin in now} >= old_plain
+        if high and kept and added:
+            taps[name] = (old, added, rects, vias)
+    return taps
+
+
+def tap_shapes(design, rects, vias, near):
+    """The A0 shapes of a tapped net, split into the scratch port and the
+    held shapes. The router wires every piece of a port, so the port is one
+    piece: the shapes on one layer of the change that touch each other,
+    nearest to the new pins' cells at the point near."""
+    shapes = set(rects)
+    for _, via, x, y in vias:
+        if via not in design.tech.via_rects:
+            raise HoldError(f"via {via} has no shapes in the technology LEF")
+        for layer, x1, y1, x2, y2 in design.tech.via_rects[via]:
+            box = (layer, x + round(x1 * design.units), y + round(y1 * design.units),
+                   x + round(x2 * design.units), y + round(y2 * design.units))
+            # A special net takes no rectangle on a cut layer: the cut stays
+            # covered by its metal on both sides, which new wires keep apart
+            if layer in design.tech.widths:
+                shapes.add(box)
+    shapes = sorted(shapes)
+
+    # Join the shapes on each layer of the change that touch into pieces
+    parent = list(range(len(shapes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for first, (layer, ax1, ay1, ax2, ay2) in enumerate(shapes):
+        if layer not in TAP_LAYERS:
+            continue
+        for second in range(first + 1, len(shapes)):
+            other, bx1, by1, bx2, by2 = shapes[second]
+            if other == layer and ax1 <= bx2 and bx1 <= ax2 and ay1 <= by2 and by1 <= ay2:
+                parent[root(second)] = root(first)
+    pieces = defaultdict(list)
+    for index, (layer, *_) in enumerate(shapes):
+        if layer in TAP_LAYERS:
+            pieces[root(index)].append(index)
+    if not pieces:
+        raise HoldError("no wiring on the layers of the change to tap")
+
+    # Take the piece nearest to the new pins, the longest of equals
+    def distance(piece):
+        gaps = []
+        for index in piece:
+            _, x1, y1, x2, y2 = shapes[index]
+            gaps.append(max(x1 - near[0], 0, near[0] - x2) + max(y1 - near[1], 0, near[1] - y2))
+        area = sum((shapes[i][3] - shapes[i][1]) * (shapes[i][4] - shapes[i][2]) for i in piece)
+        return min(gaps), -area
+
+    chosen = set(min(pieces.values(), key=distance))
+    port = [shapes[index] for index in sorted(chosen)]
+    held = [shape for index, shape in enumerate(shapes) if index not in chosen]
+    return port, held
+
+
+def covered(box, rects):
+    """Whether the union of rectangles covers a box"""
+    _, x1, y1, x2, y2 = box
+    rects = [rect for rect in rects if rect[0] == box[0] and rect[1] < x2 and x1 < rect[3] and rect[2] < y2 and y1 < rect[4]]
+    xs = sorted({x1, x2} | {min(max(rect[1], x1), x2) for rect in rects} | {min(max(rect[3], x1), x2) for rect in rects})
+    ys = sorted({y1, y2} | {min(max(rect[2], y1), y2) for rect in rects} | {min(max(rect[4], y1), y2) for rect in rects})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if not any(rect[1] <= left and right <= rect[3] and rect[2] <= bottom and top <= rect[4] for rect in rects):
+                return False
+    return True
+
+
+def tap_ports(design, base, changed):
+    """Each tapped net's A0 pins, new pins, A0 shapes and scratch port"""
+    taps = tapped_nets(design, base, changed)
+    places = placements(design) if taps else {}
+    ports = {}
+    for name, (old, new, rects, vias) in taps.items():
+        origins = [places[plain(instance)] for instance, _ in new]
+        near = (sum(x for x, _ in origins) // len(origins), sum(y for _, y in origins) // len(origins))
+        port, held = tap_shapes(design, rects, vias, near)
+        ports[name] = (old, new, port, held)
+    return ports
+
+
+PATCH = re.compile(r"^(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)\s*$")
+
+
+def branch_wiring(wiring, port):
+    """A tapped net's routed wiring without the patches that the router laid
+    over its scratch port, which is A0's own metal"""
+    parts = re.split(r"\s+NEW\s+", re.sub(r"^\+\s+ROUTED\s+", "", wiring.strip()))
+    kept, dropped = [], 0
+    for part in parts:
+        match = PATCH.match(part.strip())
+        if match:
+            layer = match.group(1)
+            x, y, dx1, dy1, dx2, dy2 = (int(value) for value in match.groups()[1:])
+            if covered((layer, x + dx1, y + dy1, x + dx2, y + dy2), port):
+                dropped += 1
+                continue
+        kept.append(part.strip())
+    return kept, dropped
+
+
+def placements(design):
+    """Origins of the placed cells of a DEF"""
+    places = {}
+    section = False
+    for line in design.lines[:design.nets_begin]:
+        if line.startswith("COMPONENTS "):
+            section = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif section:
+            match = re.match(r"\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                places[plain(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    return places
 
 
 def splice(arguments):
@@ -377,13 +570,33 @@ def splice(arguments):
     changed = read_changed(arguments.changed)
     log(f"read {design.path} and {routed.path}")
 
-    # Take each changed net's wiring from the routed DEF
+    # Find the tapped nets again
+    taps = {}
+    if arguments.base:
+        base = Design(arguments.base, tech)
+        taps = tap_ports(design, base, changed)
+        log(f"read {base.path}: {len(taps)} tapped nets keep their wiring")
+
+    # Take each changed net's wiring from the routed DEF. A tapped net keeps
+    # its A0 wiring, and gains the routed branch to its new pins.
     replaced = {}
     for name in changed:
         if name not in design.entries or name not in routed.entries:
             raise HoldError(f"changed net {name} is missing from one of the DEF files")
         header, _ = design.split(name)
         routed_header, wiring = routed.split(name)
+        if name in taps:
+            old, new, port, _ = taps[name]
+            if pins_of(routed_header) != sorted((plain(instance), pin) for instance, pin in new):
+                raise HoldError(f"the router changed the new pins of tapped net {name}")
+            if not wiring:
+                raise HoldError(f"tapped net {name} has no branch to its new pins")
+            net_shapes(design, name, routed_header, wiring)
+            kept, dropped = branch_wiring(wiring, port)
+            _, base_wiring = base.split(name)
+            replaced[design.entries[name][0]] = f"{header}\n      {base_wiring}\n      NEW " + "\n      NEW ".join(kept) + " ;\n"
+            log(f"tapped net {name}: A0 wiring kept, {len(kept)} branch shapes added, {dropped} patches over A0 metal left out")
+            continue
         if pins_of(header) != pins_of(routed_header):
             raise HoldError(f"the router changed the pins of net {name}")
         net_shapes(design, name, routed_header, wiring)
@@ -441,7 +654,20 @@ def compare(arguments):
             faults.append(f"held net {name} differs: {first_difference(before.text(name), after.text(name))}")
     log(f"compared {held} held nets")
 
-    # The changed nets keep their pins and use only the layers of the change
+    # A tapped net keeps its A0 wiring, word for word, ahead of its branch
+    base = Design(arguments.base, tech) if arguments.base else None
+    tapped = set()
+    if base:
+        taps = tapped_nets(before, base, changed)
+        for name in taps:
+            base_wiring = base.split(name)[1]
+            if name in after.entries and after.split(name)[1].startswith(base_wiring):
+                tapped.add(name)
+            else:
+                faults.append(f"tapped net {name} does not keep its A0 wiring")
+
+    # The changed nets keep their pins and use only the layers of the change,
+    # a tapped net in its branch
     rerouted = 0
     for name in changed:
         if name not in after.entries or name not in before.entries:
@@ -455,6 +681,12 @@ def compare(arguments):
                 faults.append(f"changed net {name} has no wiring")
             continue
         rerouted += 1
+        if name in tapped:
+            branch = wiring[len(base.split(name)[1]):].strip()
+            if not branch.startswith("NEW "):
+                faults.append(f"tapped net {name} has no branch after its A0 wiring")
+                continue
+            wiring = "+ ROUTED " + branch[4:]
         rects, vias, segments = net_shapes(after, name, header, wiring)
         for layer, *_ in rects:
             if layer not in ECO_METALS:
@@ -471,15 +703,18 @@ def compare(arguments):
     # wiring on the layers that the change must keep, unless the patch
     # declares that it gives that wiring up
     notes = []
-    given_up = set()
     if arguments.patch:
+        declared = set()
         for line in Path(arguments.patch).read_text().splitlines():
             words = line.split()
-            if words[:2] == ["#", "metal5"] and len(words) == 3:
-                given_up.add(plain(words[2]))
-    if arguments.base:
-        base = Design(arguments.base, tech)
-        log(f"read {base.path}")
+            if words[:2] == ["#", "tap"] and len(words) == 3:
+                declared.add(plain(words[2]))
+        for name in sorted(declared - tapped):
+            faults.append(f"the patch names {name} as tapped, but it does not keep its A0 wiring with a branch")
+        for name in sorted(tapped - declared):
+            faults.append(f"tapped net {name} is not named as tapped in the patch")
+    if base:
+        log(f"read {base.path}, {len(tapped)} tapped nets keep their A0 wiring")
         for name in after.order:
             if name in changed_set:
                 continue
@@ -488,14 +723,12 @@ def compare(arguments):
             elif base.text(name) != after.text(name):
                 faults.append(f"held net {name} differs from {base.path}: {first_difference(base.text(name), after.text(name))}")
         for name in changed:
-            if name not in base.entries:
+            if name not in base.entries or name in tapped:
                 continue
             rects, vias, _ = net_shapes(base, name, *base.split(name))
             lost = sorted({layer for layer, *_ in rects if layer not in ECO_METALS} |
                           {base.cut_of(via) for _, via, _, _ in vias if base.cut_of(via) not in ECO_CUTS})
-            if lost and name in given_up:
-                notes.append(f"changed net {name} gave up its wiring on {' '.join(lost)}, as the patch declares")
-            elif lost:
+            if lost:
                 faults.append(f"changed net {name} lost its wiring on {' '.join(lost)}, which the base layers must keep")
 
     # Report the wiring of the change
@@ -529,12 +762,14 @@ def main():
     hold_parser.add_argument("--def", dest="def_file", required=True)
     hold_parser.add_argument("--changed", required=True)
     hold_parser.add_argument("--out", required=True)
+    hold_parser.add_argument("--base", help="the base DEF, A0's final one, whose wiring the tapped nets keep")
     hold_parser.add_argument("--lef", default=TECH_LEF)
     splice_parser = commands.add_parser("splice", help="put the routed changed nets into the patched DEF")
     splice_parser.add_argument("--def", dest="def_file", required=True)
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--changed", required=True)
     splice_parser.add_argument("--out", required=True)
+    splice_parser.add_argument("--base", help="the base DEF, A0's final one, whose wiring the tapped nets keep")
     splice_parser.add_argument("--lef", default=TECH_LEF)
     compare_parser = commands.add_parser("compare", help="check the held wires and the layers of the change")
     compare_parser.add_argument("--before", required=True)
@@ -542,7 +777,7 @@ def main():
     compare_parser.add_argument("--changed", required=True)
     compare_parser.add_argument("--base", help="the base DEF, A0's final one")
     compare_parser.add_argument("--report")
-    compare_parser.add_argument("--patch", help="the connection patch, whose '# metal5 NET' lines name nets that give up Metal5")
+    compare_parser.add_argument("--patch", help="the connection patch, whose '# tap NET' lines name the tapped nets")
     compare_parser.add_argument("--lef", default=TECH_LEF)
     arguments = parser.parse_args()
     try:

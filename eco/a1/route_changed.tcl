@@ -51,14 +51,51 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 \
   -output_drc $drc_report -verbose 1 {*}$::env(ECO_ROUTE_OPTIONS)
 puts "route_changed: detailed route done at [expr {[clock seconds] - $start}] s"
 
+# A tapped net's scratch port stands for its A0 wiring on that layer. The
+# router judges its new wires with the port taken away, so a marker of a
+# tapped net that lies wholly on its port is covered by that A0 metal.
+proc on_port {block net_name layer x1 y1 x2 y2} {
+  set bterm [$block findBTerm "${net_name}__a0"]
+  if {$bterm eq "NULL"} { return 0 }
+  set units [$block getDbUnitsPerMicron]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $layer} continue
+      if {[$box xMin] <= round($x1 * $units) && round($x2 * $units) <= [$box xMax] &&
+          [$box yMin] <= round($y1 * $units) && round($y2 * $units) <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Count the markers that the router left
 set markers 0
+set covered 0
 set report [open $drc_report]
+set type ""
+set sources ""
 while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" $line]} { incr markers }
+  if {[regexp {violation type:\s*(.*)} $line -> type]} {
+    set sources ""
+  } elseif {[regexp {srcs:\s*(.*)} $line -> sources]} {
+  } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+               $line -> x1 y1 x2 y2 layer]} {
+    if {[llength $sources] == 1 && [string match "net:*" $sources] &&
+        [on_port $block [string range $sources 4 end] $layer $x1 $y1 $x2 $y2]} {
+      incr covered
+      puts "route_changed: $type of [string range $sources 4 end] on $layer at ($x1 $y1) lies on its A0 wiring"
+    } else {
+      incr markers
+    }
+  } elseif {[string match "violation type*" $line] || [string match "*bbox*" $line]} {
+    puts "route_changed: FAIL: cannot read the marker line '$line'"
+    exit 1
+  }
 }
 close $report
-puts "route_changed: $markers routing violations"
+puts "route_changed: $markers routing violations, and $covered on the A0 wiring of tapped nets"
 
 # Check the antenna rules on each changed net
 set antennas 0
