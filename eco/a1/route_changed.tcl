@@ -52,8 +52,9 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal4 \
 puts "route_changed: detailed route done at [expr {[clock seconds] - $start}] s"
 
 # A tapped net's scratch port stands for its A0 wiring on that layer. The
-# router judges its new wires with the port taken away, so a marker of a
-# tapped net that lies wholly on its port is covered by that A0 metal.
+# router judges minimum area with the port taken away, so a minimum-area
+# marker of a tapped net alone that lies wholly on its port is covered by
+# that A0 metal. Every other marker counts.
 proc on_port {block net_name layer x1 y1 x2 y2} {
   set bterm [$block findBTerm "${net_name}__a0"]
   if {$bterm eq "NULL"} { return 0 }
@@ -78,11 +79,12 @@ set type ""
 set sources ""
 while {[gets $report line] >= 0} {
   if {[regexp {violation type:\s*(.*)} $line -> type]} {
+    set type [string trim $type]
     set sources ""
   } elseif {[regexp {srcs:\s*(.*)} $line -> sources]} {
   } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
                $line -> x1 y1 x2 y2 layer]} {
-    if {[llength $sources] == 1 && [string match "net:*" $sources] &&
+    if {$type eq "Min Area" && [llength $sources] == 1 && [string match "net:*" $sources] &&
         [on_port $block [string range $sources 4 end] $layer $x1 $y1 $x2 $y2]} {
       incr covered
       puts "route_changed: $type of [string range $sources 4 end] on $layer at ($x1 $y1) lies on its A0 wiring"
