@@ -72,11 +72,11 @@ ssw_compact_a1,exceptions,12
 ssw_compact_a1,hold_slack_ns,0.052787
 ssw_compact_a1,max_delays_ns,42.2
 ssw_compact_a1,period_ns,7.2727
-ssw_compact_a1,power_mw,24.099
-ssw_compact_a1,setup_slack_ns,0.079296
+ssw_compact_a1,power_mw,24.0985
+ssw_compact_a1,setup_slack_ns,0.010624
 ssw_compact_a1,synth_cells,59305
 ssw_compact_a1,timed_endpoints,37762
-ssw_compact_a1,wire_length_um,2.65127e+06
+ssw_compact_a1,wire_length_um,2.65164e+06
 ssw_stepb,bench_crossing_interval_cycles,275
 ssw_stepb,bench_crossings_dropped,0
 ssw_stepb,bench_fit_latency_cycles,113
