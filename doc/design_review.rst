@@ -248,7 +248,7 @@ The bench runs named here are runs of the top-level testbench.
      - A1 bench run ``limit`` (the limit as the only event, against a fit
        at three ``pclk`` phases, with ``CTRL.enable`` cleared in three
        cases), A1's equivalence proofs, and the clock-gating check of
-       ``u_cg_regs`` in A1's sign-off (run 25)
+       ``u_cg_regs`` in A1's sign-offs (runs 25 and 26)
    * - M2
      - The flow's removal of unloaded buffers and tie cells, after scan
        replacement and after stitching, destroys every buffer and tie cell
@@ -276,12 +276,15 @@ The bench runs named here are runs of the top-level testbench.
        changed nets alone are routed on Metal2 to Metal4, and the patch
        touches no other net that reaches Metal5 in A0. The outputs of 14 of
        the 16 position-error registers reach Metal5 too, and no other net
-       carries their value: the patch names them, and they give up their
-       Metal5 and Via4 shapes, which stays open.
-     - A1's ``frozen`` sign-off check (run 25: 8 of 10 items, with
-       ``layer/Metal5`` and ``layer/Via4`` open), and the wire comparison
-       of ``make a1-route`` against A0 with its self-test, which fails a
-       moved held wire and a changed net that lost its Metal5 wiring
+       carries their value: the patch names them as tapped, and each keeps
+       its whole A0 wiring and gains only a branch below Metal5 to the
+       piece of that wiring nearest its new pins.
+     - A1's ``frozen`` sign-off check (run 26: 10 of 10 items; run 25, with
+       the 14 nets routed again, ended with ``layer/Metal5`` and
+       ``layer/Via4`` open), and the wire comparison of ``make a1-route``
+       against A0 with its self-test, which fails a moved held wire, a
+       changed net that lost its Metal5 wiring and a tapped net whose
+       Metal5 wire moved
    * - M4
      - 80 spare flops on ungated leaves cost about 8.6 uW each at idle,
        0.69 mW in all, and take the idle ratio from 9.83% to about 11.85%
@@ -292,7 +295,7 @@ The bench runs named here are runs of the top-level testbench.
        clock.
      - Idle-power measure of A0 (run 23: 11.05%; the spare flops add
        nothing at idle, while the ungated part of the tree grew by 17
-       buffers) and of A1 (run 25)
+       buffers) and of A1 (runs 25 and 26: 11.05%)
 
 The budget check also found that the plan read the SRAM input hold at a
 sharp clock edge (0.85 ns). It is 0.92 ns at a clock slew of 0.19 ns. One

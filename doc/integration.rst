@@ -247,10 +247,10 @@ a metal change of A0 that adds the position limit interrupt and the
 
 A1 drops in for A0. Ports, pins, pin order, outline, supply pins and the
 abstract are A0's, and every cell and fill cell of A0 stands in the same
-place with the same master. A1 changes only wires and vias, on Metal1 to
-Metal4, and on Metal5 and Via4 it removes the shapes of 14 nets, the
-outputs of the position-error registers, which it routes again below
-Metal5. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. Take A1's
+place with the same master. A1 changes only wires and vias on Metal1 to
+Metal4 and Via1 to Via3. Metal5, Via4, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are A0's, shape for shape, so an A1 mask set takes only the
+masks from Metal1 to Metal4 and their vias that the change touches. Take A1's
 own netlist, Liberty, SPEF and SDC: the new nets and the spare cells that
 they use change its internal timing, and its Liberty models the same ports
 with slightly different delays. The constraints are A0's.

@@ -1393,16 +1393,21 @@ sit on leaves of the register file's gated clock (``clknet_leaf_64`` and
 nets with room for a load. The wake is spliced at ``u_cg_regs``'s enable
 through a spare ``mux2`` and is timed as the gate's clock-gating check.
 
-The plan first took the limit decode from the error register's outputs,
-on the register side of the port buffers. In A0, 14 of those 16 nets run
-on Metal5 for part of their way, since they also reach the learning logic
-and the port buffers at the east edge. A flag registered from the
-registers' inputs, which stay on Metal1 to Metal4, missed setup by about
-2 ns, because those inputs have only 1.0 ns to spare. The decode therefore
-taps the register outputs, and those 14 nets are routed again below
-Metal5: the ECO gives up their Metal5 and Via4 shapes, and changes those
-two layers by removal only. The sign-off's ``frozen`` check shows it, and it
-stands as an open item.
+The limit decode taps the error register's outputs, on the register side
+of the port buffers. In A0, 14 of those 16 nets run on Metal5 for part of
+their way, since they also reach the learning logic and the port buffers
+at the east edge, and no other net carries their value. Each of them
+therefore keeps its whole A0 wiring, Metal5 and Via4 included, and gains
+only a branch on Metal2 to Metal4 from its new pins to the piece of that
+wiring nearest them. The patch names these nets in ``# tap`` lines.
+
+Four other ways came first (run 24). Routing the 14 nets again below
+Metal5 closed, but gave up their Metal5 and Via4 shapes, and A1's sign-off
+ended open on those two layers (run 25). A branch to a held net's old pin
+found no access point under the net's own held shapes, and the old wiring
+kept as regular wiring was rewired by the router. A flag registered from
+the registers' inputs, which stay on Metal1 to Metal4, missed setup by
+about 2 ns, because those inputs have only 1.0 ns to spare.
 
 ECO procedure
 ~~~~~~~~~~~~~
@@ -1414,13 +1419,23 @@ stages, with no cell added, removed, moved or resized:
    line and every changed net's loads (eight at most), and takes the
    wiring off each changed net.
 #. ``8_2_scratch`` writes a copy of the DEF in which every other net is a
-   special net with exactly its shapes.
+   special net with exactly its shapes. A tapped net's A0 pins and shapes
+   are held the same way under another name, except the piece of its
+   Metal2 to Metal4 wiring nearest its new pins, which becomes a port of
+   the net, so that the router routes only the branch from the new pins to
+   that piece.
 #. ``8_3_route`` routes the changed nets alone on Metal2 to Metal4, with
    the router's options that cure antennas by metal bridges and add no
-   cell, and stops on any marker or a pin without an access point.
-#. ``8_4_route`` splices the new wiring into the patched DEF and proves
-   every other net's wiring unchanged against A0, byte for byte, and no
-   changed net on Metal5 or above, except the nets that the patch names.
+   cell, and stops on any marker or a pin without an access point. The
+   router judges a branch with its port taken away, so a marker of a tapped
+   net that lies wholly on its port, where A0's own metal stands, is
+   counted apart and named in the log.
+#. ``8_4_route`` splices the new wiring into the patched DEF. A tapped net
+   keeps its A0 wiring word for word and gains its branch, without the
+   patches that the router laid over the port. The stage then proves every
+   other net's wiring unchanged against A0, byte for byte, every tapped
+   net's A0 wiring whole and named in the patch, and no new wiring on
+   Metal5 or above.
 
 The final stage writes the database, DEF and netlist and reports timing on
 the extracted wires. Before any layout work, ``make equiv-a1`` proves A0's
@@ -1440,8 +1455,13 @@ wake terms rather than the limit.
 The tightest new paths are the reads of ``REVISION`` and of bit 5: the
 address leaves the bridge's ``pclk`` registers under the 7.2 ns bound of
 the crossing, and the splices at ``resp_rdata`` add a gate and their wire
-to paths that had 1.0 ns to spare in A0. A1's sign-off read +0.079 ns at
-``resp_rdata[5]``. The flow's own extraction read the same paths about
-0.4 ns better than the sign-off, so the ECO was judged against the
-sign-off's ``slack`` and ``electrical`` checks before the whole run
-(run 24).
+to paths that had 1.0 ns to spare in A0. The splice of ``resp_rdata[5]``
+stands in c18, the cluster nearest the register, about 260 um away, so the
+read multiplexer's last gate, a ``nand3_1`` of A0 beside the register,
+drives 55 fF there and the splice's ``mux2`` as much back. A1's sign-off
+read +0.011 ns there, with the worst transition of the layout, 0.778 ns at
+the ``xor2`` in c18 (run 26), and +0.079 ns in the layout of run 25, whose
+changed nets ran otherwise. The flow's own extraction read the same paths
+about 0.3 to 0.4 ns better than the sign-off, so the ECO was judged against
+the sign-off's ``slack`` and ``electrical`` checks before the whole run
+(runs 24 and 26).

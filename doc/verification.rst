@@ -362,7 +362,7 @@ Those five variants were built by hand from the A1 RTL and are not part of
 the sign-off's mutant draw.
 
 ``signoff run signoff/ssw_compact_a1.toml --only design,bench,coverage,mutants``
-passed on the A1 RTL in A1's whole sign-off (run 25): all twelve runs,
+passed on the A1 RTL in A1's whole sign-offs (runs 25 and 26): all twelve runs,
 99.1% of lines and 97.9% of branches, and 28 of 30 mutants over all modules
 and 19 of 20 in control logic, and ``gatesim`` ran the twelve runs on A1's
 synthesized and final netlists (24 of 24). The two mutants drawn in the A1 logic (the limit event

@@ -217,6 +217,14 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - none
      - 0 markers, 862 rules
      - 1,031,858
+   * - 26 A1 with the tapped nets' wiring kept, SIGNOFF PASS
+     - sign-off of ``ssw_compact_a1``
+     - +0.344 (flow); +0.011
+     - 0
+     - +0.053 (60 ps)
+     - none
+     - 0 router markers
+     - 1,031,858
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -227,8 +235,9 @@ flow's timing. Run 18 is the sign-off command's, from a run without
 recorded run of the compact's release 1.2 layout and run 23 that of its
 revision A0. Run 24 reads the flow's timing and one sign-off run of the
 slack and electrical checks, and run 25 is the sign-off command's recorded
-run of revision A1.
+run of revision A1. Run 26 reads the flow's timing and the sign-off
+command's recorded run of revision A1 with the tapped nets' wiring kept.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
 those of the compact's revision A0 from run 23 and those of revision A1 from
-run 25, written by ``signoff run --record``.
+run 26, written by ``signoff run --record``.
