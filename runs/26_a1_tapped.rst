@@ -174,3 +174,7 @@ EQUIVALENT in 143 s). The abstract matched A0's::
 
 The spare cells used and left are those of run 25, since the patch is the
 same: 56 gates and 2 flops in 11 of 38 clusters, 664 left.
+
+The kit's DRC deck with the extra rules (``signoff run
+signoff/ssw_compact_a1_drc.toml --only drc``, 862 rules) found 0 markers on
+this GDS in 3,190 s, beside other runs.

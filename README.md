@@ -15,15 +15,16 @@ A1 adds a position limit interrupt and a revision register by rewiring them.
 
 ![Routed layout of ssw](doc/ssw_routed.png)
 
-**Release 1.2 is commit 15a433c.** It adds the compact derivative,
-`ssw_compact`, to the levels of release 1.1 (commit 5bc52b2) and release
-1.0 (commit a30d5ca). From a clean checkout of that commit, cloned beside
-the project so that the lock was compared, `make signoff` rebuilt all four
-levels, and each passed the whole sign-off and every check of the
-project's own (run 21). The base, stepping B and the grade came out byte
-for byte as released. All four passed `signoff run --release` (run 22),
-and the kit's full DRC deck found no marker on any of their GDS (runs 10,
-15 and 20). Release 1.2 delivers four databases:
+**Release 1.3 is commit db937ca.** It delivers the compact's revisions A0
+and A1 beside the levels of release 1.2 (commit 15a433c), release 1.1
+(commit 5bc52b2) and release 1.0 (commit a30d5ca). From a clean checkout of
+that commit, cloned beside the project so that the lock was compared,
+`make signoff` rebuilt all five levels, and each passed the whole sign-off
+and every check of the project's own (run 27). The base, stepping B and
+the grade came out byte for byte as released, and A0 and A1 byte for byte
+as signed off in runs 23 and 26. All five passed `signoff run --release`
+(run 28), and the kit's full DRC deck found no marker on any of their GDS
+(runs 10, 15, 23 and 26). Release 1.3 delivers five databases:
 
 - Stepping A, the base at 137.5 MHz: `SIGNOFF PASS ssw`, level
   `signoff/ssw.toml`.
@@ -36,33 +37,27 @@ and the kit's full DRC deck found no marker on any of their GDS (runs 10,
   with stepping B's margins: `SIGNOFF PASS ssw_156`, level
   `signoff/ssw_156.toml`. Its SRAMs are clocked two tree levels ahead of
   their read registers.
-- The compact derivative at 137.5 MHz, built afresh from the same RTL in a
-  3:2 slot of at most 1.67 mm2 at 70.36% starting utilization, with
-  stepping B's margins from its first layout: `SIGNOFF PASS ssw_compact`,
-  level `signoff/ssw_compact.toml`. It has its own outline, pins, SRAM
-  places and grid, with TopMetal1 straps at twice the base's pitch, and
-  places at a target density of 0.9.
+- The compact derivative's revision A0 at 137.5 MHz, built afresh from the
+  same RTL in a 3:2 slot of at most 1.67 mm2 at 70.36% starting
+  utilization, with stepping B's margins: `SIGNOFF PASS ssw_compact`, level
+  `signoff/ssw_compact.toml`. It has its own outline, pins, SRAM places and
+  grid, with TopMetal1 straps at twice the base's pitch, and 38 clusters of
+  spare cells, 950 cells and 13,031 um2, fixed before global placement on a
+  staggered grid so that every point of the rows lies within 177.5 um of a
+  cluster.
+- Revision A1 of the compact, `SIGNOFF PASS ssw_compact_a1`, level
+  `signoff/ssw_compact_a1.toml`: a metal change of A0's signed-off routed
+  database that adds bit 5 (`limit`) to `IRQ_STATUS` and `IRQ_ENABLE` and
+  the `REVISION` register at 0x0FC. It uses 56 spare gates and 2 spare
+  flops in 11 clusters, adds, removes, moves and resizes no cell, fill
+  included, and routes 136 nets on Metal2 to Metal4 with every other wire
+  held. The 14 position-error register outputs that the limit decode taps
+  keep their whole A0 wiring and gain only a branch, so A1 keeps A0's base
+  layers, pins, outline, Metal5, Via4 and every layer above (run 26).
 
-**Revisions A0 and A1 of the compact are not released yet.** Since
-release 1.2 the compact has become revision A0, `ssw_compact`: the frozen
-RTL laid out afresh with 38 clusters of spare cells, 950 cells and
-13,031 um2, fixed before global placement on a staggered grid so that every
-point of the rows lies within 177.5 um of a cluster. It passed the whole
-sign-off (`SIGNOFF PASS ssw_compact`, run 23) with every own check. Revision
-A1, `ssw_compact_a1`, is a metal change of A0's database that adds bit 5
-(`limit`) to `IRQ_STATUS` and `IRQ_ENABLE` and the `REVISION` register at
-0x0FC. It uses 56 spare gates and 2 spare flops in 11 clusters, adds,
-removes, moves and resizes no cell, fill included, and routes 136 nets on
-Metal2 to Metal4 with every other wire held (run 24). It does not keep
-Metal5 and Via4 whole: 14 nets, the outputs of the position-error registers
-that the limit decode taps, give up their shapes on those two layers, which
-is an open item in `signoff/pending`, so A1's sign-off ends OPEN, not PASS
-(run 25). A0's layout is that of commit 90409a5 (DEF 93be0bd2, GDS
-bea6b5a6) and A1's that of commit ed0f2a3 (DEF bc5643cd, GDS ef82e863).
-Later commits change only the own checks' options, documents and run
-records. Release 1.3, a clean-checkout `make signoff` of all five levels
-and their release runs, has not been made. The compact's layout of release
-1.2 is superseded by A0 and stays buildable from commit 15a433c.
+A0 replaces the compact's layout of release 1.2, which has no spare cells
+and stays buildable from commit 15a433c. A1 drops in for A0 with the same
+pins, supply pins and abstract.
 
 The RTL is frozen at commit 21ec334, and every level built from it is proved
 equivalent to it. Revision A1's RTL is the frozen RTL with the patch in
@@ -80,20 +75,20 @@ databases of the base and of A0 (`make eco`, `make LEVEL=ssw_compact a1`).
 ## Targets and results
 
 Slow corner 1.08 V, 125 C, with 5% OCV; hold also at the fast corner. The
-figures of stepping A, stepping B and the grade come from run 21
-(`runs/21_clean_signoff.rst`), the clean-checkout `make signoff` of commit
-15a433c, those of A0 from run 23 and those of A1 from runs 24 and 25, from
-the sign-off command unless the last column names a check of the
-project's own. The limits of stepping B, the grade, A0 and A1 are those of
-the base except where the table gives them.
+figures come from run 27 (`runs/27_clean_signoff.rst`), the clean-checkout
+`make signoff` of commit db937ca, from the sign-off command unless the
+last column names a check of the project's own. Its layouts are byte for
+byte those of runs 21 (stepping A, stepping B, the grade), 23 (A0) and 26
+(A1). The limits of stepping B, the grade, A0 and A1 are those of the base
+except where the table gives them.
 
 | Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact A0 `ssw_compact` | Compact A1 `ssw_compact_a1` | Measured by |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Core clock | 7.2727 ns (grade 6.4 ns) | 7.2727 ns | 7.2727 ns | 6.4 ns | 7.2727 ns | 7.2727 ns | sign-off, clocks |
-| Setup WNS, func and shift, every corner | >= 0 ns | +0.794 ns | +0.793 ns | +0.599 ns | +0.767 ns | +0.079 ns | sign-off, slack |
+| Setup WNS, func and shift, every corner | >= 0 ns | +0.794 ns | +0.793 ns | +0.599 ns | +0.767 ns | +0.011 ns | sign-off, slack |
 | Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact 60 ps) | +0.075 ns | +0.071 ns | +0.094 ns | +0.053 ns | +0.053 ns | sign-off, slack |
 | Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.058 ns | met, 0.058 ns | met, 0.066 ns | met, 0.052 ns | met, 0.054 ns | sign-off, slack and clocks |
-| Max transition, slow corner | <= 1.2 ns (B, grade, compact 0.8 ns) | 0.916 ns | 0.731 ns | 0.779 ns | 0.597 ns | 0.770 ns | sign-off, electrical; worst pin by `make slew-record` |
+| Max transition, slow corner | <= 1.2 ns (B, grade, compact 0.8 ns) | 0.916 ns | 0.731 ns | 0.779 ns | 0.597 ns | 0.778 ns | sign-off, electrical; worst pin by `make slew-record` |
 | Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.142 ns | 0.142 ns | 0.283 ns | 0.194 ns | 0.196 ns | `make clock-tree` |
 | Clock insertion, clk | <= 2.7 ns | 2.349 ns | 2.349 ns | 2.271 ns | 2.239 ns | 2.241 ns | `make clock-tree` |
 | Flops behind clock gates | >= 85% | 95.9% | 95.9% | 95.9% | 95.9% | 95.9% | `make clock-gating` |
@@ -102,12 +97,12 @@ the base except where the table gives them.
 | Idle power over full-load power | <= 12% | 10.60% | 10.60% | 10.22% | 11.05% | 11.05% | `make idle-power` |
 | Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.58% | same floorplan | 53.67% | 70.36%, spare cells 1.26% of the cells beside it | A0's | `make utilization` |
 | Die | 1,808.73 x 1,205.82 um (compact <= 1,670,000 um2, aspect 1.49 to 1.51) | 2,181,003 um2 | frozen | the base's | 1,581.93 x 1,054.62 um, 1,668,335 um2 | frozen | sign-off, goals and frozen |
-| Global route overflow | none before detailed routing |  |  |  | 3 edges by 1 track on Metal2 | changed nets only, none | router's report (runs 23, 24) |
+| Global route overflow | none before detailed routing |  |  |  | 3 edges by 1 track on Metal2 | changed nets only, none | router's report (runs 23, 26) |
 | Pins, pin order, outline | the base's (compact: edges only; A1: A0's) |  | frozen | frozen, 205 pins | 205 pins on the planned edges | frozen | sign-off, frozen; `make check-floorplan` |
 | SRAM places and supply grid | the base's (compact: its own) |  | 6 SRAMs, 41,586 shapes equal | 6 SRAMs, 41,586 shapes equal | own rows, TopMetal1 at 151.2 um | frozen | `make check-frozen-layout`; `make check-floorplan`; sign-off, frozen |
 | Scan chain ends | nearest their pins (compact) |  |  |  | 8 of 8 chains | 8 of 8 chains | `make check-floorplan` |
 | Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 950 in 38 clusters, 177.5 um, all unused | 58 used in 11 clusters, 664 left (74 flops), 27 clusters untouched | `make check-floorplan` |
-| Metal-only change | no cell added, removed, moved or resized; Metal5 and above kept (A1) |  |  |  |  | cells and base layers kept; Metal5 and Via4 of 14 nets given up (open); TopVia1 and above kept | sign-off, frozen; `make a1-route` |
+| Metal-only change | no cell added, removed, moved or resized; Metal5 and above kept (A1) |  |  |  |  | cells, base layers, pins, outline, Metal5 and every layer above kept, 10 of 10 items | sign-off, frozen; `make a1-route` |
 | Abstract against the base's | interchangeable (compact: not required; A1: against A0) |  | 215 items pass | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
 | Instances touched by the ECO | <= 4% |  | 0.66% |  |  | 0 cells | sign-off, frozen and goals; `make eco-report` |
 | Fit latency | <= 600 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | bench `workload` |
@@ -123,7 +118,7 @@ branches, and the mutants 93% over all modules and 95% in control logic,
 on the frozen RTL with its bench and on the A1 RTL with its patched bench
 (`doc/verification.rst` answers every survivor). The kit's full DRC deck,
 extra rules included, found no marker on the GDS of the base, stepping B,
-the grade, A0 and A1 (runs 10, 15, 23 and 25).
+the grade, A0 and A1 (runs 10, 15, 23 and 26).
 
 The compact's congestion and placement density maps at global route are
 in `runs/19_congestion.png` and `runs/19_density.png` (`make
@@ -131,22 +126,18 @@ LEVEL=ssw_compact route-maps`).
 
 ## Open items
 
-- Revision A1 gives up the Metal5 and Via4 shapes of 14 nets, the outputs
-  of 14 of the 16 position-error registers, which the limit decode taps and
-  which are routed again on Metal2 to Metal4. Every cell and base layer,
-  and TopVia1 with every layer above it, are A0's, and no other wire
-  changed (run 24). Three ways of keeping those shapes failed: a new branch
-  from a held net's old pin (no access point under the net's own held
-  shapes), the old wiring kept as regular wiring (the router rewired 26 of
-  38 nets), and a flag registered from the registers' inputs (about 2 ns
-  short of setup). The sign-off's `frozen` items `layer/Metal5` and
-  `layer/Via4` stand in `signoff/pending`, so A1's sign-off ends OPEN, and
-  an A1 mask set takes those two layers too.
-- Release 1.3 has not been made: `make signoff` of all five levels from a
-  clean checkout, and `signoff run --release` on each, were not run. A0 and
-  A1 were each signed off from this working tree (runs 23 and 25), and the
-  base, stepping B and the grade were rebuilt byte for byte after every
-  flow change, but not signed off again since release 1.2.
+- A1's setup margin is +0.011 ns, on the read of bit 5 (run 26). Its
+  splice stands in c18, the cluster nearest `u_regs.resp_rdata[5]`, about
+  260 um away, so an A0 `nand3_1` beside the register drives 55.6 fF out
+  to it at 0.78 ns of transition, the layout's worst, and a spare `mux2`
+  drives 56.8 fF back. The layout that routed the tapped nets again had
+  +0.079 ns there (run 25). Both pass, but the margin rests on this one
+  routing of the splice; a spare cluster nearer the read data registers
+  would widen it in a later revision's base layers.
+- The route of A1's changed nets counts apart a minimum-area marker of a
+  tapped net that lies wholly on the scratch port, where A0's own metal
+  stands (one marker in run 26). The sign-off's DRC of the final GDS then
+  judges that metal with A0's wiring in place.
 - A0's idle ratio rose from 9.83% to 11.05% against 12%. The spare flops
   stop at idle, but the part of the `clk` tree ahead of the clock gates has
   17 more buffers (run 23).
@@ -165,10 +156,12 @@ LEVEL=ssw_compact route-maps`).
   ports rather than caught (`doc/verification.rst`). One of them holds the
   record writer's clock enable open, which changes only the idle power,
   and no bench check can see it.
-- The sign-off's `rtl` check of the grade proved 6,356 of its 7,040
-  registers' next states and covered the rest with 64 random runs of 20,000
-  cycles. The project's own equivalence proof of the grade's final netlist
-  (`make equiv-gpl`) is a full proof.
+- The sign-off's `rtl` check proved 6,356 of the grade's 7,040 registers'
+  next states, 6,361 of A0's 7,040 and 6,359 of A1's 7,042, and covered the
+  rest, in the trackers' multipliers, with 64 random runs of 20,000 cycles.
+  The project's own equivalence proofs of the final netlists (`make
+  equiv-gpl`, `make equiv-a1-final`) and the sign-off's `equiv` check
+  against each synthesized netlist are full proofs.
 - The grade's worst transition, 0.779 ns against 0.8 ns, stays as
   released, on the scan input hop of chain 5, where the hold repair at
   global route made a delay cell of a slew buffer. The grade's layout is
@@ -246,7 +239,7 @@ changes.
 | `eco/` | the stepping B ECO stages, and in `eco/a1/` revision A1: RTL, model and testbench patches, the connection patch and its generator, and the metal change's stages |
 | `tools/` | tool-specific scripts and command lines |
 | `scripts/` | the project's own checks, measures and records |
-| `signoff/` | sign-off configuration of the five levels, the locked limits, and the open items in `pending` |
+| `signoff/` | sign-off configuration of the five levels and the locked limits; no item stands in `pending` |
 | `doc/` | plan, interface specification, verification, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that show each own check failing |
