@@ -225,6 +225,22 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - none
      - 0 router markers
      - 1,031,858
+   * - 27 clean checkout, five levels, SIGNOFF PASS
+     - sign-off of all five
+     - +0.794, +0.793, +0.599, +0.767, +0.011
+     - 0
+     - +0.075, +0.071, +0.094, +0.053, +0.053
+     - 0 router violations
+     - 0
+     - 1,028,600, 1,031,710, 1,033,811, 1,031,858 and 1,031,858
+   * - 28 release runs, SIGNOFF PASS
+     - release sign-off of all five
+     - +0.794, +0.793, +0.599, +0.767, +0.011
+     - 0
+     - +0.075, +0.071, +0.094, +0.053, +0.053
+     - 0 router violations
+     - 0
+     - 1,028,600, 1,031,710, 1,033,811, 1,031,858 and 1,031,858
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -237,6 +253,7 @@ revision A0. Run 24 reads the flow's timing and one sign-off run of the
 slack and electrical checks, and run 25 is the sign-off command's recorded
 run of revision A1. Run 26 reads the flow's timing and the sign-off
 command's recorded run of revision A1 with the tapped nets' wiring kept.
+Runs 27 and 28 are the sign-off command's, on the release 1.3 layouts.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
 those of the compact's revision A0 from run 23 and those of revision A1 from

@@ -23,8 +23,9 @@ that commit, cloned beside the project so that the lock was compared,
 and every check of the project's own (run 27). The base, stepping B and
 the grade came out byte for byte as released, and A0 and A1 byte for byte
 as signed off in runs 23 and 26. All five passed `signoff run --release`
-(run 28), and the kit's full DRC deck found no marker on any of their GDS
-(runs 10, 15, 23 and 26). Release 1.3 delivers five databases:
+(run 28), whose record check read A1's figures as run 26 recorded them in
+the commit after the release commit (3b88ba8), and the kit's full DRC deck
+found no marker on any of their GDS (runs 10, 15, 23 and 26). Release 1.3 delivers five databases:
 
 - Stepping A, the base at 137.5 MHz: `SIGNOFF PASS ssw`, level
   `signoff/ssw.toml`.
@@ -166,6 +167,8 @@ LEVEL=ssw_compact route-maps`).
   released, on the scan input hop of chain 5, where the hold repair at
   global route made a delay cell of a slew buffer. The grade's layout is
   kept bit for bit.
+- CI takes 26 to 28 minutes from a clean clone, a little over the 25
+  minutes aimed at; the sign-off's mutants take about 7 of them.
 - The congestion map's capacity model leaves out the TopMetal1 via stacks,
   so it reads Metal2 and Metal4 a few points low, and it reads the north
   SRAM row's pin edges at up to 125% on Metal2 where the router reports no
@@ -192,10 +195,10 @@ die, utilization target, chain ends and spare cells. The compact then goes
 on to its final database, whose spare cells the floorplan check counts
 again, and revision A1 is built on it, with the self-test of the wire
 comparison, the proof of the connection patch, and A1's lock and frozen
-checks. From a clean clone with an empty HOME it took 26.9 minutes at
-commit 9dff099 on an otherwise idle machine, of which the sign-off's
-mutants take 7. Two earlier runs, with A1's bench as well and beside other
-runs, took 26.5 and 28.2 minutes; A1's bench now runs in A1's sign-off.
+checks, which pass. From a clean clone with an empty HOME it took 26.3
+minutes at commit 2f53aa0, beside part of run 27's clean-checkout sign-off,
+of which the sign-off's mutants take about 7. Earlier runs took 26.5 to
+28.2 minutes, and 26.9 on an otherwise idle machine.
 
 | Target | What it does |
 |---|---|
