@@ -242,7 +242,7 @@ changes.
 | `eco/` | the stepping B ECO stages, and in `eco/a1/` revision A1: RTL, model and testbench patches, the connection patch and its generator, and the metal change's stages |
 | `tools/` | tool-specific scripts and command lines |
 | `scripts/` | the project's own checks, measures and records |
-| `signoff/` | sign-off configuration of the five levels and the locked limits; no item stands in `pending` |
+| `signoff/` | sign-off configuration of the five levels and the locked limits; no item is pending |
 | `doc/` | plan, interface specification, verification, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that show each own check failing |
