@@ -13,7 +13,8 @@ include $(LEVEL_FILES)
 export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT PINS_BASE_DEF SRAM_CLOCK_ADVANCE \
   SRAM_CHANNEL SRAM_HALO PDN_METAL5_PITCH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_SRAM_METAL5_PITCH \
   PLACE_DENSITY PLACE_PADDING PLACE_OPTIONS PAD_MASTERS PAD_MASTER_SITES SCAN_ORDER LATE_SLEW_REPAIR POCKET_DENSITY TRUNK_DENSITY TRUNK_BLOCKAGE_SIZE \
-  SPARE_GRID SPARE_MIX
+  SPARE_GRID SPARE_MIX PLACEMENT_LEVEL CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_LEAF_CELLS CTS_TREE_CELLS \
+  CTS_LEAF_SLEW CLOCK_LAYERS
 
 DESIGN := ssw
 BUILD := build/$(LEVEL)
@@ -27,15 +28,14 @@ export BUILD_DIR := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ssw_func.sdc constraints/ssw_common.sdc constraints/ssw_drivers.sdc $(LEVEL_SDC)
 
-.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture spare-picture doc-pictures route-maps views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade signoff-compact early picture check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE
+.PHONY: all ci synth floorplan gpl place cts route final gds routed-picture spare-picture doc-pictures route-maps views views-stepb views-all views-grade signoff signoff-base signoff-stepb signoff-grade signoff-lp signoff-compact early picture check-floorplan check-floorplan-final check-floorplan-selftest clean FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs, or the command, changes
 define stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
-	@echo '$(3)' >> $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; sha256sum $(2) > $$new && echo '$(3)' >> $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # Run one flow stage and time it
@@ -47,6 +47,16 @@ define run_stage
 	  grep -E '^(floorplan|pins|pdn|macros|scan|timing):|^worst slack|^tns' $(LOGS)/$(1).log || true; \
 	  echo "== $(1) done in $$(( $$(date +%s) - start )) s"
 endef
+
+# The base's layout, which a level that keeps its pins, outline or placement
+# reads. A caller that has built it already sets BASE_READY, so that levels
+# made side by side leave it alone.
+ifeq ($(filter ssw,$(LEVEL))$(BASE_READY),)
+build/ssw/%.def: FORCE
+	@$(MAKE) --no-print-directory LEVEL=ssw build/ssw/$*.odb
+endif
+
+ifeq ($(PLACEMENT_LEVEL),)
 
 # Synthesis
 $(STAMPS)/1_synth.sha: FORCE
@@ -93,12 +103,6 @@ $(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn.sha
 
 floorplan: $(BUILD)/2_5_pdn.odb
 
-# The base's layout, which a level that keeps its pins and outline reads
-ifneq ($(LEVEL),ssw)
-build/ssw/%.def: FORCE
-	@$(MAKE) --no-print-directory LEVEL=ssw build/ssw/$*.odb
-endif
-
 # Placement stages: spread, stitch the chains, legalize
 $(STAMPS)/3_1_global_place.sha: $(BUILD)/2_5_pdn.odb FORCE
 	$(call stamp,$@,$(LEVEL_FILES) $< $(FLOW_SETUP) $(FLOW)/global_place.tcl $(FUNC_SDC) $(PNR_SETTINGS),$(PNR_RUN))
@@ -120,6 +124,22 @@ $(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sha
 	$(call run_stage,3_3_detail_place,detail_place)
 	@$(call check_sdc_log,$(LOGS)/3_3_detail_place.log) || { echo "3_3_detail_place: a constraint matched nothing"; exit 1; }
 	@cat $(BUILD)/3_3_worst_paths.txt
+
+else
+
+# Take another level's placed database with the netlist and floorplan that it
+# came from; a copy follows their content
+PLACEMENT_BUILD := build/$(PLACEMENT_LEVEL)
+PLACEMENT_FILES := 1_synth.v 2_1_floorplan.odb 2_1_floorplan.def 3_3_detail_place.odb 3_3_detail_place.def \
+  3_3_detail_place.v 3_3_worst_paths.txt
+$(STAMPS)/3_3_detail_place.sha: $(PLACEMENT_BUILD)/3_3_detail_place.def FORCE
+	$(call stamp,$@,$(addprefix $(PLACEMENT_BUILD)/,$(PLACEMENT_FILES)),cp)
+$(BUILD)/3_3_detail_place.odb: $(STAMPS)/3_3_detail_place.sha
+	@echo "== 3_3_detail_place from $(PLACEMENT_BUILD)"
+	@for file in $(PLACEMENT_FILES); do cp $(PLACEMENT_BUILD)/$$file $(BUILD)/$$file || exit 1; done
+$(BUILD)/1_synth.v $(BUILD)/2_1_floorplan.def $(BUILD)/3_3_detail_place.def: $(BUILD)/3_3_detail_place.odb
+
+endif
 
 place: $(BUILD)/3_3_detail_place.odb
 
@@ -171,8 +191,8 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb $(FLOW)/picture.tcl
 routed-picture: $(BUILD)/6_final.png
 
 # Constraints and taps of the placed design
-early: $(BUILD)/3_3_detail_place.odb
-	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(BUILD)/3_3_detail_place.def
+early: $(BUILD)/$(EARLY_STAGE).odb
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(BUILD)/$(EARLY_STAGE).def
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(BUILD)/3_3_detail_place.odb
@@ -342,8 +362,11 @@ endef
 # 0.88 times at the fast one.
 CAP_FACTORS := slow:1.12 typ:1.00 fast:0.88
 
-views: $(BUILD)/6_final.gds
+views: $(BUILD)/views/done
+$(BUILD)/views/done: $(BUILD)/6_final.gds
+	@rm -f $@
 	$(call write_views,$(BUILD),$(LEVEL_SDC))
+	@touch $@
 
 views-stepb: $(ECO_BUILD)/6_final.gds
 	$(call write_views,$(ECO_BUILD),$(ECO_LEVEL_SDC))
@@ -367,19 +390,55 @@ define own_checks
 	    EQUIV_SYNTH_NETLIST=$(BUILD)/1_synth.v EQUIV_DIR=build/equiv$(2) || status=1
 endef
 
-# Whole sign-off of the three levels with their figures recorded, and the
-# project's own checks of each. Every check runs, and the target fails if
-# any of them did.
+# Whole sign-off of every level with its figures recorded, and the project's
+# own checks of each. The layouts that other levels read are built first,
+# then each level runs in its own build and sign-off folders, side by side
+# under make -j. Every level runs to its end, and the target fails if any
+# check of any level did.
 SIGNOFF_JOBS := 8
+SIGNOFF_LEVELS := ssw ssw_stepb ssw_156 ssw_compact ssw_compact_a1 ssw_lp
+SIGNOFF_STATUS := build/signoff/status
+.PHONY: signoff-ready-base signoff-ready-compact $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 
-signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
+signoff: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 	@status=0; \
-	  $(MAKE) --no-print-directory signoff-base || status=1; \
-	  $(MAKE) --no-print-directory signoff-stepb || status=1; \
-	  $(MAKE) --no-print-directory LEVEL=ssw_156 signoff-grade || status=1; \
-	  $(MAKE) --no-print-directory LEVEL=ssw_compact signoff-compact || status=1; \
-	  $(MAKE) --no-print-directory LEVEL=ssw_compact signoff-a1 || status=1; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    result=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	    echo "signoff: $$level $$result"; \
+	    [ "$$result" = passed ] || status=1; \
+	  done; \
 	  exit $$status
+
+# Build the base's and the compact's layouts and views once
+signoff-ready-base:
+	$(MAKE) --no-print-directory LEVEL=ssw build/ssw/6_final.gds build/ssw/views/done
+signoff-ready-compact:
+	$(MAKE) --no-print-directory LEVEL=ssw_compact build/ssw_compact/6_final.gds build/ssw_compact/views/done
+
+# Run one level's sign-off target and keep its verdict. $(1) is the level,
+# $(2) the make level and target.
+define signoff_level
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$(1)
+	@echo "== signoff $(1) started $$(date +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory BASE_READY=1 $(2) > build/signoff/$(1).log 2>&1; then \
+	  echo passed > $(SIGNOFF_STATUS)/$(1); else echo failed > $(SIGNOFF_STATUS)/$(1); fi
+	@grep -E '^SIGNOFF ' build/signoff/$(1).log || true
+	@echo "== signoff $(1) $$(cat $(SIGNOFF_STATUS)/$(1)) at $$(date +%H:%M:%S), log build/signoff/$(1).log"
+endef
+
+signoff-level-ssw: signoff-ready-base
+	$(call signoff_level,ssw,LEVEL=ssw signoff-base)
+signoff-level-ssw_stepb: signoff-ready-base
+	$(call signoff_level,ssw_stepb,LEVEL=ssw signoff-stepb)
+signoff-level-ssw_156: signoff-ready-base
+	$(call signoff_level,ssw_156,LEVEL=ssw_156 signoff-grade)
+signoff-level-ssw_lp: signoff-ready-base
+	$(call signoff_level,ssw_lp,LEVEL=ssw_lp signoff-lp)
+signoff-level-ssw_compact: signoff-ready-compact
+	$(call signoff_level,ssw_compact,LEVEL=ssw_compact signoff-compact)
+signoff-level-ssw_compact_a1: signoff-ready-compact
+	$(call signoff_level,ssw_compact_a1,LEVEL=ssw_compact signoff-a1)
 
 signoff-base: $(BUILD)/6_final.gds
 	@status=0; \
@@ -397,9 +456,10 @@ signoff-stepb: $(ECO_BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(DESIGN)_stepb RECORDS_DIR=build/records_stepb || status=1; \
 	  exit $$status
 
-# The 156.25 MHz grade in the base's place: its SRAMs and grid against the
-# base's, its views and abstract against the base's
-signoff-grade: $(BUILD)/6_final.gds
+# The 156.25 MHz grade and the low-power level in the base's place: their
+# SRAMs and grid against the base's, their views and abstract against the
+# base's
+signoff-grade signoff-lp: $(BUILD)/6_final.gds
 	@status=0; \
 	  $(SIGNOFF) run signoff/$(LEVEL).toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) || status=1; \
 	  $(call own_checks,$(BUILD),_$(LEVEL)); \
@@ -417,11 +477,12 @@ signoff-compact: $(BUILD)/6_final.gds
 	  $(MAKE) --no-print-directory views || status=1; \
 	  exit $$status
 
-# The grade's views, and its abstract against the base's
+# The views of a level in the base's place, and its abstract against the
+# base's
 views-grade:
 	$(MAKE) --no-print-directory LEVEL=ssw views
-	$(MAKE) --no-print-directory LEVEL=ssw_156 views
-	$(MAKE) --no-print-directory compare-lef LEF_A=build/ssw/views/ssw.lef LEF_B=build/ssw_156/views/ssw.lef
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory compare-lef LEF_A=build/ssw/views/ssw.lef LEF_B=$(BUILD)/views/ssw.lef
 
 # Checks of every landing: sign-off's source checks, the flow through
 # placement, the proof of its netlist, its early sign-off and floorplan

@@ -3,7 +3,7 @@
 source flow/ssw/setup.tcl
 load_corners 3_3_detail_place
 read_constraints
-set_routing_layers -signal $routing_layers -clock $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
@@ -50,7 +50,14 @@ foreach inst [$block getInsts] {
 
 # Build the trees of clk and pclk. The fanout limit of 8 bounds the clusters,
 # and the skew limit leaves room for the SRAM clock pins.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 160 -max_skew 0.2
+set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)]
+if {$::env(CTS_LEAF_CELLS) ne ""} {
+  lappend tree_options -sink_clustering_buffer $::env(CTS_LEAF_CELLS)
+}
+if {$::env(CTS_TREE_CELLS) ne ""} {
+  lappend tree_options -buf_list $::env(CTS_TREE_CELLS)
+}
+clock_tree_synthesis {*}$tree_options {*}[tree_limits $::env(CTS_MAX_SKEW) $::env(CTS_LEAF_SLEW)]
 
 # Hold the spare flops as they are from here on, now that the tree reaches
 # them

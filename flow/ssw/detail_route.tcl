@@ -5,7 +5,7 @@ load_corners 5_1_global_route
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $routing_layers -clock $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Route on the tracks and cure the antennas left
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \

@@ -5,7 +5,7 @@ load_corners 4_cts
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $routing_layers -clock $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Leave most of Metal2 and half of Metal3 to the detailed router, which pins
 # and vias crowd there

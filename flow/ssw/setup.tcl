@@ -76,8 +76,13 @@ proc save_stage {stage} {
   puts "saved $build_dir/$stage.odb"
 }
 
-# Signals route on Metal2 to Metal5 and leave Metal1 to the cells
+# Signals route on Metal2 to Metal5 and leave Metal1 to the cells. Clock
+# nets above the leaves take the level's layers.
 set routing_layers Metal2-Metal5
+set clock_layers $routing_layers
+if {[info exists ::env(CLOCK_LAYERS)] && $::env(CLOCK_LAYERS) ne ""} {
+  set clock_layers $::env(CLOCK_LAYERS)
+}
 
 # SRAM columns: the east column is flush with the core's east edge and the
 # others follow westward with a channel between neighbors.

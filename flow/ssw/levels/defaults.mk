@@ -61,3 +61,26 @@ SPARE_GRID :=
 SPARE_MIX := sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 \
   sg13g2_o21ai_1 1 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_buf_4 1 sg13g2_buf_2 1 sg13g2_inv_4 1 \
   sg13g2_inv_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_antennanp 1 sg13g2_tielo 5 sg13g2_tiehi 1
+
+# Placement: empty to place the level's own netlist, or a level whose placed
+# database, with its netlist and floorplan, the level takes as it is
+PLACEMENT_LEVEL :=
+
+# Clock tree: sinks per leaf, longest run between tree cells in um, and the
+# skew limit in ns
+CTS_CLUSTER_SIZE := 8
+CTS_BUFFER_DISTANCE := 160
+CTS_MAX_SKEW := 0.2
+# Cells that drive the leaves and cells of the tree above them, and the slew
+# that the leaves aim at on the register clock pins in ns; empty for the tree
+# builder's own choice
+CTS_LEAF_CELLS :=
+CTS_TREE_CELLS :=
+CTS_LEAF_SLEW :=
+
+# Routing layers of the clock nets above the leaves
+CLOCK_LAYERS := Metal2-Metal5
+
+# First stage that differs from the level's placement source, which the early
+# sign-off and the proof of CI read
+EARLY_STAGE := 3_3_detail_place
