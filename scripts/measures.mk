@@ -14,7 +14,7 @@ CLOCK_SKEW_LIMIT := 0.6
 CLOCK_INSERTION_LIMIT := 2.7
 
 .PHONY: measures measures-selftest clock-tree clock-tree-selftest hold-buffers hold-buffers-selftest \
-	utilization utilization-selftest idle-power idle-power-selftest
+	utilization utilization-selftest idle-power idle-power-selftest power-record power-record-selftest
 
 # Copy the layouts, so that a flow run in progress cannot change them under a measure
 $(MEASURE_INPUTS)/6_final.def: $(FINAL_DEF)
@@ -110,6 +110,44 @@ idle-power-selftest: $(MEASURE_INPUTS)/6_final.def $(MEASURE_INPUTS)/6_final.v
 	    echo "idle-power-selftest: the toggling idle activity was caught"; \
 	  else \
 	    echo "idle-power-selftest: the toggling idle activity was not caught (exit $$status)"; exit 1; \
+	  fi
+
+POWER_RUN ?= build/signoff/power_ssw
+POWER_RECORD_DIR ?= build/power_record
+POWER_RECORD_CASE := $(POWER_RECORD_DIR)/broken_run
+
+# Power by group, unit and clock part, from one sign-off power run
+power-record:
+	@python3 -B scripts/power_record.py --run $(POWER_RUN) \
+	  --out $(POWER_RECORD_DIR)/power_record.txt --json $(POWER_RECORD_DIR)/power_record.json
+
+# Show the record failing on a copy of the run with the switching column removed,
+# and on one with the activity cut short. Large files are linked, not copied.
+power-record-selftest:
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "power-record-selftest: no power run in $(POWER_RUN)"; exit 1; }
+	@rm -rf $(POWER_RECORD_CASE) && mkdir -p $(POWER_RECORD_CASE)/power $(POWER_RECORD_CASE)/activity
+	@for item in report.json layout parasitics power/power.log power/unannotated.txt power/clocks.log $$(cd $(POWER_RUN) && ls power/macro*.lib); do \
+	  ln -s $(abspath $(POWER_RUN))/$$item $(POWER_RECORD_CASE)/$$item; done
+	@ln -s $(abspath $(POWER_RUN))/activity/activity.tcl $(POWER_RECORD_CASE)/activity/activity.tcl
+	@cut -f1-3,5- $(POWER_RUN)/power/instances.tsv > $(POWER_RECORD_CASE)/power/instances.tsv
+	@python3 -B scripts/power_record.py --run $(POWER_RECORD_CASE) --out $(POWER_RECORD_DIR)/case.txt \
+	  --json $(POWER_RECORD_DIR)/case.json > $(POWER_RECORD_DIR)/case_column.log 2>&1; \
+	  status=$$?; cat $(POWER_RECORD_DIR)/case_column.log; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL: .*instances.tsv has no column switching_w' $(POWER_RECORD_DIR)/case_column.log; then \
+	    echo "power-record-selftest: the missing switching column was caught"; \
+	  else \
+	    echo "power-record-selftest: the missing switching column was not caught (exit $$status)"; exit 1; \
+	  fi
+	@rm $(POWER_RECORD_CASE)/power/instances.tsv $(POWER_RECORD_CASE)/activity/activity.tcl
+	@ln -s $(abspath $(POWER_RUN))/power/instances.tsv $(POWER_RECORD_CASE)/power/instances.tsv
+	@head -n 100000 $(POWER_RUN)/activity/activity.tcl > $(POWER_RECORD_CASE)/activity/activity.tcl
+	@python3 -B scripts/power_record.py --run $(POWER_RECORD_CASE) --out $(POWER_RECORD_DIR)/case.txt \
+	  --json $(POWER_RECORD_DIR)/case.json > $(POWER_RECORD_DIR)/case_activity.log 2>&1; \
+	  status=$$?; cat $(POWER_RECORD_DIR)/case_activity.log; \
+	  if [ $$status -eq 1 ] && grep -q 'FAIL: .*activity.tcl ends before the block that applies the activity' $(POWER_RECORD_DIR)/case_activity.log; then \
+	    echo "power-record-selftest: the cut activity was caught"; \
+	  else \
+	    echo "power-record-selftest: the cut activity was not caught (exit $$status)"; exit 1; \
 	  fi
 
 measures: clock-tree hold-buffers utilization idle-power
