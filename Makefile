@@ -12,8 +12,8 @@ LEVEL_FILES := flow/ssw/levels/defaults.mk $(LEVEL_MK)
 include $(LEVEL_FILES)
 export LEVEL CLK_PERIOD LEVEL_SDC FLOORPLAN_DIE_HEIGHT PINS_BASE_DEF SRAM_CLOCK_ADVANCE \
   SRAM_CHANNEL SRAM_HALO PDN_METAL5_PITCH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_SRAM_METAL5_PITCH \
-  PLACE_DENSITY PLACE_PADDING PLACE_OPTIONS PAD_MASTERS PAD_MASTER_SITES SCAN_ORDER LATE_SLEW_REPAIR POCKET_DENSITY TRUNK_DENSITY TRUNK_BLOCKAGE_SIZE \
-  SPARE_GRID SPARE_MIX PLACEMENT_LEVEL CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_LEAF_CELLS CTS_TREE_CELLS \
+  PLACE_DENSITY PLACE_PADDING PLACE_OPTIONS PAD_MASTERS PAD_MASTER_SITES SCAN_ORDER LATE_SLEW_REPAIR LATE_HOLD_REPAIR POCKET_DENSITY TRUNK_DENSITY TRUNK_BLOCKAGE_SIZE \
+  SPARE_GRID SPARE_MIX PLACEMENT_LEVEL CTS_CLUSTER_SIZE CTS_WIDE_LEAF CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_LEAF_CELLS CTS_TREE_CELLS \
   CTS_LEAF_SLEW CLOCK_LAYERS
 
 DESIGN := ssw
@@ -194,9 +194,10 @@ routed-picture: $(BUILD)/6_final.png
 early: $(BUILD)/$(EARLY_STAGE).odb
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(BUILD)/$(EARLY_STAGE).def
 
-# Floorplan and scan targets of the placed design
-check-floorplan: $(BUILD)/3_3_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_3_detail_place.def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
+# Floorplan and scan targets of the placed design, or of the first stage
+# that differs from the level's placement source
+check-floorplan: $(BUILD)/$(EARLY_STAGE).odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/$(EARLY_STAGE).def --floorplan $(BUILD)/2_1_floorplan.def --flow $(FLOW) \
 	  $(if $(FLOORPLAN_BASE_DEF),--base $(FLOORPLAN_BASE_DEF)) $(FLOORPLAN_CHECK_ARGS)
 
 # Floorplan, scan and spare cell targets of the final layout
@@ -444,6 +445,7 @@ signoff-base: $(BUILD)/6_final.gds
 	@status=0; \
 	  $(SIGNOFF) run signoff/ssw.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
 	  $(call own_checks,$(BUILD),); \
+	  $(MAKE) --no-print-directory power-record POWER_RUN=build/signoff/$(DESIGN) POWER_RECORD_DIR=build/power_record || status=1; \
 	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(DESIGN) RECORDS_DIR=build/records || status=1; \
 	  exit $$status
 
@@ -463,6 +465,7 @@ signoff-grade signoff-lp: $(BUILD)/6_final.gds
 	@status=0; \
 	  $(SIGNOFF) run signoff/$(LEVEL).toml --record -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL) || status=1; \
 	  $(call own_checks,$(BUILD),_$(LEVEL)); \
+	  $(MAKE) --no-print-directory power-record POWER_RUN=build/signoff/$(LEVEL) POWER_RECORD_DIR=build/power_record_$(LEVEL) || status=1; \
 	  $(MAKE) --no-print-directory check-frozen-layout BASE_DEF=build/ssw/6_final.def ECO_DEF=$(BUILD)/6_final.def || status=1; \
 	  $(MAKE) --no-print-directory records RECORD_RUN=build/signoff/$(LEVEL) RECORDS_DIR=build/records_$(LEVEL) || status=1; \
 	  $(MAKE) --no-print-directory views-grade || status=1; \
@@ -484,34 +487,56 @@ views-grade:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory compare-lef LEF_A=build/ssw/views/ssw.lef LEF_B=$(BUILD)/views/ssw.lef
 
-# Checks of every landing: sign-off's source checks, the flow through
-# placement, the proof of its netlist, its early sign-off and floorplan
-# check, then the stepping B ECO on the routed base with its layout checks,
-# the self-tests of the stepping B checks, the grade through placement with
-# its proof, early sign-off and floorplan check against the base, the
-# compact the same way in its own outline and on to its final database with
-# its spare cells counted, and revision A1 on that database with the proof
-# of its connection patch and its frozen check
-ci:
-	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory equiv-gpl EQUIV_FLOW=$(BUILD)/3_3_detail_place.odb EQUIV_NETLIST=$(BUILD)/3_3_detail_place.v
-	$(MAKE) --no-print-directory early check-floorplan check-floorplan-selftest
+# Checks of every landing. The base is built to its final database first,
+# since stepping B, the grade and the low-power level read it. Then, side
+# by side under make -j: the sign-off's source checks; the base through
+# placement with its proof, early sign-off and floorplan check, and the
+# stepping B ECO with its layout checks and the self-tests; the grade
+# through placement with its proof, early sign-off and floorplan check
+# against the base; the compact the same way in its own outline and on to
+# its final database with its spare cells counted, then revision A1 with
+# the proof of its connection patch and its frozen check; and the low-power
+# level through its clock tree, the first stage that differs from the base,
+# with its proof, early sign-off and floorplan check against the base.
+CI_LEVELS := ci-source ci-base ci-grade ci-compact ci-lp
+.PHONY: ci-ready $(CI_LEVELS)
+
+ci: $(CI_LEVELS)
+
+ci-ready:
+	$(MAKE) --no-print-directory LEVEL=ssw final
+
+ci-source:
+	$(SIGNOFF) run signoff/ssw.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+ci-base: ci-ready
+	$(MAKE) --no-print-directory BASE_READY=1 equiv-gpl EQUIV_FLOW=build/ssw/3_3_detail_place.odb EQUIV_NETLIST=build/ssw/3_3_detail_place.v
+	$(MAKE) --no-print-directory BASE_READY=1 early check-floorplan check-floorplan-selftest
 	$(SIGNOFF) validate signoff/ssw_stepb.toml
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory check-frozen-layout eco-report
-	$(MAKE) --no-print-directory check-frozen-layout-selftest compare-lef-selftest eco-report-selftest path-record-selftest
-	$(MAKE) --no-print-directory LEVEL=ssw_156 place
-	$(MAKE) --no-print-directory LEVEL=ssw_156 equiv-gpl EQUIV_FLOW=build/ssw_156/3_3_detail_place.odb \
+	$(MAKE) --no-print-directory BASE_READY=1 eco
+	$(MAKE) --no-print-directory BASE_READY=1 check-frozen-layout eco-report
+	$(MAKE) --no-print-directory BASE_READY=1 check-frozen-layout-selftest compare-lef-selftest eco-report-selftest path-record-selftest
+
+ci-grade: ci-ready
+	$(MAKE) --no-print-directory BASE_READY=1 LEVEL=ssw_156 place
+	$(MAKE) --no-print-directory BASE_READY=1 LEVEL=ssw_156 equiv-gpl EQUIV_FLOW=build/ssw_156/3_3_detail_place.odb \
 	  EQUIV_NETLIST=build/ssw_156/3_3_detail_place.v EQUIV_SYNTH_NETLIST=build/ssw_156/1_synth.v EQUIV_DIR=build/equiv_ssw_156
-	$(MAKE) --no-print-directory LEVEL=ssw_156 early check-floorplan
+	$(MAKE) --no-print-directory BASE_READY=1 LEVEL=ssw_156 early check-floorplan
+
+ci-compact:
 	$(MAKE) --no-print-directory LEVEL=ssw_compact place
 	$(MAKE) --no-print-directory LEVEL=ssw_compact equiv-gpl EQUIV_FLOW=build/ssw_compact/3_3_detail_place.odb \
 	  EQUIV_NETLIST=build/ssw_compact/3_3_detail_place.v EQUIV_SYNTH_NETLIST=build/ssw_compact/1_synth.v EQUIV_DIR=build/equiv_ssw_compact
 	$(MAKE) --no-print-directory LEVEL=ssw_compact early check-floorplan
 	$(MAKE) --no-print-directory LEVEL=ssw_compact final check-floorplan-final
 	$(MAKE) --no-print-directory LEVEL=ssw_compact a1 a1-hold-selftest equiv-a1
-	$(SIGNOFF) run signoff/ssw_compact_a1.toml --only lock,frozen -j 8 --out build/signoff/ci_a1
+	$(SIGNOFF) run signoff/ssw_compact_a1.toml --only lock,frozen -j 4 --out build/signoff/ci_a1
+
+ci-lp: ci-ready
+	$(MAKE) --no-print-directory BASE_READY=1 LEVEL=ssw_lp cts
+	$(MAKE) --no-print-directory BASE_READY=1 LEVEL=ssw_lp equiv-gpl EQUIV_FLOW=build/ssw_lp/4_cts.odb \
+	  EQUIV_NETLIST=build/ssw_lp/4_cts.v EQUIV_SYNTH_NETLIST=build/ssw_lp/1_synth.v EQUIV_DIR=build/equiv_ssw_lp
+	$(MAKE) --no-print-directory BASE_READY=1 LEVEL=ssw_lp early check-floorplan
 
 # Project checks of the placed design
 include scripts/checks.mk

@@ -59,6 +59,38 @@ if {$::env(CTS_TREE_CELLS) ne ""} {
 }
 clock_tree_synthesis {*}$tree_options {*}[tree_limits $::env(CTS_MAX_SKEW) $::env(CTS_LEAF_SLEW)]
 
+# Size up the small drivers of wide leaves. The tree builder can hang a far
+# sink on a leaf of nearby ones and keep its inv_2, whose edge at the far
+# clock pin then runs past the slew limit.
+if {$::env(CTS_WIDE_LEAF) ne ""} {
+  set wide [ord::microns_to_dbu $::env(CTS_WIDE_LEAF)]
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set clock_pins 0
+    set box [odb::Rect]
+    $box mergeInit
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$term getMTerm] getName] eq "CLK"} {
+        incr clock_pins
+      }
+      lassign [$inst getLocation] x y
+      $box merge [odb::Rect "" $x $y $x $y]
+    }
+    if {$driver eq "" || $clock_pins == 0} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(inv|buf)_[12]$} $master]} continue
+    if {[$box dx] + [$box dy] <= $wide} continue
+    replace_cell [$driver getName] [regsub {_[0-9]+$} $master _4]
+    incr resized
+  }
+  puts "cts: $resized leaf drivers sized up for leaves wider than $::env(CTS_WIDE_LEAF) um"
+}
+
 # Hold the spare flops as they are from here on, now that the tree reaches
 # them
 foreach inst [spare_insts] {

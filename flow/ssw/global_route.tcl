@@ -35,6 +35,10 @@ if {$::env(LATE_SLEW_REPAIR)} {
   estimate_parasitics -placement
   repair_design -slew_margin 30
 }
+if {$::env(LATE_HOLD_REPAIR)} {
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 0.1
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental

@@ -38,8 +38,10 @@ SCAN_ORDER := stripes
 # Clock each SRAM this many tree levels ahead of the registers at its pins
 SRAM_CLOCK_ADVANCE := 0
 
-# Repair slew again after the hold repair on the global routes: 0 or 1
+# Repair slew again after the hold repair on the global routes, and hold
+# once more after that: 0 or 1
 LATE_SLEW_REPAIR := 0
+LATE_HOLD_REPAIR := 0
 
 # Bounds of the utilization measure
 UTILIZATION_BOUND :=
@@ -71,6 +73,9 @@ PLACEMENT_LEVEL :=
 CTS_CLUSTER_SIZE := 8
 CTS_BUFFER_DISTANCE := 160
 CTS_MAX_SKEW := 0.2
+# Span in um of the sinks and driver of a leaf, over which an inv_2 or
+# buf_2 leaf driver is sized up to _4; empty to keep the tree builder's sizes
+CTS_WIDE_LEAF :=
 # Cells that drive the leaves and cells of the tree above them, and the slew
 # that the leaves aim at on the register clock pins in ns; empty for the tree
 # builder's own choice
