@@ -309,7 +309,8 @@ route-maps: $(BUILD)/5_1_global_route.odb scripts/route_map.py
 	  --out-congestion $(BUILD)/5_1_congestion.png --out-density $(BUILD)/5_1_density.png > $(BUILD)/5_1_route_map.txt
 	@cat $(BUILD)/5_1_route_map.txt
 
-# Reduce the pictures for the documents, the grade's and the compact's too;
+# Reduce the pictures for the documents, the grade's, the compact's and the
+# low-power level's too;
 # doc/*.png are made by this target
 doc-pictures: $(BUILD)/3_3_detail_place.png $(BUILD)/6_final.png
 	convert $(BUILD)/3_3_detail_place.png -resize 640x -colors 64 doc/ssw_placed.png
@@ -318,6 +319,8 @@ doc-pictures: $(BUILD)/3_3_detail_place.png $(BUILD)/6_final.png
 	convert build/ssw_156/6_final.png -resize 640x -colors 64 doc/ssw_156_routed.png
 	$(MAKE) --no-print-directory LEVEL=ssw_compact routed-picture
 	convert build/ssw_compact/6_final.png -resize 640x -colors 64 doc/ssw_compact_routed.png
+	$(MAKE) --no-print-directory LEVEL=ssw_lp routed-picture
+	convert build/ssw_lp/6_final.png -resize 640x -colors 64 doc/ssw_lp_routed.png
 
 FINAL_NETLIST := $(BUILD)/6_final.v
 

@@ -7,9 +7,12 @@ it step by step, and its budgets were recomputed. Only faults that could be
 shown with a failing case are listed. Rows R1 to R8 come from the first
 reading, rows S1 to S6 from a second reading of the revised plan, rows
 G1 to G3 from a reading of the plan's 156.25 MHz grade, rows C1 to C4
-from a reading of its compact derivative, and rows M1 to M4 from a reading
+from a reading of its compact derivative, rows M1 to M4 from a reading
 of revision A1 of the compact, hunting faults at limits, on errors and at
-mode changes. The plan carries every fix below.
+mode changes, and rows P1 to P3 from a reading of the low-power level
+against its budgets, with the clock network's power rebuilt part by part
+from the netlist, the extracted wire and each pin's activity. The plan
+carries every fix below.
 
 The bench runs named here are runs of the top-level testbench.
 
@@ -296,6 +299,49 @@ The bench runs named here are runs of the top-level testbench.
      - Idle-power measure of A0 (run 23: 11.05%; the spare flops add
        nothing at idle, while the ungated part of the tree grew by 17
        buffers) and of A1 (runs 25 and 26: 11.05%)
+   * - P1
+     - The plan's lever was leaves of 16 to 24 flops. The sign-off holds
+       fanout to 8 on IHP, on clock nets too, so every such leaf fails the
+       electrical check. A tree within the limit needs at least 880 leaf
+       drivers, and its clock network reaches only about 5.1 mW, so the
+       total lands at 22.4 to 22.7 mW against the goal of 22.5 mW, with
+       none of the plan's reserve.
+     - Blocks the goal
+     - Leaves keep 8 flops at most and their drivers are sized for the
+       load, ``inv_2`` for most. The saving comes from the leaf drivers,
+       from inverters in place of buffers above them and from the part
+       clocked every cycle. The estimate is built part by part from the
+       base's power record, and the goal is 23.0 mW.
+     - ``power`` and ``electrical`` sign-off checks of ``ssw_lp`` (run 31:
+       22.645 mW, fanout within 8 on every net), its power record (run 31)
+       and the base's (run 29)
+   * - P2
+     - The idle limit is 12% of the level's own full-load power, so a
+       saving of about 2 mW at full load lowers the allowance from 3.59 to
+       about 3.35 mW against the base's 3.17 mW idle. Moving a root gate
+       to its unit adds always-clocked trunk, and the sample input's path
+       back west to its gates alone costs 0.18 mW. For a unit whose gate is
+       open 0 to 15% of the workload (tracker 1, loop, register file,
+       record SRAMs) the move loses on both figures. The plan also said
+       that 17 root gates stand at the trunk end, where 8 do.
+     - Costs the idle margin
+     - The 8 root gates stay at the trunk end. The part clocked every
+       cycle is rebuilt for its 202 flops. The idle ratio is measured
+       beside the sign-off power for every candidate tree.
+     - Idle-power measure of ``ssw_lp`` and of each candidate tree (runs
+       30 and 31: 8.88% for the level)
+   * - P3
+     - The plan held the flops' clock transition near the base's, for fear
+       of their internal power. The flop's clock-pin energy is flat from 20
+       to 330 ps (0.0215, 0.0208, 0.0209, 0.0215 pJ at 19, 97, 174 and
+       329 ps), and the sign-off caps clock-pin slew at 150 ps at the
+       typical corner, so the rule only forbade ``inv_2`` leaves, worth
+       about 0.64 mW, and reserved 0.5 mW for a cost that cannot occur.
+     - Costs margin
+     - Clock-pin slew stays under the sign-off's 150 ps, and no reserve is
+       kept for slower edges.
+     - ``clocks`` sign-off check of ``ssw_lp`` (run 31), which failed a
+       candidate with one wide ``inv_2`` leaf at 154.1 ps (run 30)
 
 The budget check also found that the plan read the SRAM input hold at a
 sharp clock edge (0.85 ns). It is 0.92 ns at a clock slew of 0.19 ns. One

@@ -1456,12 +1456,183 @@ The tightest new paths are the reads of ``REVISION`` and of bit 5: the
 address leaves the bridge's ``pclk`` registers under the 7.2 ns bound of
 the crossing, and the splices at ``resp_rdata`` add a gate and their wire
 to paths that had 1.0 ns to spare in A0. The splice of ``resp_rdata[5]``
-stands in c18, the cluster nearest the register, about 260 um away, so the
-read multiplexer's last gate, a ``nand3_1`` of A0 beside the register,
-drives 55 fF there and the splice's ``mux2`` as much back. A1's sign-off
+stands in c18, 255 um from the register, beside the status and enable
+flops of bit 5 that it reads. Every point of the rows lies within 177.5 um
+of a cluster, and the register lies 98 um from c11, but c11's two ``mux2``
+and its ``xor2`` make the splices of bits 0 and 7 and of ``resp_error``,
+and the next clusters, c03 and c04, lie farther than c18. The read
+multiplexer's last gate, a ``nand3_1`` of A0 beside the register, therefore
+drives 55 fF out to c18 and the splice's ``mux2`` as much back. A1's sign-off
 read +0.011 ns there, with the worst transition of the layout, 0.778 ns at
 the ``xor2`` in c18 (run 26), and +0.079 ns in the layout of run 25, whose
 changed nets ran otherwise. The flow's own extraction read the same paths
 about 0.3 to 0.4 ns better than the sign-off, so the ECO was judged against
 the sign-off's ``slack`` and ``electrical`` checks before the whole run
 (runs 24 and 26).
+
+Low-power level
+---------------
+
+The servo controller chip's low-power bin takes the block in the base's
+place with less power on the workload. ``ssw_lp`` is the base's function
+from the frozen RTL at 137.5 MHz, on the base's placed database, so its
+outline, pins, pin order, SRAM places, supply grid and every cell of the
+placement are the base's. It carries 60 ps of hold uncertainty and the
+0.8 ns transition limit, and one more goal: at most 23.0 mW on the workload
+at the typical corner, against the base's 24.30 mW. Its abstract is
+interchangeable with the base's, and the RTL and testbench are unchanged.
+
+``make LEVEL=ssw_lp`` reads ``flow/ssw/levels/ssw_lp.mk``. The level takes
+the base's synthesized netlist, floorplan and placed database as they are
+(``PLACEMENT_LEVEL``), so its first own stage is the clock tree. The
+placement can be kept because the base's placement already holds the
+level's cells and the tree is the only lever: the clock tree, the repairs
+behind it and the routing are built afresh.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The base's power record (run 29) splits the workload's 24.30 mW into
+15.45 mW of sequential cells, 6.68 mW of clock network, 2.13 mW of
+combinational cells and 0.04 mW of SRAMs. The sequential group is set by
+the number of flops clocked each cycle, which is the RTL's, and the flops'
+clock-pin energy is flat over the clock slews that the sign-off allows,
+so the tree cannot move it. The clock network is the lever:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the base's clock network
+     - mW
+   * - Flop and SRAM clock pins, 21.0 pF
+     - 1.545
+   * - Leaf wire, 11.5 pF
+     - 0.845
+   * - Input pins of the 994 leaf drivers
+     - 0.818
+   * - Inside the leaf drivers
+     - 0.728
+   * - Gated tree above the leaves, 496 cells
+     - 1.793
+   * - Clocked every cycle, 105 cells
+     - 0.951
+
+Leaves
+~~~~~~
+
+The sign-off holds fanout to 8 on clock nets as on data nets, so a leaf
+drives 8 clock pins at most. A ``sdfrbpq_1`` clock pin is 2.94 fF at the
+typical corner, and the base's leaves carry 11.6 fF of wire on average::
+
+   8 clock pins                 8 x 2.94 fF    = 23.5 fF
+   leaf wire, average                          = 11.6 fF
+   leaf load                                   = 35 fF
+
+``inv_2`` drives 35 to 40 fF at about 0.1 ns at the typical corner, with
+5.7 fF of input against ``inv_4``'s 11.2 fF and about half its internal
+energy. The leaves are therefore driven by ``inv_2``, and by ``inv_4``
+where the tree builder finds more load, and the builder aims at 180 ps at
+the registers at the slow corner, where it judges slew, which comes to
+about 100 ps at the typical corner. The sign-off caps the clock-pin slew at
+150 ps there, and no reserve is kept for slower edges, because the flops'
+clock energy is flat from 20 to 330 ps.
+
+A leaf that spans more than 150 um carries 8 pins and about 25 fF of wire,
+more than ``inv_2`` drives within the slew. The builder can hang a far sink
+on a leaf of near ones, so the clock tree stage sizes an ``inv_2`` leaf
+driver up to ``inv_4`` where its leaf spans over 150 um (``CTS_WIDE_LEAF``).
+
+Tree above the leaves
+~~~~~~~~~~~~~~~~~~~~~
+
+The base's tree above the leaves uses 84 ``buf_8`` and 34 ``buf_16``. A
+buffer switches two stages for each edge, so the level builds the tree of
+inverters alone, ``inv_2``, ``inv_4`` and ``inv_8``. The clock nets above
+the leaves route on Metal4 and Metal5 (``CLOCK_LAYERS``): Metal5's
+horizontal wire carries 0.086 fF/um against Metal3's 0.183, and Metal4 is
+the vertical layer below it. The leaf nets keep every signal layer, since
+they reach the flops' pins on Metal1.
+
+Skew
+~~~~
+
+The skew limit of the tree builder is 0.4 ns, twice the base's, within the
+0.6 ns that the clock tree measure allows with the SRAM clock pins. The
+builder keeps about 0.6 ns back for what legalizing and routing may add,
+and it refuses skew on purpose where it would move registers further than
+their paths allow. It therefore balances the tree at 0.4 ns as at 0.75 ns
+(run 30), and the measured skew is 0.240 ns with the SRAM pins. The hold
+repair adds 1.68% of cell area, against 8%.
+
+Part clocked every cycle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 8 root gates stay at the trunk end. A gate moved to its unit would
+lengthen the trunk that runs every cycle, and the units whose gates open
+least (tracker 1, the loop, the register file, the record SRAMs) would lose
+both on the workload and at idle. The sample input's 9 gates stay at the
+west edge. The part that runs every cycle carries the trunk to the gates
+and the leaves of the 202 flops without a gate, and with inverters alone
+and the base's 160 um between tree cells it comes to 68 cells of ``clk``.
+A 320 um spacing (run 30) cut the gated tree above the leaves by 158 cells
+and 0.11 mW, but the builder then drove more leaves with ``inv_4``, and
+the total rose by 0.27 mW.
+
+Estimate and result
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Base, mW
+     - Estimate, mW
+     - ``ssw_lp`` (run 31), mW
+   * - Flop and SRAM clock pins
+     - 1.545
+     - 1.55
+     - 1.545
+   * - Leaf wire
+     - 0.845
+     - 0.85
+     - 0.818
+   * - Leaf drivers, input pins and inside
+     - 1.546
+     - 0.9
+     - 0.891
+   * - Gated tree above the leaves
+     - 1.793
+     - 0.9
+     - 1.520
+   * - Clocked every cycle
+     - 0.951
+     - 0.6
+     - 0.374
+   * - Clock network
+     - 6.680
+     - 4.8
+     - 5.148
+   * - Total on the workload
+     - 24.302
+     - 22.4
+     - 22.645
+
+The leaf drivers and the part clocked every cycle came out at or under
+their estimates. The gated tree above the leaves stayed at 497 cells,
+because the builder pads every gated branch to the insertion of the
+longest, about 1.8 ns from the port, and keeps that padding at any skew
+limit that the measure allows. The goal of 23.0 mW holds with 0.35 mW in
+hand.
+
+The idle limit is 12% of the level's own full-load power. The level's
+saving at full load lowers the allowance, but the part clocked every cycle
+shrank more: idle is 8.88% of full load, against the base's 10.60%.
+
+Beyond the tree
+~~~~~~~~~~~~~~~
+
+The base's power record lists the flops that are clocked while their value
+holds: 95.9% of clocked edges, and up to 17.4 mW of enable gating as an
+upper bound, most of it in the detector's sums and history, the
+demodulator's products and the record writer's descriptor fields (run 29).
+It is the basis of a later RTL revision. This level changes no RTL.

@@ -77,6 +77,25 @@ ssw_compact_a1,setup_slack_ns,0.010624
 ssw_compact_a1,synth_cells,59305
 ssw_compact_a1,timed_endpoints,37762
 ssw_compact_a1,wire_length_um,2.65164e+06
+ssw_lp,bench_crossing_interval_cycles,275
+ssw_lp,bench_crossings_dropped,0
+ssw_lp,bench_fit_latency_cycles,113
+ssw_lp,bench_idle_end_ns,378628
+ssw_lp,bench_idle_start_ns,356812
+ssw_lp,bench_mark_to_freq_cycles,12
+ssw_lp,cell_area_um2,1.02297e+06
+ssw_lp,core_area_um2,2.11716e+06
+ssw_lp,die_area_um2,2.181e+06
+ssw_lp,excepted_endpoints,11348
+ssw_lp,exceptions,12
+ssw_lp,hold_slack_ns,0.090247
+ssw_lp,max_delays_ns,42.2
+ssw_lp,period_ns,7.2727
+ssw_lp,power_mw,22.6452
+ssw_lp,setup_slack_ns,1.00873
+ssw_lp,synth_cells,59305
+ssw_lp,timed_endpoints,37602
+ssw_lp,wire_length_um,3.15257e+06
 ssw_stepb,bench_crossing_interval_cycles,275
 ssw_stepb,bench_crossings_dropped,0
 ssw_stepb,bench_fit_latency_cycles,113

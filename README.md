@@ -12,6 +12,8 @@ with about 59,300 synthesized cells and six 256x32 SRAMs on a 1,808.73 x
 1,205.82 um die, or on a 1,581.93 x 1,054.62 um die in its compact
 derivative. The compact's revision A0 carries spare cells, and its revision
 A1 adds a position limit interrupt and a revision register by rewiring them.
+The low-power level `ssw_lp` takes the base's place with a clock tree built
+for power, and takes 22.6 mW on the workload against the base's 24.3 mW.
 
 ![Routed layout of ssw](doc/ssw_routed.png)
 
@@ -83,34 +85,36 @@ byte those of runs 21 (stepping A, stepping B, the grade), 23 (A0) and 26
 (A1). The limits of stepping B, the grade, A0 and A1 are those of the base
 except where the table gives them.
 
-| Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact A0 `ssw_compact` | Compact A1 `ssw_compact_a1` | Measured by |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock | 7.2727 ns (grade 6.4 ns) | 7.2727 ns | 7.2727 ns | 6.4 ns | 7.2727 ns | 7.2727 ns | sign-off, clocks |
-| Setup WNS, func and shift, every corner | >= 0 ns | +0.794 ns | +0.793 ns | +0.599 ns | +0.767 ns | +0.011 ns | sign-off, slack |
-| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact 60 ps) | +0.075 ns | +0.071 ns | +0.094 ns | +0.053 ns | +0.053 ns | sign-off, slack |
-| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.058 ns | met, 0.058 ns | met, 0.066 ns | met, 0.052 ns | met, 0.054 ns | sign-off, slack and clocks |
-| Max transition, slow corner | <= 1.2 ns (B, grade, compact 0.8 ns) | 0.916 ns | 0.731 ns | 0.779 ns | 0.597 ns | 0.778 ns | sign-off, electrical; worst pin by `make slew-record` |
-| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.142 ns | 0.142 ns | 0.283 ns | 0.194 ns | 0.196 ns | `make clock-tree` |
-| Clock insertion, clk | <= 2.7 ns | 2.349 ns | 2.349 ns | 2.271 ns | 2.239 ns | 2.241 ns | `make clock-tree` |
-| Flops behind clock gates | >= 85% | 95.9% | 95.9% | 95.9% | 95.9% | 95.9% | `make clock-gating` |
-| Hold buffers | < 8% of cell area | 1.22% | 1.51% | 1.34% | 1.29% | 1.29% | `make hold-buffers` |
-| Static IR drop | <= 3% per rail | 0.059% | 0.059% | 0.049% | 0.146% | 0.146% | sign-off, ir |
-| Idle power over full-load power | <= 12% | 10.60% | 10.60% | 10.22% | 11.05% | 11.05% | `make idle-power` |
-| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.58% | same floorplan | 53.67% | 70.36%, spare cells 1.26% of the cells beside it | A0's | `make utilization` |
-| Die | 1,808.73 x 1,205.82 um (compact <= 1,670,000 um2, aspect 1.49 to 1.51) | 2,181,003 um2 | frozen | the base's | 1,581.93 x 1,054.62 um, 1,668,335 um2 | frozen | sign-off, goals and frozen |
-| Global route overflow | none before detailed routing |  |  |  | 3 edges by 1 track on Metal2 | changed nets only, none | router's report (runs 23, 26) |
-| Pins, pin order, outline | the base's (compact: edges only; A1: A0's) |  | frozen | frozen, 205 pins | 205 pins on the planned edges | frozen | sign-off, frozen; `make check-floorplan` |
-| SRAM places and supply grid | the base's (compact: its own) |  | 6 SRAMs, 41,586 shapes equal | 6 SRAMs, 41,586 shapes equal | own rows, TopMetal1 at 151.2 um | frozen | `make check-frozen-layout`; `make check-floorplan`; sign-off, frozen |
-| Scan chain ends | nearest their pins (compact) |  |  |  | 8 of 8 chains | 8 of 8 chains | `make check-floorplan` |
-| Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 950 in 38 clusters, 177.5 um, all unused | 58 used in 11 clusters, 664 left (74 flops), 27 clusters untouched | `make check-floorplan` |
-| Metal-only change | no cell added, removed, moved or resized; Metal5 and above kept (A1) |  |  |  |  | cells, base layers, pins, outline, Metal5 and every layer above kept, 10 of 10 items | sign-off, frozen; `make a1-route` |
-| Abstract against the base's | interchangeable (compact: not required; A1: against A0) |  | 215 items pass | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
-| Instances touched by the ECO | <= 4% |  | 0.66% |  |  | 0 cells | sign-off, frozen and goals; `make eco-report` |
-| Fit latency | <= 600 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | bench `workload` |
-| Crossings dropped | 0 | 0 | 0 | 0 | 0 | 0 | bench `workload` |
-| Crossing interval presented | <= 300 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | bench `workload` |
-| Sync mark to frequency word | <= 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench `workload` |
-| Cells | <= 64,000 | 59,305 | 59,305 | 59,709 | 59,305 | 59,305 (A1 synthesis) | sign-off, size |
+| Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact A0 `ssw_compact` | Compact A1 `ssw_compact_a1` | Low-power `ssw_lp` | Measured by |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock | 7.2727 ns (grade 6.4 ns) | 7.2727 ns | 7.2727 ns | 6.4 ns | 7.2727 ns | 7.2727 ns | 7.2727 ns | sign-off, clocks |
+| Setup WNS, func and shift, every corner | >= 0 ns | +0.794 ns | +0.793 ns | +0.599 ns | +0.767 ns | +0.011 ns | +1.009 ns | sign-off, slack |
+| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact, low-power 60 ps) | +0.075 ns | +0.071 ns | +0.094 ns | +0.053 ns | +0.053 ns | +0.090 ns | sign-off, slack |
+| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.058 ns | met, 0.058 ns | met, 0.066 ns | met, 0.052 ns | met, 0.054 ns | met, 0.112 ns | sign-off, slack and clocks |
+| Max transition, slow corner | <= 1.2 ns (B, grade, compact, low-power 0.8 ns) | 0.916 ns | 0.731 ns | 0.779 ns | 0.597 ns | 0.778 ns | 0.547 ns | sign-off, electrical; worst pin by `make slew-record` |
+| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.142 ns | 0.142 ns | 0.283 ns | 0.194 ns | 0.196 ns | 0.240 ns | `make clock-tree` |
+| Clock insertion, clk | <= 2.7 ns | 2.349 ns | 2.349 ns | 2.271 ns | 2.239 ns | 2.241 ns | 2.223 ns | `make clock-tree` |
+| Flops behind clock gates | >= 85% | 95.9% | 95.9% | 95.9% | 95.9% | 95.9% | 95.9% | `make clock-gating` |
+| Hold buffers | < 8% of cell area | 1.22% | 1.51% | 1.34% | 1.29% | 1.29% | 1.68% | `make hold-buffers` |
+| Static IR drop | <= 3% per rail | 0.059% | 0.059% | 0.049% | 0.146% | 0.146% | 0.037% | sign-off, ir |
+| Idle power over full-load power | <= 12% | 10.60% | 10.60% | 10.22% | 11.05% | 11.05% | 8.88% | `make idle-power` |
+| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.58% | same floorplan | 53.67% | 70.36%, spare cells 1.26% of the cells beside it | A0's | the base's floorplan, 53.58% | `make utilization` |
+| Die | 1,808.73 x 1,205.82 um (compact <= 1,670,000 um2, aspect 1.49 to 1.51) | 2,181,003 um2 | frozen | the base's | 1,581.93 x 1,054.62 um, 1,668,335 um2 | frozen | the base's | sign-off, goals and frozen |
+| Global route overflow | none before detailed routing |  |  |  | 3 edges by 1 track on Metal2 | changed nets only, none | none | router's report (runs 23, 26) |
+| Pins, pin order, outline | the base's (compact: edges only; A1: A0's) |  | frozen | frozen, 205 pins | 205 pins on the planned edges | frozen | frozen, 205 pins | sign-off, frozen; `make check-floorplan` |
+| SRAM places and supply grid | the base's (compact: its own) |  | 6 SRAMs, 41,586 shapes equal | 6 SRAMs, 41,586 shapes equal | own rows, TopMetal1 at 151.2 um | frozen | 6 SRAMs, 41,586 shapes equal | `make check-frozen-layout`; `make check-floorplan`; sign-off, frozen |
+| Scan chain ends | nearest their pins (compact) |  |  |  | 8 of 8 chains | 8 of 8 chains |  | `make check-floorplan` |
+| Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 950 in 38 clusters, 177.5 um, all unused | 58 used in 11 clusters, 664 left (74 flops), 27 clusters untouched |  | `make check-floorplan` |
+| Metal-only change | no cell added, removed, moved or resized; Metal5 and above kept (A1) |  |  |  |  | cells, base layers, pins, outline, Metal5 and every layer above kept, 10 of 10 items |  | sign-off, frozen; `make a1-route` |
+| Abstract against the base's | interchangeable (compact: not required; A1: against A0) |  | 215 items pass | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | interchangeable with the base's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
+| Instances touched by the ECO | <= 4% |  | 0.66% |  |  | 0 cells |  | sign-off, frozen and goals; `make eco-report` |
+| Fit latency | <= 600 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | bench `workload` |
+| Crossings dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 | bench `workload` |
+| Crossing interval presented | <= 300 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | bench `workload` |
+| Sync mark to frequency word | <= 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench `workload` |
+| Cells | <= 64,000 | 59,305 | 59,305 | 59,709 | 59,305 | 59,305 (A1 synthesis) | 59,305 (the base's netlist) | sign-off, size |
+| Power on the workload, typical corner | <= 23.0 mW (low-power level only) | 24.30 mW | 24.31 mW | 26.80 mW at 6.4 ns | 24.09 mW | 24.10 mW | 22.65 mW | sign-off, power |
+| Clock-pin slew, typical corner | <= 150 ps | 66.8 ps | 66.8 ps | 60.0 ps | 62.1 ps | 62.1 ps | 114.1 ps | sign-off, clocks |
 
 Power on the workload at the typical corner is 24.3 mW in both revisions,
 26.8 mW in the grade, whose workload runs at 6.4 ns, and 24.1 mW in the
@@ -128,10 +132,16 @@ LEVEL=ssw_compact route-maps`).
 ## Open items
 
 - A1's setup margin is +0.011 ns, on the read of bit 5 (run 26). Its
-  splice stands in c18, the cluster nearest `u_regs.resp_rdata[5]`, about
-  260 um away, so an A0 `nand3_1` beside the register drives 55.6 fF out
-  to it at 0.78 ns of transition, the layout's worst, and a spare `mux2`
-  drives 56.8 fF back. The layout that routed the tapped nets again had
+  splice stands in c18, 255 um from `u_regs.resp_rdata[5]`, beside the
+  status and enable flops of bit 5 that it reads. The spare grid puts every
+  point of the rows within 177.5 um of a cluster, and the register lies
+  98 um from c11, but c11's two `mux2` and its `xor2` make the splices of
+  bits 0 and 7 and of `resp_error`, and the next clusters, c03 and c04,
+  lie farther than c18. The bound is on the distance to the nearest
+  cluster, not to the nearest cluster with the cells that a change needs.
+  So an A0 `nand3_1` beside the register drives 55.6 fF out to c18 at
+  0.78 ns of transition, the layout's worst, and a spare `mux2` drives
+  56.8 fF back. The layout that routed the tapped nets again had
   +0.079 ns there (run 25). Both pass, but the margin rests on this one
   routing of the splice; a spare cluster nearer the read data registers
   would widen it in a later revision's base layers.
