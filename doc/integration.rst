@@ -10,16 +10,19 @@ and contains six ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. The die is
 fixed for every revision and grade. The compact derivative has an outline
 of its own, 1,581.93 x 1,054.62 um.
 
-Four databases are delivered. Stepping A is the base at 137.5 MHz.
+Six databases are delivered. Stepping A is the base at 137.5 MHz.
 Stepping B is an ECO on it with 60 ps of hold uncertainty instead of 40 ps
 and a 0.8 ns transition limit instead of 1.2 ns. The 156.25 MHz grade
 (``ssw_156``) is built afresh from the same RTL at 6.4 ns, with stepping B's
-margins. These three have the same outline, pins, SRAM places and power
-grid, so you can swap one for another without changing the chip floorplan.
-The compact derivative (``ssw_compact``) is built afresh from the same RTL
-at 137.5 MHz with stepping B's margins, in a 3:2 slot of at most 1.67 mm2
-for a cost-reduced chip. It keeps the pin edges but not the pin places,
-and it cannot replace the others in the same floorplan.
+margins. The low-power level (``ssw_lp``) is the base's placement with a
+clock tree built for power and stepping B's margins. These four have the
+same outline, pins, SRAM places and power grid, so you can swap one for
+another without changing the chip floorplan. The compact derivative
+(``ssw_compact``) is built afresh from the same RTL at 137.5 MHz with
+stepping B's margins, in a 3:2 slot of at most 1.67 mm2 for a
+cost-reduced chip, with its revisions A0 and A1. It keeps the pin edges
+but not the pin places, and it cannot replace the others in the same
+floorplan.
 
 Delivered views
 ---------------
@@ -28,9 +31,12 @@ Delivered views
 views-stepb`` those of stepping B in ``build/ssw_stepb/views``, ``make
 LEVEL=ssw_156 views`` those of the grade in ``build/ssw_156/views`` and
 ``make LEVEL=ssw_compact views`` those of the compact's revision A0 in
-``build/ssw_compact/views``, and ``make LEVEL=ssw_compact views-a1`` those
-of its revision A1 in ``build/ssw_compact_a1/views``, each from a clean
-checkout. ``make views-all`` builds both steppings' views and compares
+``build/ssw_compact/views``, ``make LEVEL=ssw_compact views-a1`` those
+of its revision A1 in ``build/ssw_compact_a1/views``, and ``make
+LEVEL=ssw_lp views`` those of the low-power level in
+``build/ssw_lp/views``, each from a clean checkout. ``make LEVEL=ssw_lp
+views-grade`` also compares the low-power level's abstract with the
+base's. ``make views-all`` builds both steppings' views and compares
 their abstracts, ``make views-grade`` does the same for the base and the
 grade, and ``views-a1`` for A0 and A1.
 
@@ -235,6 +241,46 @@ Power on the workload is 24.1 mW at the typical corner (run 23), close to
 the base's, since the function and clock are the same and the wires are
 shorter.
 
+The low-power level
+-------------------
+
+The low-power level ``ssw_lp`` takes the base's place for the chip's
+low-power bin. It is the base's netlist and placement with a clock tree
+built for power, routed afresh, so every view but the abstract differs
+from the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Stepping A and B
+     - Low-power ``ssw_lp``
+   * - Clocks, port budgets, scan port budgets
+     - 137.5 MHz, 50 MHz, 20 MHz; 2.9, 3.3, 3.6 and 8 ns; 1.455 ns
+     - the same
+   * - Hold uncertainty, transition limit
+     - 40 ps and 1.2 ns (B: 60 ps and 0.8 ns)
+     - 60 ps and 0.8 ns
+   * - Outline, pins, pin order, supply pins, SRAM places, power grid
+     - as signed off
+     - the base's
+   * - Standard cells
+     - the base's (B adds cells)
+     - the base's placement, with its own clock tree, repairs and routing
+   * - ``clk`` insertion at the port registers, slow corner
+     - 2.098 ns
+     - 1.913 ns
+   * - Power on the workload, typical corner
+     - 24.3 mW
+     - 22.6 mW
+
+To swap the base for the low-power level, replace every view but the LEF,
+and time the chip with the level's SDC, which carries stepping B's margins.
+The floorplan, the chip's straps over the block and the routing to its pins
+stay. The block's port registers see their clock about 0.19 ns earlier than
+in the base, and the port skew at the block's registers is 0.112 ns against
+the base's 0.058 ns, within the same budgets (run 31).
+
 Revisions A0 and A1 of the compact
 ----------------------------------
 
@@ -431,5 +477,6 @@ standard cells take 10.6% of their full-load power in both revisions
 (``make idle-power``, run 11) and 10.2% in the grade (run 16). The
 compact's revision A0 takes 24.1 mW on the workload, and 11.1% of it idle
 (run 23), where its spare flops stop but the ungated part of its clock
-tree is larger than in release 1.2. The README
+tree is larger than in release 1.2. The low-power level takes 22.6 mW on
+the workload and 8.9% of its full-load power idle (run 31). The README
 gives each database's figures with the run that made them.

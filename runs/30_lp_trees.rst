@@ -120,7 +120,7 @@ project (slow corner for skew and insertion, with the SRAM clock pins):
      - 1.48%
      - 0.490
      - 2.136
-     - C4_IDLE
+     - 8.41%
    * - c5
      - 1,607
      - 23
@@ -133,10 +133,10 @@ project (slow corner for skew and insertion, with the SRAM clock pins):
      - 1,524
      - 15
      - 1,109
-     - C7_HOLD
-     - C7_SKEW
-     - C7_INSERTION
-     - C7_IDLE
+     - 1.37%
+     - 0.322
+     - 1.844
+     - 8.83%
 
 Power by part
 -------------

@@ -241,6 +241,30 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - 0 router violations
      - 0
      - 1,028,600, 1,031,710, 1,033,811, 1,031,858 and 1,031,858
+   * - 29 power record of the base
+     - power check of ``ssw``
+     - not timed
+     - not timed
+     - not timed
+     - as run 27
+     - as run 27
+     - 1,028,600
+   * - 30 candidate trees of ``ssw_lp``, c5 taken
+     - power, slack, clocks and electrical checks of ``ssw_lp``
+     - +1.009 (c5)
+     - 0
+     - +0.090 (60 ps, c5)
+     - none
+     - 0 router violations
+     - 1,022,973 (c5)
+   * - 31 low-power level, SIGNOFF PASS
+     - sign-off of ``ssw_lp``
+     - +1.009
+     - 0
+     - +0.090 (60 ps)
+     - none
+     - 0 router violations
+     - 1,022,973
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -254,7 +278,11 @@ slack and electrical checks, and run 25 is the sign-off command's recorded
 run of revision A1. Run 26 reads the flow's timing and the sign-off
 command's recorded run of revision A1 with the tapped nets' wiring kept.
 Runs 27 and 28 are the sign-off command's, on the release 1.3 layouts.
+Runs 29 to 31 are the sign-off command's: run 29 its power check of the
+base, run 30 its power and timing checks of each candidate tree, and run 31
+its recorded run of the low-power level.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
-those of the compact's revision A0 from run 23 and those of revision A1 from
-run 26, written by ``signoff run --record``.
+those of the compact's revision A0 from run 23, those of revision A1 from
+run 26 and those of the low-power level from run 31, written by ``signoff
+run --record``.

@@ -131,6 +131,17 @@ LEVEL=ssw_compact route-maps`).
 
 ## Open items
 
+- The low-power level's tree above the leaves came out at 1.520 mW and
+  497 cells against the plan's estimate of about 0.9 mW. The tree builder
+  pads every gated branch to the insertion of the longest, about 1.8 ns,
+  and keeps that padding at any skew limit that the clock tree measure
+  allows (run 30). The goal of 23.0 mW holds at 22.645 mW, with 0.355 mW
+  in hand.
+- The low-power level's power record estimates up to 17.4 mW of enable
+  gating in flops that are clocked while their value holds (run 29). It is
+  an upper bound, with no cost counted for the enable logic, and it needs
+  an RTL revision, which this level does not make.
+
 - A1's setup margin is +0.011 ns, on the read of bit 5 (run 26). Its
   splice stands in c18, 255 um from `u_regs.resp_rdata[5]`, beside the
   status and enable flops of bit 5 that it reads. The spare grid puts every
@@ -170,6 +181,8 @@ LEVEL=ssw_compact route-maps`).
 - The sign-off's `rtl` check proved 6,356 of the grade's 7,040 registers'
   next states, 6,361 of A0's 7,040 and 6,359 of A1's 7,042, and covered the
   rest, in the trackers' multipliers, with 64 random runs of 20,000 cycles.
+  For the low-power level it rests 685 of 22,126 compare points, in the
+  same multipliers, on 20,000 random cycles (run 31).
   The project's own equivalence proofs of the final netlists (`make
   equiv-gpl`, `make equiv-a1-final`) and the sign-off's `equiv` check
   against each synthesized netlist are full proofs.
@@ -177,8 +190,7 @@ LEVEL=ssw_compact route-maps`).
   released, on the scan input hop of chain 5, where the hold repair at
   global route made a delay cell of a slew buffer. The grade's layout is
   kept bit for bit.
-- CI takes 26 to 28 minutes from a clean clone, a little over the 25
-  minutes aimed at; the sign-off's mutants take about 7 of them.
+CI_OPEN_ITEM
 - The congestion map's capacity model leaves out the TopMetal1 via stacks,
   so it reads Metal2 and Metal4 a few points low, and it reads the north
   SRAM row's pin edges at up to 125% on Metal2 where the router reports no
@@ -188,27 +200,43 @@ LEVEL=ssw_compact route-maps`).
 
 The test command, which CI runs from a clean checkout:
 
-    make ci
+    make -j 5 -Oline ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the base's flow through detailed placement (synthesis, floorplan,
-pins, SRAM placement, power grid, scan replacement, global placement, scan
-stitching, detailed placement), the equivalence proof of that netlist
-against the RTL, the early sign-off of the placed design, and the floorplan
-and scan check with its self-tests. It then builds the base to GDS and the
-stepping B ECO from it, compares the ECO's SRAMs and grid with the base,
-reports the touched instances, and runs the self-tests of the stepping B
-checks. Last, it runs the grade through detailed placement, with its
-equivalence proof, its early sign-off and its floorplan check against the
-base, and the compact the same way, its floorplan check held to its own
-die, utilization target, chain ends and spare cells. The compact then goes
-on to its final database, whose spare cells the floorplan check counts
-again, and revision A1 is built on it, with the self-test of the wire
-comparison, the proof of the connection patch, and A1's lock and frozen
-checks, which pass. From a clean clone with an empty HOME it took 26.3
-minutes at commit 2f53aa0, beside part of run 27's clean-checkout sign-off,
-of which the sign-off's mutants take about 7. Earlier runs took 26.5 to
-28.2 minutes, and 26.9 on an otherwise idle machine.
+It builds the base to its final database first, which stepping B, the
+grade and the low-power level read, and then runs five groups side by
+side:
+
+- the sign-off command's lock, design, bench, coverage and mutant checks;
+- the base's equivalence proof of its placed netlist against the RTL, its
+  early sign-off, the floorplan and scan check with its self-tests, the
+  stepping B ECO with the comparison of its SRAMs and grid with the base
+  and its report of touched instances, and the self-tests of those checks;
+- the grade through detailed placement, with its equivalence proof, its
+  early sign-off and its floorplan check against the base;
+- the compact the same way, its floorplan check held to its own die,
+  utilization target, chain ends and spare cells, then on to its final
+  database, whose spare cells the floorplan check counts again, and
+  revision A1 on it, with the self-test of the wire comparison, the proof
+  of the connection patch, and A1's lock and frozen checks;
+- the low-power level through its clock tree, the first stage that differs
+  from the base's placement, with the equivalence proof of that netlist,
+  its early sign-off and its floorplan check against the base.
+
+CI_TIME_TEXT
+
+The whole sign-off of every level:
+
+    make -j 3 SIGNOFF_JOBS=5 signoff
+
+It builds the base's and the compact's layouts and views once, and then
+runs the six level targets side by side, three at a time, each in its own
+build and sign-off folders: the whole sign-off with `--record`, every own
+check, the path and transition records, the power records of the base and
+the low-power level, the comparisons of the grade's and the low-power
+level's SRAMs, grid and abstract with the base's, and the views. Every
+level runs to its end; the verdict of each is kept in
+`build/signoff/status/` and its log in `build/signoff/LEVEL.log`, and the
+target fails if any check of any level failed. SIGNOFF_TIME_TEXT
 
 | Target | What it does |
 |---|---|
@@ -216,6 +244,9 @@ of which the sign-off's mutants take about 7. Earlier runs took 26.5 to
 | `make gds` | the base through clock tree, routing, fill and the merged GDS, about 80 s |
 | `make LEVEL=ssw_156 gds` | the same for the grade, which reads the base's pin stage |
 | `make LEVEL=ssw_compact gds` | the same for the compact derivative in its own outline |
+| `make LEVEL=ssw_lp gds` | the low-power level from the base's placement: clock tree, routing, fill and GDS, about 45 s |
+| `make LEVEL=ssw_lp signoff-lp` | the low-power level's whole sign-off with every own check, its power record, its SRAMs and grid against the base's, and its views with the abstract compared |
+| `make power-record POWER_RUN=DIR` | power by group, unit and clock part, the tree by master and level, and the flops clocked while their value holds, from a sign-off power run |
 | `make LEVEL=ssw_compact route-maps` | congestion and density maps of a level's global route, with their summary |
 | `make eco` | stepping B from the base's final database: repair, routing, final database and GDS, about 40 s |
 | `make views`, `make views-stepb` | hand-off views of one revision: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
@@ -227,7 +258,7 @@ of which the sign-off's mutants take about 7. Earlier runs took 26.5 to
 | `make LEVEL=ssw_compact a1-derive` | derives the A1 connection patch again from A0 and shows that the committed one is the derived one |
 | `make LEVEL=ssw_compact equiv-a1`, `equiv-a1-final` | proves A0's netlist with the patch, and A1's final netlist, equal to the A1 RTL |
 | `make LEVEL=ssw_compact signoff-a1`, `views-a1` | A1's whole sign-off with every own check, and its views with the abstract compared with A0's |
-| `make signoff` | rebuilds all five levels, runs the whole sign-off of each with `--record`, every check of the project's own, the path and transition records, the grade's SRAM, grid and abstract comparisons with the base, and the compact's and A1's views; fails if any of them failed |
+| `make -j 3 signoff` | rebuilds all six levels and runs each one's whole sign-off, own checks, records and views, side by side; fails if any of them failed |
 | `make scan-shift`, `make reset-xcheck`, `make clock-gating` | scan shift through every chain, four-state reset check, clock-gated share |
 | `make measures` | clock tree, hold buffers, utilization, idle power |
 | `make check-frozen-layout`, `make eco-report` | a level's SRAM placement and supply grid against the base, and the instances that stepping B touched |
@@ -252,7 +283,7 @@ changes.
 | `eco/` | the stepping B ECO stages, and in `eco/a1/` revision A1: RTL, model and testbench patches, the connection patch and its generator, and the metal change's stages |
 | `tools/` | tool-specific scripts and command lines |
 | `scripts/` | the project's own checks, measures and records |
-| `signoff/` | sign-off configuration of the five levels and the locked limits; no item is pending |
+| `signoff/` | sign-off configuration of the six levels and the locked limits; no item is pending |
 | `doc/` | plan, interface specification, verification, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that show each own check failing |
