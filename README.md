@@ -17,17 +17,19 @@ for power, and takes 22.6 mW on the workload against the base's 24.3 mW.
 
 ![Routed layout of ssw](doc/ssw_routed.png)
 
-**Release 1.3 is commit db937ca.** It delivers the compact's revisions A0
-and A1 beside the levels of release 1.2 (commit 15a433c), release 1.1
-(commit 5bc52b2) and release 1.0 (commit a30d5ca). From a clean checkout of
-that commit, cloned beside the project so that the lock was compared,
-`make signoff` rebuilt all five levels, and each passed the whole sign-off
-and every check of the project's own (run 27). The base, stepping B and
-the grade came out byte for byte as released, and A0 and A1 byte for byte
-as signed off in runs 23 and 26. All five passed `signoff run --release`
-(run 28), whose record check read A1's figures as run 26 recorded them in
-the commit after the release commit (3b88ba8), and the kit's full DRC deck
-found no marker on any of their GDS (runs 10, 15, 23 and 26). Release 1.3 delivers five databases:
+**Release 1.4 is commit bb12488.** It adds the low-power level `ssw_lp`
+to the levels of release 1.3 (commit db937ca), release 1.2 (commit
+15a433c), release 1.1 (commit 5bc52b2) and release 1.0 (commit a30d5ca).
+From a clean checkout of that commit, cloned beside the project so that
+the lock was compared, `make -j 3 SIGNOFF_JOBS=5 signoff` rebuilt all six
+levels side by side in 2 hours 4 minutes, and each passed the whole sign-off and every
+check of the project's own (run 32). The five released levels came out
+byte for byte as in release 1.3, and the low-power level byte for byte as
+signed off in run 31. All six passed `signoff run --release` (run 33),
+whose record check read the low-power level's figures as run 31 recorded
+them, and the kit's full DRC deck found no marker on the GDS of the first
+five (runs 10, 15, 23 and 26); on the low-power level's GDS the extra rules did not run to their end
+(see Open items). Release 1.4 delivers six databases:
 
 - Stepping A, the base at 137.5 MHz: `SIGNOFF PASS ssw`, level
   `signoff/ssw.toml`.
@@ -58,6 +60,15 @@ found no marker on any of their GDS (runs 10, 15, 23 and 26). Release 1.3 delive
   keep their whole A0 wiring and gain only a branch, so A1 keeps A0's base
   layers, pins, outline, Metal5, Via4 and every layer above (run 26).
 
+- The low-power level at 137.5 MHz, `SIGNOFF PASS ssw_lp`, level
+  `signoff/ssw_lp.toml`: the base's netlist and placement, in the base's
+  outline with its pins, SRAM places and supply grid and with stepping B's
+  margins, and a clock tree built for power. Its leaves are driven by
+  `inv_2` sized for their load, the tree above them is of inverters alone,
+  and the clock nets above the leaves route on Metal4 and Metal5. It takes
+  22.645 mW on the workload against the base's 24.302 mW, and 8.88% of its
+  full-load power idle (runs 30 and 31).
+
 A0 replaces the compact's layout of release 1.2, which has no spare cells
 and stays buildable from commit 15a433c. A1 drops in for A0 with the same
 pins, supply pins and abstract.
@@ -65,25 +76,30 @@ pins, supply pins and abstract.
 The RTL is frozen at commit 21ec334, and every level built from it is proved
 equivalent to it. Revision A1's RTL is the frozen RTL with the patch in
 `eco/a1`, and A1 is proved equivalent to that. The block is flat, so the
-sign-off timing is the block's own. One flow builds the base, the grade and
-the compact (`make LEVEL=ssw`, `LEVEL=ssw_156` or `LEVEL=ssw_compact`), with
-every setting's base value in `flow/ssw/levels/defaults.mk` and each
-level's own values beside it. Stepping B and A1 are stages on the final
+sign-off timing is the block's own. One flow builds the base, the grade,
+the compact and the low-power level (`make LEVEL=ssw`, `LEVEL=ssw_156`,
+`LEVEL=ssw_compact` or `LEVEL=ssw_lp`), with every setting's base value in
+`flow/ssw/levels/defaults.mk` and each level's own values beside it. The
+low-power level takes the base's placed database and builds from its clock
+tree on. Stepping B and A1 are stages on the final
 databases of the base and of A0 (`make eco`, `make LEVEL=ssw_compact a1`).
 
 ![Routed layout of the grade ssw_156](doc/ssw_156_routed.png)
 
 ![Routed layout of the compact's revision A0](doc/ssw_compact_routed.png)
 
+![Routed layout of the low-power level ssw_lp](doc/ssw_lp_routed.png)
+
 ## Targets and results
 
 Slow corner 1.08 V, 125 C, with 5% OCV; hold also at the fast corner. The
-figures come from run 27 (`runs/27_clean_signoff.rst`), the clean-checkout
-`make signoff` of commit db937ca, from the sign-off command unless the
+figures come from run 32 (`runs/32_clean_signoff.rst`), the clean-checkout
+`make -j 3 signoff` of commit bb12488, from the sign-off command unless the
 last column names a check of the project's own. Its layouts are byte for
-byte those of runs 21 (stepping A, stepping B, the grade), 23 (A0) and 26
-(A1). The limits of stepping B, the grade, A0 and A1 are those of the base
-except where the table gives them.
+byte those of runs 21 (stepping A, stepping B, the grade), 23 (A0), 26 (A1)
+and 31 (the low-power level). The limits of stepping B, the grade, A0, A1
+and the low-power level are those of the base except where the table gives
+them.
 
 | Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact A0 `ssw_compact` | Compact A1 `ssw_compact_a1` | Low-power `ssw_lp` | Measured by |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -117,13 +133,16 @@ except where the table gives them.
 | Clock-pin slew, typical corner | <= 150 ps | 66.8 ps | 66.8 ps | 60.0 ps | 62.1 ps | 62.1 ps | 114.1 ps | sign-off, clocks |
 
 Power on the workload at the typical corner is 24.3 mW in both revisions,
-26.8 mW in the grade, whose workload runs at 6.4 ns, and 24.1 mW in the
-compact's A0 and A1. Coverage reaches 99.1% of lines and 97.9% of
-branches, and the mutants 93% over all modules and 95% in control logic,
-on the frozen RTL with its bench and on the A1 RTL with its patched bench
-(`doc/verification.rst` answers every survivor). The kit's full DRC deck,
-extra rules included, found no marker on the GDS of the base, stepping B,
-the grade, A0 and A1 (runs 10, 15, 23 and 26).
+26.8 mW in the grade, whose workload runs at 6.4 ns, 24.1 mW in the
+compact's A0 and A1, and 22.6 mW in the low-power level. Coverage reaches
+99.1% of lines and 97.9% of branches, and the mutants 93% over all modules
+and 95% in control logic, on the frozen RTL with its bench and on the A1
+RTL with its patched bench (`doc/verification.rst` answers every
+survivor). The kit's full DRC deck, extra rules included, found no marker
+on the GDS of the base, stepping B, the grade, A0 and A1 (runs 10, 15, 23
+and 26). On the low-power level's GDS
+the extra rules were started twice during the release work and stopped or
+left unfinished (see Open items).
 
 The compact's congestion and placement density maps at global route are
 in `runs/19_congestion.png` and `runs/19_density.png` (`make
@@ -137,6 +156,12 @@ LEVEL=ssw_compact route-maps`).
   and keeps that padding at any skew limit that the clock tree measure
   allows (run 30). The goal of 23.0 mW holds at 22.645 mW, with 0.355 mW
   in hand.
+- The kit's extra DRC rules have not run to their end on the low-power
+  level's GDS. The first run was stopped when the machine ran short of
+  memory, and the second was still running when this release was written
+  up. The sign-off's own DRC of that GDS, without the extra rules, found
+  nothing (runs 31 to 33), and the level's cells, SRAMs and grid are the
+  base's, on which the extra rules found nothing (run 10).
 - The low-power level's power record estimates up to 17.4 mW of enable
   gating in flops that are clocked while their value holds (run 29). It is
   an upper bound, with no cost counted for the enable logic, and it needs
@@ -190,7 +215,6 @@ LEVEL=ssw_compact route-maps`).
   released, on the scan input hop of chain 5, where the hold repair at
   global route made a delay cell of a slew buffer. The grade's layout is
   kept bit for bit.
-CI_OPEN_ITEM
 - The congestion map's capacity model leaves out the TopMetal1 via stacks,
   so it reads Metal2 and Metal4 a few points low, and it reads the north
   SRAM row's pin edges at up to 125% on Metal2 where the router reports no
@@ -222,7 +246,10 @@ side:
   from the base's placement, with the equivalence proof of that netlist,
   its early sign-off and its floorplan check against the base.
 
-CI_TIME_TEXT
+From a clean clone with an empty HOME it took 14.3 minutes at commit
+3471892, beside two release runs and a DRC run of the project's checkout;
+at release 1.3 the same checks, one after another, took 26 to 28
+minutes.
 
 The whole sign-off of every level:
 
@@ -236,7 +263,12 @@ the low-power level, the comparisons of the grade's and the low-power
 level's SRAMs, grid and abstract with the base's, and the views. Every
 level runs to its end; the verdict of each is kept in
 `build/signoff/status/` and its log in `build/signoff/LEVEL.log`, and the
-target fails if any check of any level failed. SIGNOFF_TIME_TEXT
+target fails if any check of any level failed. From a
+clean clone of commit bb12488 with an empty HOME it took 2 hours 4
+minutes (run 32), each level 50 to 66 minutes, and the machine's memory
+in use peaked at about 38 GB of 47 with a release run and a DRC run beside
+it. A first attempt with two more sign-off runs beside it ran out of
+memory.
 
 | Target | What it does |
 |---|---|
