@@ -130,6 +130,7 @@ The ``rtl`` check rests 685 of its 22,126 compare points, in the trackers'
 multipliers, on 20,000 random cycles, as it does for the grade and the
 compact. The equivalence proofs of the final netlist (the sign-off's
 ``equiv`` and ``make equiv-gpl``) are full. The kit's extra DRC rules
-(``signoff/ssw_lp_drc.toml``) did not run to their end: the first run was
-stopped when the machine ran short of memory, and the second was still
-running when release 1.4 was written up. Density was not checked.
+(``signoff/ssw_lp_drc.toml``) did not run to their end here: the first run
+was stopped when the machine ran short of memory, and the second was still
+running when release 1.4 was written up and was then cut off. A third run
+on the same GDS passed with 0 markers (run 34). Density was not checked.

@@ -49,5 +49,6 @@ the level.
 A release of over 10,000 cells leaves the kit's extra DRC rules out, as
 each ``drc`` check notes. Those rules ran on the base's and stepping B's
 GDS in run 10, on the grade's in run 15, on A0's in run 23 and on A1's in
-run 26. On the low-power level's GDS they have not run to their end (run
-31). Density was not checked in any run.
+run 26. On the low-power level's GDS they did not run to their end during
+the release work (run 31), and passed with 0 markers in run 34. Density
+was not checked in any run.

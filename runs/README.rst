@@ -281,6 +281,14 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - 0 router violations
      - 0
      - as runs 27 and 31
+   * - 34 extra DRC rules on ``ssw_lp``, PASS
+     - DRC of the low-power level's GDS; six layouts rebuilt
+     - not timed
+     - not timed
+     - not timed
+     - as run 31
+     - 0, extra rules included
+     - as run 31
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -297,7 +305,9 @@ Runs 27 and 28 are the sign-off command's, on the release 1.3 layouts.
 Runs 29 to 31 are the sign-off command's: run 29 its power check of the
 base, run 30 its power and timing checks of each candidate tree, and run 31
 its recorded run of the low-power level. Runs 32 and 33 are the sign-off
-command's, on the release 1.4 layouts.
+command's, on the release 1.4 layouts. Run 34 is the sign-off command's
+DRC check with the extra rules on the low-power level's GDS, beside a
+rebuild of the six layouts on a replaced machine.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
 those of the compact's revision A0 from run 23, those of revision A1 from

@@ -27,9 +27,8 @@ check of the project's own (run 32). The five released levels came out
 byte for byte as in release 1.3, and the low-power level byte for byte as
 signed off in run 31. All six passed `signoff run --release` (run 33),
 whose record check read the low-power level's figures as run 31 recorded
-them, and the kit's full DRC deck found no marker on the GDS of the first
-five (runs 10, 15, 23 and 26); on the low-power level's GDS the extra rules did not run to their end
-(see Open items). Release 1.4 delivers six databases:
+them, and the kit's full DRC deck found no marker on the GDS of any of the
+six (runs 10, 15, 23, 26 and 34). Release 1.4 delivers six databases:
 
 - Stepping A, the base at 137.5 MHz: `SIGNOFF PASS ssw`, level
   `signoff/ssw.toml`.
@@ -139,10 +138,8 @@ compact's A0 and A1, and 22.6 mW in the low-power level. Coverage reaches
 and 95% in control logic, on the frozen RTL with its bench and on the A1
 RTL with its patched bench (`doc/verification.rst` answers every
 survivor). The kit's full DRC deck, extra rules included, found no marker
-on the GDS of the base, stepping B, the grade, A0 and A1 (runs 10, 15, 23
-and 26). On the low-power level's GDS
-the extra rules were started twice during the release work and stopped or
-left unfinished (see Open items).
+on the GDS of the base, stepping B, the grade, A0, A1 and the low-power
+level (runs 10, 15, 23, 26 and 34).
 
 The compact's congestion and placement density maps at global route are
 in `runs/19_congestion.png` and `runs/19_density.png` (`make
@@ -156,12 +153,6 @@ LEVEL=ssw_compact route-maps`).
   and keeps that padding at any skew limit that the clock tree measure
   allows (run 30). The goal of 23.0 mW holds at 22.645 mW, with 0.355 mW
   in hand.
-- The kit's extra DRC rules have not run to their end on the low-power
-  level's GDS. The first run was stopped when the machine ran short of
-  memory, and the second was still running when this release was written
-  up. The sign-off's own DRC of that GDS, without the extra rules, found
-  nothing (runs 31 to 33), and the level's cells, SRAMs and grid are the
-  base's, on which the extra rules found nothing (run 10).
 - The low-power level's power record estimates up to 17.4 mW of enable
   gating in flops that are clocked while their value holds (run 29). It is
   an upper bound, with no cost counted for the enable logic, and it needs
@@ -247,9 +238,10 @@ side:
   its early sign-off and its floorplan check against the base.
 
 From a clean clone with an empty HOME it took 14.3 minutes at commit
-3471892, beside two release runs and a DRC run of the project's checkout;
-at release 1.3 the same checks, one after another, took 26 to 28
-minutes.
+3471892, beside two release runs and a DRC run of the project's checkout,
+and 9.2 minutes at commit a56df22 on a replaced machine, beside one
+layout build (run 34); at release 1.3 the same checks, one after another,
+took 26 to 28 minutes.
 
 The whole sign-off of every level:
 
