@@ -419,30 +419,25 @@ signoff-ready-base:
 signoff-ready-compact:
 	$(MAKE) --no-print-directory LEVEL=ssw_compact build/ssw_compact/6_final.gds build/ssw_compact/views/done
 
-# Run one level's sign-off target and keep its verdict. $(1) is the level,
-# $(2) the make level and target.
-define signoff_level
-	@mkdir -p $(SIGNOFF_STATUS)
-	@rm -f $(SIGNOFF_STATUS)/$(1)
-	@echo "== signoff $(1) started $$(date +%H:%M:%S)"
-	@if $(MAKE) --no-print-directory BASE_READY=1 $(2) > build/signoff/$(1).log 2>&1; then \
-	  echo passed > $(SIGNOFF_STATUS)/$(1); else echo failed > $(SIGNOFF_STATUS)/$(1); fi
-	@grep -E '^SIGNOFF ' build/signoff/$(1).log || true
-	@echo "== signoff $(1) $$(cat $(SIGNOFF_STATUS)/$(1)) at $$(date +%H:%M:%S), log build/signoff/$(1).log"
-endef
+# Run one level's sign-off target and keep its verdict: the make level and
+# target of each, and the layouts that it reads
+SIGNOFF_TARGET_ssw := LEVEL=ssw signoff-base
+SIGNOFF_TARGET_ssw_stepb := LEVEL=ssw signoff-stepb
+SIGNOFF_TARGET_ssw_156 := LEVEL=ssw_156 signoff-grade
+SIGNOFF_TARGET_ssw_lp := LEVEL=ssw_lp signoff-lp
+SIGNOFF_TARGET_ssw_compact := LEVEL=ssw_compact signoff-compact
+SIGNOFF_TARGET_ssw_compact_a1 := LEVEL=ssw_compact signoff-a1
 
-signoff-level-ssw: signoff-ready-base
-	$(call signoff_level,ssw,LEVEL=ssw signoff-base)
-signoff-level-ssw_stepb: signoff-ready-base
-	$(call signoff_level,ssw_stepb,LEVEL=ssw signoff-stepb)
-signoff-level-ssw_156: signoff-ready-base
-	$(call signoff_level,ssw_156,LEVEL=ssw_156 signoff-grade)
-signoff-level-ssw_lp: signoff-ready-base
-	$(call signoff_level,ssw_lp,LEVEL=ssw_lp signoff-lp)
-signoff-level-ssw_compact: signoff-ready-compact
-	$(call signoff_level,ssw_compact,LEVEL=ssw_compact signoff-compact)
-signoff-level-ssw_compact_a1: signoff-ready-compact
-	$(call signoff_level,ssw_compact_a1,LEVEL=ssw_compact signoff-a1)
+$(addprefix signoff-level-,ssw ssw_stepb ssw_156 ssw_lp): signoff-ready-base
+$(addprefix signoff-level-,ssw_compact ssw_compact_a1): signoff-ready-compact
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$*
+	@echo "== signoff $* started $$(date +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory BASE_READY=1 $(SIGNOFF_TARGET_$*) > build/signoff/$*.log 2>&1; then \
+	  echo passed > $(SIGNOFF_STATUS)/$*; else echo failed > $(SIGNOFF_STATUS)/$*; fi
+	@grep -E '^SIGNOFF ' build/signoff/$*.log || true
+	@echo "== signoff $* $$(cat $(SIGNOFF_STATUS)/$*) at $$(date +%H:%M:%S), log build/signoff/$*.log"
 
 signoff-base: $(BUILD)/6_final.gds
 	@status=0; \
