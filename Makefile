@@ -430,11 +430,14 @@ SIGNOFF_TARGET_ssw_compact_a1 := LEVEL=ssw_compact signoff-a1
 
 $(addprefix signoff-level-,ssw ssw_stepb ssw_156 ssw_lp): signoff-ready-base
 $(addprefix signoff-level-,ssw_compact ssw_compact_a1): signoff-ready-compact
+# The level's make is named through a variable of its own, so that make -n
+# prints it rather than running a whole sign-off.
+SIGNOFF_LEVEL_MAKE = $(MAKE) --no-print-directory BASE_READY=1
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$*
 	@echo "== signoff $* started $$(date +%H:%M:%S)"
-	@if $(MAKE) --no-print-directory BASE_READY=1 $(SIGNOFF_TARGET_$*) > build/signoff/$*.log 2>&1; then \
+	@if $(SIGNOFF_LEVEL_MAKE) $(SIGNOFF_TARGET_$*) > build/signoff/$*.log 2>&1; then \
 	  echo passed > $(SIGNOFF_STATUS)/$*; else echo failed > $(SIGNOFF_STATUS)/$*; fi
 	@grep -E '^SIGNOFF ' build/signoff/$*.log || true
 	@echo "== signoff $* $$(cat $(SIGNOFF_STATUS)/$*) at $$(date +%H:%M:%S), log build/signoff/$*.log"
