@@ -289,6 +289,14 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - as run 31
      - 0, extra rules included
      - as run 31
+   * - 35 clean checkout on a replaced machine, six levels, SIGNOFF PASS
+     - sign-off of all six
+     - +0.794, +0.793, +0.599, +0.767, +0.011, +1.009
+     - 0
+     - +0.075, +0.071, +0.094, +0.053, +0.053, +0.090
+     - 0 router violations
+     - 0
+     - as runs 27 and 31
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -307,7 +315,8 @@ base, run 30 its power and timing checks of each candidate tree, and run 31
 its recorded run of the low-power level. Runs 32 and 33 are the sign-off
 command's, on the release 1.4 layouts. Run 34 is the sign-off command's
 DRC check with the extra rules on the low-power level's GDS, beside a
-rebuild of the six layouts on a replaced machine.
+rebuild of the six layouts on a replaced machine, and run 35 the sign-off
+command's whole sign-off of the six levels from a clean checkout there.
 ``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
 11 and 16), those of stepping B from run 11, those of the grade from run 15
 those of the compact's revision A0 from run 23, those of revision A1 from

@@ -260,7 +260,9 @@ clean clone of commit bb12488 with an empty HOME it took 2 hours 4
 minutes (run 32), each level 50 to 66 minutes, and the machine's memory
 in use peaked at about 38 GB of 47 with a release run and a DRC run beside
 it. A first attempt with two more sign-off runs beside it ran out of
-memory.
+memory. From a clean clone of commit e7fcda8 on a replaced machine it took
+2 hours 11 minutes (run 35), all six passing with every layout byte for
+byte. `make -n` on a level target prints its sign-off without running it.
 
 | Target | What it does |
 |---|---|
