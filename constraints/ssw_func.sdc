@@ -59,8 +59,9 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
 
-# Both resets are asserted asynchronously and released through reset synchronizers, so their
-# raw ports only need a bound to the synchronizer and bridge flag flops within a core period.
+# The core reset is sampled as data by its sequencer on clk and by the bridge's core flag on pclk,
+# and the APB reset is asserted asynchronously and released through its reset synchronizer, so the
+# raw ports only need a bound to those first flops within a core period.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Reset assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]

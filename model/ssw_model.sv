@@ -677,6 +677,8 @@ package ssw_model_pkg;
             end
             in_window = 0;
             mark_pending = 0;
+            // While the windows are stopped, STATUS.s gives the next window, which is window 0
+            spiral = '0;
             if (rec_open) begin
                 buf_state[rec_buffer] = BUF_FREE;
                 rec_open = 0;

@@ -166,6 +166,7 @@ module ssw #(
     logic [31:0] word_offset;
     logic [31:0] word_expect;
     logic [8:0]  word_spiral;
+    logic [8:0]  word_tag_spiral;
     logic        word_inside;
     logic        word_opens;
     logic        word_closes;
@@ -188,6 +189,7 @@ module ssw #(
         .word_offset         (word_offset),
         .word_expect         (word_expect),
         .word_spiral         (word_spiral),
+        .word_tag_spiral     (word_tag_spiral),
         .word_inside         (word_inside),
         .word_opens          (word_opens),
         .word_closes         (word_closes),
@@ -213,7 +215,7 @@ module ssw #(
         .demod_valid         (demod_valid),
         .word_count          (word_count),
         .word_offset         (word_offset),
-        .word_spiral         (word_spiral),
+        .word_tag_spiral     (word_tag_spiral),
         .word_inside         (word_inside),
         .word_closes         (word_closes),
         .word_interval_start (word_interval_start),
@@ -667,7 +669,6 @@ module ssw #(
         .pclk             (pclk),
         .apb_rst_n        (apb_rst_n),
         .rst_n            (rst_n),
-        .test_mode        (test_mode),
         .apb_addr         (apb_addr),
         .apb_sel          (apb_sel),
         .apb_enable       (apb_enable),

@@ -4,7 +4,6 @@ module ssw_apb_bridge (
     input  logic        pclk,
     input  logic        apb_rst_n,
     input  logic        rst_n,
-    input  logic        test_mode,
     input  logic [12:0] apb_addr,
     input  logic        apb_sel,
     input  logic        apb_enable,
@@ -37,21 +36,29 @@ module ssw_apb_bridge (
     logic        core_up;
     logic        access;
     logic        accept;
+    logic        take;
     logic        finish;
     logic        reject;
+    logic        taken;
+    logic        checked;
     logic        hold_write;
     logic [12:0] hold_addr;
     logic [31:0] hold_wdata;
+    logic [31:0] taken_rdata;
+    logic        taken_error;
     logic [31:0] resp_rdata;
     logic        resp_error;
 
-    // Core reset flag, set at once by rst_n and released on pclk
-    ssw_reset_sync u_core_flag (
-        .clk       (pclk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_up)
-    );
+    // Core reset flag: rst_n sampled on pclk through two flops, for its fall as for its rise, so that
+    // the decode below and every flop it feeds see it only synchronously: the value of rst_n at one
+    // pclk edge shows on the flag from the next edge on. It has no reset of its own, so that presetn
+    // leaves it showing the core as it is.
+    logic core_flag_meta;
+
+    always_ff @(posedge pclk) begin
+        core_flag_meta <= rst_n;
+        core_up <= core_flag_meta;
+    end
 
     ssw_sync_cell u_ack_sync (
         .clk   (pclk),
@@ -67,11 +74,15 @@ module ssw_apb_bridge (
         .q     (apb_irq)
     );
 
-    // Decode the APB phase
+    // Decode the APB phase. The response is taken when the acknowledge has crossed, and the transfer
+    // ends OKAY two edges later only if the flag still shows the core up: it then shows rst_n as
+    // sampled at the edge that took the response, and a core reset clears the response no sooner
+    // than two clk cycles after rst_n falls, so a word that ends OKAY was taken whole.
     assign access = apb_sel & apb_enable & ~apb_ready;
     assign reject = access & ~core_up;
     assign accept = access & core_up & req_idle & ack_idle_sync;
-    assign finish = access & core_up & ~req_idle & ~ack_idle_sync;
+    assign take = access & core_up & ~req_idle & ~ack_idle_sync;
+    assign finish = access & core_up & checked;
 
     // Raise and drop the request level
     always_ff @(posedge pclk or negedge apb_rst_n) begin
@@ -81,7 +92,7 @@ module ssw_apb_bridge (
             req_idle <= 1'b1;
         end else if (accept) begin
             req_idle <= 1'b0;
-        end else if (finish) begin
+        end else if (take) begin
             req_idle <= 1'b1;
         end
     end
@@ -93,6 +104,30 @@ module ssw_apb_bridge (
             hold_write <= apb_write;
             hold_addr <= apb_addr;
             hold_wdata <= apb_wdata;
+        end
+    end
+
+    // Take the response, and wait for the flag to show rst_n at the edge that took it
+    always_ff @(posedge pclk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
+            taken <= 1'b0;
+            checked <= 1'b0;
+        end else if (reject || finish) begin
+            taken <= 1'b0;
+            checked <= 1'b0;
+        end else begin
+            if (take) begin
+                taken <= 1'b1;
+            end
+            checked <= taken;
+        end
+    end
+
+    // The taken response has no reset: it is read only two edges after it was taken
+    always_ff @(posedge pclk) begin
+        if (take) begin
+            taken_rdata <= resp_rdata;
+            taken_error <= resp_error;
         end
     end
 
@@ -108,8 +143,8 @@ module ssw_apb_bridge (
             apb_rdata <= '0;
         end else if (finish) begin
             apb_ready <= 1'b1;
-            apb_slverr <= resp_error;
-            apb_rdata <= resp_rdata;
+            apb_slverr <= taken_error;
+            apb_rdata <= taken_rdata;
         end else begin
             apb_ready <= 1'b0;
             apb_slverr <= 1'b0;

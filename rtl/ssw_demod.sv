@@ -11,7 +11,7 @@ module ssw_demod (
     input  logic [31:0] word_count,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [31:0] word_offset,
-    input  logic [8:0]  word_spiral,
+    input  logic [8:0]  word_tag_spiral,
     input  logic        word_inside,
     input  logic        word_closes,
     input  logic        word_interval_start,
@@ -74,10 +74,10 @@ module ssw_demod (
     assign entry_flags.closes = word_closes;
     assign entry_flags.live = demod_valid | word_closes | (word_interval_start & pending);
 
-    // The window unit gives every word the offset of its interval's first word.
-    // A closing word is tagged with the next window, like the words after it.
+    // The window unit gives every word the offset of its interval's first word, and the spiral of
+    // its window or of the next one.
     assign entry_tag.offset = word_offset;
-    assign entry_tag.spiral = word_closes ? word_spiral + 9'd1 : word_spiral;
+    assign entry_tag.spiral = word_tag_spiral;
     assign entry_tag.in_window = word_inside;
 
     // Form the base phase from two partial products

@@ -15,6 +15,7 @@ module ssw_window (
     output logic [31:0] word_offset,
     output logic [31:0] word_expect,
     output logic [8:0]  word_spiral,
+    output logic [8:0]  word_tag_spiral,
     output logic        word_inside,
     output logic        word_opens,
     output logic        word_closes,
@@ -126,10 +127,15 @@ module ssw_window (
 
     // Register the tags of the word entering the copy registers.
     // The offset is that of the first word of the interval, so the demodulator need not see idle words.
+    // The tag spiral is that of the open window, or of the next window for a word outside every window:
+    // s + 1 for a closing word, and 0 for every word handled while the windows are stopped, since
+    // the next rise of enable opens window 0 first. The plain spiral stays that of the window a
+    // closing word closes, for the sync detector.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_offset <= '0;
             word_spiral <= '0;
+            word_tag_spiral <= '0;
             word_inside <= 1'b0;
             word_opens <= 1'b0;
             word_closes <= 1'b0;
@@ -139,6 +145,13 @@ module ssw_window (
                 word_offset <= distance;
             end
             word_spiral <= spiral;
+            if (!enable || !active) begin
+                word_tag_spiral <= '0;
+            end else if (closes) begin
+                word_tag_spiral <= spiral + 9'd1;
+            end else begin
+                word_tag_spiral <= spiral;
+            end
             word_inside <= in_window;
             word_opens <= opens;
             word_closes <= closes;
@@ -150,6 +163,6 @@ module ssw_window (
     assign word_expect = expect_count;
 
     assign window_open = word_inside;
-    assign window_spiral = word_spiral;
+    assign window_spiral = word_tag_spiral;
 
 endmodule

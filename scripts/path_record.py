@@ -16,9 +16,9 @@ SIDES = {"max": "setup", "min": "hold"}
 SRAM_PIN = re.compile(r"^u_\w*ram\w*\.u_macro/")
 SCAN_PORT = re.compile(r"^scan_(in|out)\[\d+\]$")
 RESET_PORTS = {"rst_n", "presetn"}
-# The sequencer and both synchronizers that release a reset, including the
-# bridge's flag that follows rst_n into pclk
-RESET_UNITS = ("u_core_reset.", "u_apb_reset.", "u_apb_bridge.u_core_flag.")
+# The core reset sequencer and the APB reset synchronizer. The bridge's core
+# flag samples rst_n as data, so its paths count as register to register.
+RESET_UNITS = ("u_core_reset.", "u_apb_reset.")
 
 UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-(setup|hold)\s+([0-9.eE+-]+)\s+(\S+)$")
 PORT_DELAY = re.compile(r"^set_(?:input|output)_delay\s.*-clock \[get_clocks \{([^}]+)\}\].*\[get_ports \{([^}]+)\}\]\s*$")

@@ -116,7 +116,7 @@ proc tree {root} {
 # Class each net by the tree it belongs to, the root deciding. A port's own
 # input buffer counts with the port, because hold repair may have made it a
 # delay cell with a long output.
-set reset_units {u_core_reset. u_apb_reset. u_apb_bridge.u_core_flag.}
+set reset_units {u_core_reset. u_apb_reset.}
 foreach net_name [array names net_pins] {
   if {[info exists driver($net_name)] && [buffering $pin_cell($driver($net_name))]} continue
   lassign [tree $net_name] nets sinks

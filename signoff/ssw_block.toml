@@ -40,16 +40,24 @@ from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_
         "u_apb_bridge.resp_rdata", "u_apb_bridge.resp_error"]
 reason = "address, data and direction are held while the request stands, read data and error while the acknowledge stands"
 
-# Resets are asserted asynchronously and released through reset synchronizers
+# The core reset is sampled by two synchronizers; the APB reset goes through a reset synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_apb_bridge.core_flag_meta"]
+modes = ["func"]
+reason = "the core reset is sampled as data, for its fall as for its rise, by the core's reset sequencer on clk and by the bridge's core flag on pclk"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["presetn"]
 modes = ["func"]
-reason = "core reset through its three-stage sequencer on clk and the bridge's core flag on pclk, APB reset through its synchronizer"
+reason = "APB reset, asserted at once and released through its reset synchronizer on pclk"
 
-# Test mode bypasses the reset synchronizers, so the tester drives every reset
+# Test mode bypasses the core reset sequencer and the APB reset synchronizer, so the tester drives
+# every reset
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test_mode routes each reset port straight to its domain's flops for scan"
+reason = "test_mode routes each reset port straight to its domain's flops for scan, and rst_n reaches the bridge's core flag only at its data input"

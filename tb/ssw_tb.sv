@@ -580,6 +580,9 @@ module ssw_tb;
     task automatic test_phases();
         config_t c;
         int      spiral;
+        int      closing_spirals[2];
+        int      corrections[2];
+        int      next_corrections[2];
 
         $display("phases: marks at every phase and across word boundaries");
         c = default_config();
@@ -654,6 +657,50 @@ module ssw_tb;
                  env.model.marks_from_next_word, env.model.marks_tied_with_next_word);
         if (env.model.marks_from_next_word == 0 || env.model.marks_tied_with_next_word == 0)
             env.fail("marks across a word boundary were not presented");
+
+        // Peak on the closing word of an even and an odd window. Its neighbour on the window's last word
+        // passes first, so the mark comes from the closing word and still belongs to that window. The
+        // next spiral gets a different correction, so a mark filed under it shows in the error.
+        $display("  phases: first pass on a window's last word, larger peak on its closing word");
+        closing_spirals = '{4, 7};
+        corrections = '{25, -41};
+        next_corrections = '{-13, 57};
+        reg_write(A_SYNC_THRESH, 350);
+        reg_write(A_SYNC_OFFSET, cfg.half - 2);
+        reg_write(A_FREQ_CENTER, 24'h80_0000);
+        reg_write(A_LOOP_KP, 1);
+        reg_write(A_LOOP_KI, 0);
+        reg_write(A_LOOP_SHIFT, 0);
+        foreach (closing_spirals[i]) begin
+            table_write(closing_spirals[i], {16'd0, 16'(corrections[i])});
+            table_write(closing_spirals[i] + 1, {16'd0, 16'(next_corrections[i])});
+        end
+        start_windows(4000, 0, 0);
+        foreach (closing_spirals[i]) begin
+            int          s;
+            logic [31:0] e;
+            logic [31:0] t;
+            int          target;
+            freq_event_t mark;
+            s = closing_spirals[i];
+            e = window_center(s);
+            t = e + 32'(cfg.half);
+            wait_count(e - cfg.half - 400);
+            env.add_valid(e - cfg.half, 2 * cfg.half + 8);
+            env.add_mark(t, 16);
+            target = env.freq_matched + 1;
+            wait_count(t + 8);
+            wait_freq(target);
+            mark = env.last_freq_event;
+            $display("  phases: spiral %0d, mark at 0x%0h, timing error %0d, frequency word 0x%0h",
+                     s, mark.mark_time, $signed(mark.err), mark.word);
+            if (mark.spiral !== 9'(s) || mark.mark_time !== t || mark.err !== 16'(2 - corrections[i]))
+                env.fail($sformatf("model gave the mark of spiral %0d at 0x%0h with error %0d, expected spiral %0d at 0x%0h with error %0d",
+                                   mark.spiral, mark.mark_time, $signed(mark.err), s, t, 2 - corrections[i]));
+            check_mark_registers();
+        end
+        stop_in_window(8);
+        check_counters("phases, closing words");
     endtask
 
     // Learn over several passes
@@ -1884,6 +1931,283 @@ module ssw_tb;
         table_check(0, 8);
     endtask
 
+    // Time pclk edges and sample rst_n at each of them
+    int  pclk_edges = 0;
+    bit  rst_at_pclk[64];
+    real pclk_edge_ns[64];
+    real pclk_step_ns = 0.0;
+    real clk_rise_ns = 0.0;
+    real clk_step_ns = 0.0;
+
+    always @(posedge pclk) begin
+        real now;
+        now = $realtime;
+        pclk_step_ns = now - pclk_edge_ns[pclk_edges % 64];
+        pclk_edges++;
+        pclk_edge_ns[pclk_edges % 64] = now;
+        rst_at_pclk[pclk_edges % 64] = rst_n;
+    end
+
+    always @(posedge clk) begin
+        real now;
+        now = $realtime;
+        clk_step_ns = now - clk_rise_ns;
+        clk_rise_ns = now;
+    end
+
+    // Drop rst_n at a given time
+    bit  race_fallen;
+    real race_fall_ns;
+
+    task automatic fall_at(real at_ns);
+        real now;
+        now = $realtime;
+        if (at_ns > now) #(at_ns - now);
+        rst_n = 1'b0;
+        env.reset_fall_edge = env.edge_count + 1;
+        now = $realtime;
+        race_fall_ns = now;
+        race_fallen = 1;
+    endtask
+
+    // Tally the race outcomes
+    int race_okay;
+    int race_refused;
+    int race_last_cycle;
+    int race_moved;
+
+    // Run a transfer without a reset, then again at the same clk phase with rst_n falling offset_ns after
+    // the edge that samples its setup phase. The first run gives the edge at which the response is taken.
+    task automatic race_transfer(int index, real offset_ns, int grid, output real reach_ns);
+        bit          write;
+        bit          table_word;
+        int          s;
+        int unsigned addr;
+        logic [31:0] first_data;
+        logic [31:0] wdata;
+        logic [31:0] want;
+        logic [31:0] rdata;
+        bit          err;
+        int          first;
+        int          first_ready;
+        int          start;
+        int          taken;
+        int          ready;
+        real         start_ns;
+        real         taken_ns;
+        real         fall_ns;
+        real         since;
+        string       what;
+
+        // Pick a table read, a register read or a write
+        write = (index % 4 == 3);
+        table_word = (index % 4 != 1) && !(write && index % 8 == 7);
+        s = write ? 208 + (index / 8) % 8 : 200 + index % 8;
+        if (table_word) addr = table_address(s);
+        else addr = write ? A_IRQ_ENABLE : A_WIN_FIRST;
+        first_data = env.rnd() | 32'h0001_0001;
+        wdata = env.rnd() | 32'h0002_0002;
+        if (index % 4 == 1) reg_write(A_WIN_FIRST, env.rnd() | 32'h0000_0100);
+        env.model_sync();
+        want = env.model.read_register(addr);
+        what = $sformatf("%s of %s", write ? "write" : "read",
+                         table_word ? $sformatf("table word %0d", s) : (write ? "IRQ_ENABLE" : "WIN_FIRST"));
+
+        // Run it undisturbed
+        @(posedge pclk);
+        #1;
+        first = pclk_edges;
+        apb_now(write, addr, first_data, rdata, err);
+        first_ready = pclk_edges - 1;
+        if (err !== 1'b0) env.fail($sformatf("undisturbed %s ended with apb_slverr", what));
+        else if (!write) env.expect_equal($sformatf("undisturbed %s", what), rdata, want);
+        if (write) env.post_write(addr, first_data, env.edge_count);
+
+        // Start again a whole number of phase periods later
+        start = first + grid * ((first_ready + 2 - first + grid - 1) / grid);
+        while (pclk_edges < start) begin
+            @(posedge pclk);
+            #1;
+        end
+        start_ns = pclk_edge_ns[start % 64];
+        taken = start + first_ready - first - 2;
+        taken_ns = start_ns + (taken - start) * pclk_step_ns;
+        fall_ns = start_ns + pclk_step_ns + offset_ns;
+        reach_ns = taken_ns + 3 * pclk_step_ns - start_ns - pclk_step_ns;
+
+        // Keep the fall clear of clk edges
+        since = fall_ns - clk_rise_ns;
+        since = since - $floor(since / clk_step_ns) * clk_step_ns;
+        if (since < 0.08 || since > clk_step_ns - 0.08) fall_ns = fall_ns + 0.2;
+
+        race_fallen = 0;
+        fork
+            fall_at(fall_ns);
+        join_none
+        apb_now(write, addr, wdata, rdata, err);
+        ready = pclk_edges - 1;
+        wait (race_fallen);
+        if (race_fall_ns > taken_ns - pclk_step_ns && race_fall_ns < taken_ns) race_last_cycle++;
+
+        // Judge the outcome against the edge two before apb_ready. Allow a refusal up to one pclk cycle
+        // past the edge that took the response in the first run, because clk drifts against pclk
+        // between the two runs.
+        if (err === 1'b1) begin
+            race_refused++;
+            if (!write && rdata !== '0)
+                env.fail($sformatf("%s ended with apb_slverr and 0x%0h, not 0 (rst_n fell %0.2f ns after the setup edge)",
+                                   what, rdata, race_fall_ns - start_ns - pclk_step_ns));
+            else if (race_fall_ns > taken_ns + pclk_step_ns)
+                env.fail($sformatf("%s ended with apb_slverr, but rst_n fell %0.2f ns after the edge that took the response without a reset",
+                                   what, race_fall_ns - taken_ns));
+            else env.checks_passed++;
+        end else if (err === 1'b0) begin
+            race_okay++;
+            if (ready != taken + 2) race_moved++;
+            if (rst_at_pclk[(ready - 2) % 64] !== 1'b1)
+                env.fail($sformatf("%s ended OKAY, but rst_n was low at the pclk edge two before apb_ready rose (it fell %0.2f ns before that edge)",
+                                   what, pclk_edge_ns[(ready - 2) % 64] - race_fall_ns));
+            else if (!write && rdata !== want)
+                env.fail($sformatf("%s ended OKAY with 0x%0h, expected 0x%0h (rst_n fell %0.2f ns after the pclk edge two before apb_ready rose)",
+                                   what, rdata, want, race_fall_ns - pclk_edge_ns[(ready - 2) % 64]));
+            else env.checks_passed++;
+        end else begin
+            env.fail($sformatf("%s ended with apb_slverr unknown", what));
+        end
+
+        // Hold the reset, then bring the core back
+        repeat (2) @(posedge clk);
+        core_reset_settle();
+        if (write && table_word) begin
+            if (err === 1'b0) env.post_write(addr, wdata, env.reset_fall_edge - 1);
+            else env.model.table_post(env.reset_fall_edge, s, 32'hFFFF_FFFF, wdata, 1);
+        end
+        env.model.table_fold(32'h7FFF_FFFF);
+        release_core_and_access(A_IRQ_ENABLE, 1'b1, 32'h0000_0015);
+    endtask
+
+    // Drop rst_n at a spread of phases against pclk during transfers
+    task automatic test_reset_race();
+        int  grid;
+        int  phases;
+        int  id;
+        real reach_ns;
+        real sweep_ns;
+
+        $display("reset_race: rst_n falling at a spread of phases in the access phase");
+
+        // Fill the table words that the race reads and writes
+        for (int s = 200; s < 216; s++) id = env.request_write(table_address(s), env.rnd() | 32'h0001_0001);
+        apb_wait(id);
+
+        // Find how many pclk cycles bring clk back to nearly the same phase
+        wait_cycles(4);
+        grid = 0;
+        for (int n = 1; n <= 16 && grid == 0; n++) begin
+            real cycles;
+            real miss;
+            cycles = n * pclk_step_ns / clk_step_ns;
+            miss = (cycles - $floor(cycles + 0.5)) * clk_step_ns;
+            if (miss > -0.05 && miss < 0.05) grid = n;
+        end
+        if (grid == 0) begin
+            env.fail($sformatf("clk of %0.3f ns and pclk of %0.3f ns never meet in phase within 16 pclk cycles", clk_step_ns, pclk_step_ns));
+            return;
+        end
+        $display("  reset_race: clk %0.3f ns, pclk %0.3f ns, same phase every %0d pclk cycles", clk_step_ns, pclk_step_ns, grid);
+
+        // Sweep the fall in steps of 0.7 ns to a pclk cycle past apb_ready of the longest transfer
+        race_okay = 0;
+        race_refused = 0;
+        race_last_cycle = 0;
+        race_moved = 0;
+        sweep_ns = 0.0;
+        phases = 0;
+        while ((phases == 0 || 1.05 + 0.7 * phases <= sweep_ns) && phases < 480) begin
+            race_transfer(phases, 1.05 + 0.7 * phases, grid, reach_ns);
+            if (reach_ns > sweep_ns) sweep_ns = reach_ns;
+            phases++;
+            if (phases % 40 == 0)
+                $display("  reset_race: %0d phases, %0d ended OKAY, %0d with apb_slverr", phases, race_okay, race_refused);
+            if (phases % 100 == 0) check_reset_values($sformatf("race reset %0d", phases));
+        end
+        $display("  reset_race: %0d phases, %0d ended OKAY, %0d with apb_slverr, %0d in the last pclk cycle before the response was taken",
+                 phases, race_okay, race_refused, race_last_cycle);
+        if (race_moved > 0) $display("  reset_race: %0d transfers ended OKAY one or more edges off the undisturbed one", race_moved);
+        if (phases >= 480) env.fail($sformatf("the sweep ended after %0d phases, before it passed apb_ready", phases));
+        if (race_okay == 0) env.fail("no phase ended OKAY");
+        if (race_refused == 0) env.fail("no phase ended with apb_slverr");
+        if (race_last_cycle == 0) env.fail("no fall landed in the last pclk cycle before the response was taken");
+        table_check(200, 215);
+        check_counters("reset_race");
+    endtask
+
+    // Read a register once, against a value of its own and then against the model
+    task automatic check_against(int unsigned addr, string name, logic [31:0] mask, logic [31:0] want);
+        apb_result_t r;
+        apb_access(1'b0, addr, '0, r);
+        if (r.err !== 1'b0 || (r.rdata & mask) !== (want & mask)) begin
+            env.fail($sformatf("%s reads 0x%0h with apb_slverr %b, expected 0x%0h in mask 0x%0h", name, r.rdata, r.err, want, mask));
+            return;
+        end
+        env.model_sync();
+        env.check_read(addr, name, '1, r);
+    endtask
+
+    // Enable again after a run of windows, with every point above REC_HI ahead of window 0
+    task automatic test_enable_spiral();
+        int rounds;
+
+        rounds = 8;
+        $display("enable_spiral: LAST_DROP.s and STATUS.s across CTRL.enable, %0d rounds", rounds);
+        table_fill(0, 127, 100);
+        reg_write(A_PATTERN_STEP, 0);
+        reg_write(A_INTEG_LEN, 0);
+        reg_write(A_ENV_SHIFT, 0);
+        reg_write(A_REC_HI, 10160);
+        reg_write(A_REC_LO, 5080);
+        reg_write(A_WIN_HALF, 8);
+        reg_write(A_WIN_PITCH, 32);
+
+        for (int round = 0; round < rounds; round++) begin
+            int          run_cycles;
+            logic [31:0] level_start;
+            logic [31:0] status;
+            bit          err;
+
+            // Pass empty windows
+            run_cycles = env.rnd_range(120, 300);
+            reg_write(A_WIN_FIRST, (env.word_count_next + 8 * 40) & ~32'h7);
+            reg_write(A_CTRL, 32'h1);
+            wait_cycles(run_cycles);
+            reg_read(A_STATUS, status, err);
+            $display("  enable_spiral: round %0d, STATUS.s %0d after %0d cycles enabled", round, status[24:16], run_cycles);
+            if (err || status[24:16] < 9'd16)
+                env.fail($sformatf("STATUS.s reads %0d after %0d cycles enabled, so the windows did not advance", status[24:16], run_cycles));
+            reg_write(A_CTRL, 32'h0);
+            align_nomark(8);
+            check_against(A_STATUS, "STATUS.s while CTRL.enable is low", 32'h01FF_0000, 32'h0);
+
+            // Hold every sample at 20 from the next word on, so that each one-word point is 20,320, with
+            // window 0 far ahead
+            win_first = (env.word_count_next + 8 * 400) & ~32'h7;
+            reg_write(A_WIN_FIRST, win_first);
+            level_start = env.word_count_next;
+            env.add_block(level_start, 8 * 200, 20);
+            wait_cycles(env.rnd_range(2, 6));
+            reg_write(A_CTRL, 32'h1);
+
+            // Read the drop of the first point
+            wait_cycles(40);
+            check_against(A_LAST_DROP, "LAST_DROP after CTRL.enable rose", 32'hFFFF_FFFF, 32'h0000_0001);
+            check_against(A_STATUS, "STATUS.s after CTRL.enable rose", 32'h01FF_0000, 32'h0);
+            reg_write(A_CTRL, 32'h0);
+            if ($signed(env.word_count_next - (win_first - 8)) >= 0) env.fail("window 0 opened before the round ended");
+            wait_count(level_start + 8 * 200 + 64);
+        end
+        check_counters("enable_spiral");
+    endtask
+
     // Stop a hung run
     initial begin
         int limit_us;
@@ -1915,8 +2239,14 @@ module ssw_tb;
             "phases":       test_phases();
             "learning":     test_learning();
             "degenerate":   test_degenerate();
-            "window_close": test_window_close();
-            "reset_core":   test_reset_core();
+            "window_close": begin
+                test_window_close();
+                test_enable_spiral();
+            end
+            "reset_core": begin
+                test_reset_core();
+                test_reset_race();
+            end
             "reset_apb":    test_reset_apb();
             "pool":         test_pool();
             "tables":       test_tables();
