@@ -7,7 +7,8 @@ LEVEL_SDC :=
 
 # Die: derived from the synthesized area at 54% unless a height is given
 FLOORPLAN_DIE_HEIGHT :=
-# Pins: placed by edge, or copied from a layout DEF
+# Pins: placed by edge, or as a pin table has them, or copied from a layout DEF
+PINS_TABLE :=
 PINS_BASE_DEF :=
 
 # SRAMs: channel between neighbours in a row and the halo round each, um

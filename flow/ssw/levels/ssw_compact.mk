@@ -8,6 +8,9 @@ LEVEL_SDC := constraints/ssw_correlated.sdc
 # 279 rows high; the die follows at 3:2, 1,581.93 x 1,054.62 um
 FLOORPLAN_DIE_HEIGHT := 1054.62
 
+# The pins of release 1.4, so that A0 keeps its abstract on the chip
+PINS_TABLE := flow/ssw/pins/ssw_compact.txt
+
 # TopMetal1 straps at twice the base's pitch: their via stacks to the rails
 # then take about 5.6% of the vertical Metal2 and Metal4 tracks, not 11%
 PDN_TOP_PITCH := 151.2
