@@ -1,17 +1,19 @@
-# tap _1716_
-# tap net6037
-# tap net6038
-# tap net6039
-# tap net6040
-# tap net6042
-# tap net6044
-# tap net6045
-# tap net6046
-# tap net6048
-# tap net6050
-# tap net6052
-# tap net6055
-# tap net6056
+# tap _1712_
+# tap _1714_
+# tap _2295_
+# tap net11823
+# tap net11824
+# tap net11825
+# tap net11827
+# tap net11841
+# tap net13971
+# tap net4526
+create_net a1_write_request
+create_net a1_read_n
+create_net a1_addr_12_10_zero
+create_net a1_addr_5_4_ones_n
+create_net a1_addr_3_2_ones_n
+create_net a1_addr_5_2_ones
 create_net a1_ones_group_1_n
 create_net a1_ones_group_2_n
 create_net a1_ones_group_3_n
@@ -51,98 +53,135 @@ create_net a1_rdata7_next
 create_net a1_rdata5_part
 create_net a1_rdata5_next
 create_net a1_error_next
+create_net a1_addr_12_10_zero_1
 create_net a1_ones_group_5_n_1
 create_net a1_ones_half_2_1
-create_net a1_zeros_group_1_1
-create_net a1_zeros_group_2_1
-create_net a1_zeros_group_3_1
-create_net a1_zeros_half_2_n_1
+create_net a1_zeros_half_1_n_1
+create_net a1_zeros_group_4_1
+create_net a1_zeros_group_6_1
 create_net a1_limit_n_1
 create_net a1_limit_n_2
-create_net a1_revision_pair_1
+create_net a1_limit_n_3
+create_net a1_revision_1
 create_net a1_tap_0
-disconnect spare_c20_buf_2_0 A
-connect spare_c20_buf_2_0 A net6042
-connect spare_c20_buf_2_0 X a1_tap_0
+disconnect spare_c21_buf_2_0 A
+connect spare_c21_buf_2_0 A net11816
+connect spare_c21_buf_2_0 X a1_tap_0
 create_net a1_tap_1
-disconnect spare_c17_buf_2_0 A
-connect spare_c17_buf_2_0 A u_regs._0313_
-connect spare_c17_buf_2_0 X a1_tap_1
+disconnect spare_c12_buf_4_0 A
+connect spare_c12_buf_4_0 A u_regs._0018_
+connect spare_c12_buf_4_0 X a1_tap_1
 create_net a1_tap_2
-disconnect spare_c11_buf_2_0 A
-connect spare_c11_buf_2_0 A u_regs._0418_
-connect spare_c11_buf_2_0 X a1_tap_2
+disconnect spare_c12_buf_2_0 A
+connect spare_c12_buf_2_0 A u_regs._0281_
+connect spare_c12_buf_2_0 X a1_tap_2
 create_net a1_tap_3_n
-disconnect spare_c11_inv_1_0 A
-connect spare_c11_inv_1_0 A _2312_
-connect spare_c11_inv_1_0 Y a1_tap_3_n
+disconnect spare_c21_inv_1_0 A
+connect spare_c21_inv_1_0 A _1725_
+connect spare_c21_inv_1_0 Y a1_tap_3_n
 create_net a1_tap_3
-disconnect spare_c11_inv_4_0 A
-connect spare_c11_inv_4_0 A a1_tap_3_n
-connect spare_c11_inv_4_0 Y a1_tap_3
+disconnect spare_c21_inv_4_0 A
+connect spare_c21_inv_4_0 A a1_tap_3_n
+connect spare_c21_inv_4_0 Y a1_tap_3
+create_net a1_tap_4_n
+disconnect spare_c19_inv_1_0 A
+connect spare_c19_inv_1_0 A u_regs._0063_
+connect spare_c19_inv_1_0 Y a1_tap_4_n
 create_net a1_tap_4
-disconnect spare_c01_buf_4_0 A
-connect spare_c01_buf_4_0 A _0235_
-connect spare_c01_buf_4_0 X a1_tap_4
-create_net a1_tap_5_n
-disconnect spare_c27_inv_1_0 A
-connect spare_c27_inv_1_0 A net6043
-connect spare_c27_inv_1_0 Y a1_tap_5_n
+disconnect spare_c19_inv_4_0 A
+connect spare_c19_inv_4_0 A a1_tap_4_n
+connect spare_c19_inv_4_0 Y a1_tap_4
 create_net a1_tap_5
-disconnect spare_c27_inv_4_0 A
-connect spare_c27_inv_4_0 A a1_tap_5_n
-connect spare_c27_inv_4_0 Y a1_tap_5
-disconnect spare_c18_sdfrbpq_1_0 RESET_B
-connect spare_c18_sdfrbpq_1_0 RESET_B net9876
-disconnect spare_c18_sdfrbpq_1_0 D
-connect spare_c18_sdfrbpq_1_0 D a1_status5_next
-disconnect spare_c17_sdfrbpq_1_0 RESET_B
-connect spare_c17_sdfrbpq_1_0 RESET_B net10015
-disconnect spare_c17_sdfrbpq_1_0 D
-connect spare_c17_sdfrbpq_1_0 D a1_enable5_next
-disconnect spare_c27_nand3_1_0 A
-connect spare_c27_nand3_1_0 A net6052
-disconnect spare_c27_nand3_1_0 B
-connect spare_c27_nand3_1_0 B net6050
-disconnect spare_c27_nand3_1_0 C
-connect spare_c27_nand3_1_0 C a1_tap_5
-connect spare_c27_nand3_1_0 Y a1_ones_group_1_n
-disconnect spare_c27_nand2_1_1 A
-connect spare_c27_nand2_1_1 A net6045
-disconnect spare_c27_nand2_1_1 B
-connect spare_c27_nand2_1_1 B net6055
-connect spare_c27_nand2_1_1 Y a1_ones_group_2_n
-disconnect spare_c27_a21oi_1_0 A1
-connect spare_c27_a21oi_1_0 A1 net6037
-disconnect spare_c27_a21oi_1_0 A2
-connect spare_c27_a21oi_1_0 A2 net6039
-connect spare_c27_a21oi_1_0 Y a1_ones_group_3_n
-disconnect spare_c27_nor3_1_0 A
-connect spare_c27_nor3_1_0 A a1_ones_group_1_n
-disconnect spare_c27_nor3_1_0 B
-connect spare_c27_nor3_1_0 B a1_ones_group_2_n
-disconnect spare_c27_nor3_1_0 C
-connect spare_c27_nor3_1_0 C a1_ones_group_3_n
-connect spare_c27_nor3_1_0 Y a1_ones_half_1
+disconnect spare_c22_buf_2_0 A
+connect spare_c22_buf_2_0 A net17370
+connect spare_c22_buf_2_0 X a1_tap_5
+disconnect spare_c12_sdfrbpq_1_1 RESET_B
+connect spare_c12_sdfrbpq_1_1 RESET_B net10056
+disconnect spare_c12_sdfrbpq_1_1 D
+connect spare_c12_sdfrbpq_1_1 D a1_status5_next
+disconnect spare_c12_sdfrbpq_1_0 RESET_B
+connect spare_c12_sdfrbpq_1_0 RESET_B net13705
+disconnect spare_c12_sdfrbpq_1_0 D
+connect spare_c12_sdfrbpq_1_0 D a1_enable5_next
+disconnect spare_c13_o21ai_1_0 A1
+connect spare_c13_o21ai_1_0 A1 net4536
+disconnect spare_c13_o21ai_1_0 A2
+connect spare_c13_o21ai_1_0 A2 a1_tap_1
+disconnect spare_c13_o21ai_1_0 B1
+connect spare_c13_o21ai_1_0 B1 spare_c13_hi_0
+connect spare_c13_o21ai_1_0 Y a1_write_request
+disconnect spare_c11_nand2_1_1 A
+connect spare_c11_nand2_1_1 A net4545
+disconnect spare_c11_nand2_1_1 B
+connect spare_c11_nand2_1_1 B a1_tap_1
+connect spare_c11_nand2_1_1 Y a1_read_n
+disconnect spare_c03_nor3_1_0 A
+connect spare_c03_nor3_1_0 A _1714_
+disconnect spare_c03_nor3_1_0 B
+connect spare_c03_nor3_1_0 B net4526
+disconnect spare_c03_nor3_1_0 C
+connect spare_c03_nor3_1_0 C _1712_
+connect spare_c03_nor3_1_0 Y a1_addr_12_10_zero
+disconnect spare_c02_nand2_1_0 A
+connect spare_c02_nand2_1_0 A _1707_
+disconnect spare_c02_nand2_1_0 B
+connect spare_c02_nand2_1_0 B _1706_
+connect spare_c02_nand2_1_0 Y a1_addr_5_4_ones_n
+disconnect spare_c03_o21ai_1_0 A1
+connect spare_c03_o21ai_1_0 A1 _1705_
+disconnect spare_c03_o21ai_1_0 B1
+connect spare_c03_o21ai_1_0 B1 net13971
+connect spare_c03_o21ai_1_0 Y a1_addr_3_2_ones_n
+disconnect spare_c03_a21oi_1_0 A1
+connect spare_c03_a21oi_1_0 A1 a1_addr_5_4_ones_n
+disconnect spare_c03_a21oi_1_0 A2
+connect spare_c03_a21oi_1_0 A2 spare_c03_hi_0
+disconnect spare_c03_a21oi_1_0 B1
+connect spare_c03_a21oi_1_0 B1 a1_addr_3_2_ones_n
+connect spare_c03_a21oi_1_0 Y a1_addr_5_2_ones
+disconnect spare_c21_nand3_1_0 A
+connect spare_c21_nand3_1_0 A net6067
+disconnect spare_c21_nand3_1_0 B
+connect spare_c21_nand3_1_0 B net11827
+disconnect spare_c21_nand3_1_0 C
+connect spare_c21_nand3_1_0 C a1_tap_0
+connect spare_c21_nand3_1_0 Y a1_ones_group_1_n
+disconnect spare_c21_o21ai_1_0 A1
+connect spare_c21_o21ai_1_0 A1 net6068
+disconnect spare_c21_o21ai_1_0 B1
+connect spare_c21_o21ai_1_0 B1 net6065
+connect spare_c21_o21ai_1_0 Y a1_ones_group_2_n
+disconnect spare_c21_nand2_1_1 A
+connect spare_c21_nand2_1_1 A net11831
+disconnect spare_c21_nand2_1_1 B
+connect spare_c21_nand2_1_1 B net6061
+connect spare_c21_nand2_1_1 Y a1_ones_group_3_n
+disconnect spare_c21_nor3_1_0 A
+connect spare_c21_nor3_1_0 A a1_ones_group_1_n
+disconnect spare_c21_nor3_1_0 B
+connect spare_c21_nor3_1_0 B a1_ones_group_2_n
+disconnect spare_c21_nor3_1_0 C
+connect spare_c21_nor3_1_0 C a1_ones_group_3_n
+connect spare_c21_nor3_1_0 Y a1_ones_half_1
 disconnect spare_c20_nand3_1_0 A
-connect spare_c20_nand3_1_0 A net6053
+connect spare_c20_nand3_1_0 A net6066
 disconnect spare_c20_nand3_1_0 B
-connect spare_c20_nand3_1_0 B a1_tap_0
+connect spare_c20_nand3_1_0 B net6060
 disconnect spare_c20_nand3_1_0 C
-connect spare_c20_nand3_1_0 C net6044
+connect spare_c20_nand3_1_0 C net11824
 connect spare_c20_nand3_1_0 Y a1_ones_group_4_n
-disconnect spare_c19_nand3_1_0 A
-connect spare_c19_nand3_1_0 A net6040
-disconnect spare_c19_nand3_1_0 B
-connect spare_c19_nand3_1_0 B net6056
-disconnect spare_c19_nand3_1_0 C
-connect spare_c19_nand3_1_0 C net6038
-connect spare_c19_nand3_1_0 Y a1_ones_group_5_n
-disconnect spare_c20_nand2_1_1 A
-connect spare_c20_nand2_1_1 A net6048
-disconnect spare_c20_nand2_1_1 B
-connect spare_c20_nand2_1_1 B net6046
-connect spare_c20_nand2_1_1 Y a1_ones_group_6_n
+disconnect spare_c28_nand3_1_0 A
+connect spare_c28_nand3_1_0 A net6062
+disconnect spare_c28_nand3_1_0 B
+connect spare_c28_nand3_1_0 B net6063
+disconnect spare_c28_nand3_1_0 C
+connect spare_c28_nand3_1_0 C net17328
+connect spare_c28_nand3_1_0 Y a1_ones_group_5_n
+disconnect spare_c21_nand2_1_0 A
+connect spare_c21_nand2_1_0 A net11823
+disconnect spare_c21_nand2_1_0 B
+connect spare_c21_nand2_1_0 B net11825
+connect spare_c21_nand2_1_0 Y a1_ones_group_6_n
 disconnect spare_c20_nor3_1_0 A
 connect spare_c20_nor3_1_0 A a1_ones_group_4_n
 disconnect spare_c20_nor3_1_0 B
@@ -150,232 +189,231 @@ connect spare_c20_nor3_1_0 B a1_ones_group_5_n_1
 disconnect spare_c20_nor3_1_0 C
 connect spare_c20_nor3_1_0 C a1_ones_group_6_n
 connect spare_c20_nor3_1_0 Y a1_ones_half_2
-disconnect spare_c27_mux2_1_1 A1
-connect spare_c27_mux2_1_1 A1 a1_ones_half_1
-disconnect spare_c27_mux2_1_1 S
-connect spare_c27_mux2_1_1 S a1_ones_half_2_1
-connect spare_c27_mux2_1_1 X a1_ones
-disconnect spare_c19_nor3_1_0 A
-connect spare_c19_nor3_1_0 A net6056
-disconnect spare_c19_nor3_1_0 B
-connect spare_c19_nor3_1_0 B net6038
-disconnect spare_c19_nor3_1_0 C
-connect spare_c19_nor3_1_0 C net6040
-connect spare_c19_nor3_1_0 Y a1_zeros_group_1
-disconnect spare_c27_o21ai_1_0 A1
-connect spare_c27_o21ai_1_0 A1 net6045
-disconnect spare_c27_o21ai_1_0 A2
-connect spare_c27_o21ai_1_0 A2 net6055
-disconnect spare_c27_o21ai_1_0 B1
-connect spare_c27_o21ai_1_0 B1 spare_c27_hi_0
-connect spare_c27_o21ai_1_0 Y a1_zeros_group_2
-disconnect spare_c27_nor2_1_1 A
-connect spare_c27_nor2_1_1 A net6037
-disconnect spare_c27_nor2_1_1 B
-connect spare_c27_nor2_1_1 B net6039
-connect spare_c27_nor2_1_1 Y a1_zeros_group_3
-disconnect spare_c26_nand3_1_0 A
-connect spare_c26_nand3_1_0 A a1_zeros_group_1_1
-disconnect spare_c26_nand3_1_0 B
-connect spare_c26_nand3_1_0 B a1_zeros_group_2_1
-disconnect spare_c26_nand3_1_0 C
-connect spare_c26_nand3_1_0 C a1_zeros_group_3_1
-connect spare_c26_nand3_1_0 Y a1_zeros_half_1_n
+disconnect spare_c21_mux2_1_0 A1
+connect spare_c21_mux2_1_0 A1 a1_ones_half_1
+disconnect spare_c21_mux2_1_0 S
+connect spare_c21_mux2_1_0 S a1_ones_half_2_1
+connect spare_c21_mux2_1_0 X a1_ones
+disconnect spare_c22_nor3_1_0 A
+connect spare_c22_nor3_1_0 A a1_tap_0
+disconnect spare_c22_nor3_1_0 B
+connect spare_c22_nor3_1_0 B net17313
+disconnect spare_c22_nor3_1_0 C
+connect spare_c22_nor3_1_0 C net17369
+connect spare_c22_nor3_1_0 Y a1_zeros_group_1
+disconnect spare_c21_a21oi_1_0 A1
+connect spare_c21_a21oi_1_0 A1 net6068
+disconnect spare_c21_a21oi_1_0 A2
+connect spare_c21_a21oi_1_0 A2 spare_c21_hi_0
+disconnect spare_c21_a21oi_1_0 B1
+connect spare_c21_a21oi_1_0 B1 net6066
+connect spare_c21_a21oi_1_0 Y a1_zeros_group_2
+disconnect spare_c21_nor2_1_0 A
+connect spare_c21_nor2_1_0 A net6065
+disconnect spare_c21_nor2_1_0 B
+connect spare_c21_nor2_1_0 B net6060
+connect spare_c21_nor2_1_0 Y a1_zeros_group_3
+disconnect spare_c22_nand3_1_0 A
+connect spare_c22_nand3_1_0 A a1_zeros_group_1
+disconnect spare_c22_nand3_1_0 B
+connect spare_c22_nand3_1_0 B a1_zeros_group_2
+disconnect spare_c22_nand3_1_0 C
+connect spare_c22_nand3_1_0 C a1_zeros_group_3
+connect spare_c22_nand3_1_0 Y a1_zeros_half_1_n
 disconnect spare_c28_nor3_1_0 A
-connect spare_c28_nor3_1_0 A net6050
+connect spare_c28_nor3_1_0 A net6062
 disconnect spare_c28_nor3_1_0 B
-connect spare_c28_nor3_1_0 B net6048
+connect spare_c28_nor3_1_0 B net6063
 disconnect spare_c28_nor3_1_0 C
-connect spare_c28_nor3_1_0 C net6044
+connect spare_c28_nor3_1_0 C net17328
 connect spare_c28_nor3_1_0 Y a1_zeros_group_4
-disconnect spare_c28_o21ai_1_0 A1
-connect spare_c28_o21ai_1_0 A1 a1_tap_0
-disconnect spare_c28_o21ai_1_0 A2
-connect spare_c28_o21ai_1_0 A2 net6053
-disconnect spare_c28_o21ai_1_0 B1
-connect spare_c28_o21ai_1_0 B1 spare_c28_hi_0
-connect spare_c28_o21ai_1_0 Y a1_zeros_group_5
-disconnect spare_c28_a22oi_1_0 A1
-connect spare_c28_a22oi_1_0 A1 net6052
-disconnect spare_c28_a22oi_1_0 A2
-connect spare_c28_a22oi_1_0 A2 spare_c28_hi_0
-disconnect spare_c28_a22oi_1_0 B1
-connect spare_c28_a22oi_1_0 B1 net6046
-disconnect spare_c28_a22oi_1_0 B2
-connect spare_c28_a22oi_1_0 B2 spare_c28_hi_0
-connect spare_c28_a22oi_1_0 Y a1_zeros_group_6
-disconnect spare_c28_nand3_1_0 A
-connect spare_c28_nand3_1_0 A a1_zeros_group_4
-disconnect spare_c28_nand3_1_0 B
-connect spare_c28_nand3_1_0 B a1_zeros_group_5
-disconnect spare_c28_nand3_1_0 C
-connect spare_c28_nand3_1_0 C a1_zeros_group_6
-connect spare_c28_nand3_1_0 Y a1_zeros_half_2_n
-disconnect spare_c26_nor3_1_0 A
-connect spare_c26_nor3_1_0 A a1_zeros_half_1_n
-disconnect spare_c26_nor3_1_0 B
-connect spare_c26_nor3_1_0 B a1_zeros_half_2_n_1
-disconnect spare_c26_nor3_1_0 C
-connect spare_c26_nor3_1_0 C a1_tap_5
-connect spare_c26_nor3_1_0 Y a1_zeros
-disconnect spare_c26_mux2_1_1 A0
-connect spare_c26_mux2_1_1 A0 a1_ones
-disconnect spare_c26_mux2_1_1 A1
-connect spare_c26_mux2_1_1 A1 a1_zeros
-disconnect spare_c26_mux2_1_1 S
-connect spare_c26_mux2_1_1 S _1716_
-connect spare_c26_mux2_1_1 X a1_limit_value
-disconnect spare_c11_nand2_1_1 A
-connect spare_c11_nand2_1_1 A net6067
-disconnect spare_c11_nand2_1_1 B
-connect spare_c11_nand2_1_1 B a1_limit_value
-connect spare_c11_nand2_1_1 Y a1_limit_n
-disconnect spare_c09_buf_4_0 A
-connect spare_c09_buf_4_0 A a1_tap_4
-connect spare_c09_buf_4_0 X a1_wdata5
-disconnect spare_c17_mux2_1_0 A0
-connect spare_c17_mux2_1_0 A0 spare_c17_sdfrbpq_1_0_Q
-disconnect spare_c17_mux2_1_0 A1
-connect spare_c17_mux2_1_0 A1 a1_wdata5
-disconnect spare_c17_mux2_1_0 S
-connect spare_c17_mux2_1_0 S u_regs._1905_
-connect spare_c17_mux2_1_0 X a1_enable5_next
-disconnect spare_c18_nand3_1_0 A
-connect spare_c18_nand3_1_0 A u_regs._0402_
-disconnect spare_c18_nand3_1_0 B
-connect spare_c18_nand3_1_0 B a1_tap_1
-disconnect spare_c18_nand3_1_0 C
-connect spare_c18_nand3_1_0 C a1_wdata5
-connect spare_c18_nand3_1_0 Y a1_clear5_n
-disconnect spare_c18_nand2_1_1 A
-connect spare_c18_nand2_1_1 A spare_c18_sdfrbpq_1_0_Q
-disconnect spare_c18_nand2_1_1 B
-connect spare_c18_nand2_1_1 B a1_clear5_n
-connect spare_c18_nand2_1_1 Y a1_hold5_n
-disconnect spare_c17_nand2_1_0 A
-connect spare_c17_nand2_1_0 A a1_limit_n_2
-disconnect spare_c17_nand2_1_0 B
-connect spare_c17_nand2_1_0 B a1_hold5_n
-connect spare_c17_nand2_1_0 Y a1_status5_next
-disconnect spare_c17_a21oi_1_0 A1
-connect spare_c17_a21oi_1_0 A1 a1_status5_next
-disconnect spare_c17_a21oi_1_0 A2
-connect spare_c17_a21oi_1_0 A2 a1_enable5_next
-disconnect spare_c17_a21oi_1_0 B1
-connect spare_c17_a21oi_1_0 B1 net8902
-connect spare_c17_a21oi_1_0 Y a1_irq_next_n
-disconnect spare_c17_inv_4_0 A
-connect spare_c17_inv_4_0 A a1_irq_next_n
-connect spare_c17_inv_4_0 Y a1_irq_next
-disconnect spare_c19_mux2_1_1 A0
-connect spare_c19_mux2_1_1 A0 spare_c19_hi_0
-disconnect spare_c19_mux2_1_1 A1
-connect spare_c19_mux2_1_1 A1 u_cg_regs._05_
-disconnect spare_c19_mux2_1_1 S
-connect spare_c19_mux2_1_1 S a1_limit_n_1
-connect spare_c19_mux2_1_1 X a1_wake
-disconnect spare_c17_nand2_1_1 A
-connect spare_c17_nand2_1_1 A u_regs._0077_
-disconnect spare_c17_nand2_1_1 B
-connect spare_c17_nand2_1_1 B u_regs._0145_
-connect spare_c17_nand2_1_1 Y a1_revision_low_n
-disconnect spare_c17_nand3_1_0 A
-connect spare_c17_nand3_1_0 A u_regs._0100_
-disconnect spare_c17_nand3_1_0 B
-connect spare_c17_nand3_1_0 B u_regs._0101_
-disconnect spare_c17_nand3_1_0 C
-connect spare_c17_nand3_1_0 C a1_tap_3
-connect spare_c17_nand3_1_0 Y a1_revision_high_n
-disconnect spare_c17_nor3_1_0 A
-connect spare_c17_nor3_1_0 A a1_revision_low_n
-disconnect spare_c17_nor3_1_0 B
-connect spare_c17_nor3_1_0 B a1_revision_high_n
-disconnect spare_c17_nor3_1_0 C
-connect spare_c17_nor3_1_0 C a1_tap_2
-connect spare_c17_nor3_1_0 Y a1_revision_pair
-disconnect spare_c10_mux2_1_1 A0
-connect spare_c10_mux2_1_1 A0 a1_revision_pair_1
-disconnect spare_c10_mux2_1_1 S
-connect spare_c10_mux2_1_1 S u_regs._0274_
-connect spare_c10_mux2_1_1 X a1_revision
-disconnect spare_c18_a22oi_1_0 A1
-connect spare_c18_a22oi_1_0 A1 a1_tap_1
-disconnect spare_c18_a22oi_1_0 A2
-connect spare_c18_a22oi_1_0 A2 spare_c18_sdfrbpq_1_0_Q
-disconnect spare_c18_a22oi_1_0 B1
-connect spare_c18_a22oi_1_0 B1 u_regs._0295_
-disconnect spare_c18_a22oi_1_0 B2
-connect spare_c18_a22oi_1_0 B2 spare_c17_sdfrbpq_1_0_Q
-connect spare_c18_a22oi_1_0 Y a1_read5_value_n
-disconnect spare_c18_nor3_1_0 A
-connect spare_c18_nor3_1_0 A a1_tap_2
-disconnect spare_c18_nor3_1_0 B
-connect spare_c18_nor3_1_0 B _2313_
-disconnect spare_c18_nor3_1_0 C
-connect spare_c18_nor3_1_0 C a1_read5_value_n
-connect spare_c18_nor3_1_0 Y a1_read5
+disconnect spare_c29_a22oi_1_0 A1
+connect spare_c29_a22oi_1_0 A1 a1_tap_5
+disconnect spare_c29_a22oi_1_0 A2
+connect spare_c29_a22oi_1_0 A2 spare_c29_hi_0
+disconnect spare_c29_a22oi_1_0 B1
+connect spare_c29_a22oi_1_0 B1 net11827
+disconnect spare_c29_a22oi_1_0 B2
+connect spare_c29_a22oi_1_0 B2 spare_c29_hi_0
+connect spare_c29_a22oi_1_0 Y a1_zeros_group_5
+disconnect spare_c21_nor2_1_1 A
+connect spare_c21_nor2_1_1 A net6061
+disconnect spare_c21_nor2_1_1 B
+connect spare_c21_nor2_1_1 B net11831
+connect spare_c21_nor2_1_1 Y a1_zeros_group_6
+disconnect spare_c29_nand3_1_0 A
+connect spare_c29_nand3_1_0 A a1_zeros_group_4_1
+disconnect spare_c29_nand3_1_0 B
+connect spare_c29_nand3_1_0 B a1_zeros_group_5
+disconnect spare_c29_nand3_1_0 C
+connect spare_c29_nand3_1_0 C a1_zeros_group_6_1
+connect spare_c29_nand3_1_0 Y a1_zeros_half_2_n
+disconnect spare_c29_nor3_1_0 A
+connect spare_c29_nor3_1_0 A a1_zeros_half_1_n_1
+disconnect spare_c29_nor3_1_0 B
+connect spare_c29_nor3_1_0 B a1_zeros_half_2_n
+disconnect spare_c29_nor3_1_0 C
+connect spare_c29_nor3_1_0 C net11825
+connect spare_c29_nor3_1_0 Y a1_zeros
+disconnect spare_c29_mux2_1_1 A0
+connect spare_c29_mux2_1_1 A0 a1_ones
+disconnect spare_c29_mux2_1_1 A1
+connect spare_c29_mux2_1_1 A1 a1_zeros
+disconnect spare_c29_mux2_1_1 S
+connect spare_c29_mux2_1_1 S a1_tap_3
+connect spare_c29_mux2_1_1 X a1_limit_value
+disconnect spare_c14_nand2_1_0 A
+connect spare_c14_nand2_1_0 A net11841
+disconnect spare_c14_nand2_1_0 B
+connect spare_c14_nand2_1_0 B a1_limit_value
+connect spare_c14_nand2_1_0 Y a1_limit_n
+disconnect spare_c02_buf_4_0 A
+connect spare_c02_buf_4_0 A _0235_
+connect spare_c02_buf_4_0 X a1_wdata5
+disconnect spare_c12_mux2_1_1 A0
+connect spare_c12_mux2_1_1 A0 spare_c12_sdfrbpq_1_0_Q
+disconnect spare_c12_mux2_1_1 A1
+connect spare_c12_mux2_1_1 A1 a1_wdata5
+disconnect spare_c12_mux2_1_1 S
+connect spare_c12_mux2_1_1 S u_regs._1758_
+connect spare_c12_mux2_1_1 X a1_enable5_next
+disconnect spare_c13_nand3_1_0 A
+connect spare_c13_nand3_1_0 A a1_write_request
+disconnect spare_c13_nand3_1_0 B
+connect spare_c13_nand3_1_0 B a1_tap_2
+disconnect spare_c13_nand3_1_0 C
+connect spare_c13_nand3_1_0 C a1_wdata5
+connect spare_c13_nand3_1_0 Y a1_clear5_n
+disconnect spare_c13_nand2_1_1 A
+connect spare_c13_nand2_1_1 A spare_c12_sdfrbpq_1_1_Q
+disconnect spare_c13_nand2_1_1 B
+connect spare_c13_nand2_1_1 B a1_clear5_n
+connect spare_c13_nand2_1_1 Y a1_hold5_n
+disconnect spare_c12_nand2_1_0 A
+connect spare_c12_nand2_1_0 A a1_limit_n_2
+disconnect spare_c12_nand2_1_0 B
+connect spare_c12_nand2_1_0 B a1_hold5_n
+connect spare_c12_nand2_1_0 Y a1_status5_next
+disconnect spare_c12_a21oi_1_0 A1
+connect spare_c12_a21oi_1_0 A1 a1_status5_next
+disconnect spare_c12_a21oi_1_0 A2
+connect spare_c12_a21oi_1_0 A2 a1_enable5_next
+disconnect spare_c12_a21oi_1_0 B1
+connect spare_c12_a21oi_1_0 B1 u_regs._2397_
+connect spare_c12_a21oi_1_0 Y a1_irq_next_n
+disconnect spare_c12_inv_4_0 A
+connect spare_c12_inv_4_0 A a1_irq_next_n
+connect spare_c12_inv_4_0 Y a1_irq_next
+disconnect spare_c19_mux2_1_0 A0
+connect spare_c19_mux2_1_0 A0 spare_c19_hi_0
+disconnect spare_c19_mux2_1_0 A1
+connect spare_c19_mux2_1_0 A1 _2294_
+disconnect spare_c19_mux2_1_0 S
+connect spare_c19_mux2_1_0 S a1_limit_n_3
+connect spare_c19_mux2_1_0 X a1_wake
+disconnect spare_c03_nand2_1_1 A
+connect spare_c03_nand2_1_1 A _1709_
+disconnect spare_c03_nand2_1_1 B
+connect spare_c03_nand2_1_1 B a1_addr_5_2_ones
+connect spare_c03_nand2_1_1 Y a1_revision_low_n
+disconnect spare_c11_nand3_1_0 A
+connect spare_c11_nand3_1_0 A a1_addr_12_10_zero_1
+disconnect spare_c11_nand3_1_0 B
+connect spare_c11_nand3_1_0 B u_regs._0069_
+disconnect spare_c11_nand3_1_0 C
+connect spare_c11_nand3_1_0 C _2295_
+connect spare_c11_nand3_1_0 Y a1_revision_high_n
+disconnect spare_c11_nor3_1_0 A
+connect spare_c11_nor3_1_0 A a1_revision_low_n
+disconnect spare_c11_nor3_1_0 B
+connect spare_c11_nor3_1_0 B a1_revision_high_n
+disconnect spare_c11_nor3_1_0 C
+connect spare_c11_nor3_1_0 C a1_read_n
+connect spare_c11_nor3_1_0 Y a1_revision_pair
 disconnect spare_c11_mux2_1_1 A0
-connect spare_c11_mux2_1_1 A0 u_regs._2559_
-disconnect spare_c11_mux2_1_1 A1
-connect spare_c11_mux2_1_1 A1 spare_c11_hi_0
+connect spare_c11_mux2_1_1 A0 a1_revision_pair
 disconnect spare_c11_mux2_1_1 S
-connect spare_c11_mux2_1_1 S a1_revision
-connect spare_c11_mux2_1_1 X a1_rdata0_next
-disconnect spare_c11_mux2_1_0 A0
-connect spare_c11_mux2_1_0 A0 u_regs._1732_
-disconnect spare_c11_mux2_1_0 A1
-connect spare_c11_mux2_1_0 A1 spare_c11_hi_0
-disconnect spare_c11_mux2_1_0 S
-connect spare_c11_mux2_1_0 S a1_revision
-connect spare_c11_mux2_1_0 X a1_rdata7_next
-disconnect spare_c18_xor2_1_0 A
-connect spare_c18_xor2_1_0 A u_regs._1729_
-disconnect spare_c18_xor2_1_0 B
-connect spare_c18_xor2_1_0 B a1_revision
-connect spare_c18_xor2_1_0 X a1_rdata5_part
-disconnect spare_c18_mux2_1_1 A0
-connect spare_c18_mux2_1_1 A0 a1_rdata5_part
-disconnect spare_c18_mux2_1_1 A1
-connect spare_c18_mux2_1_1 A1 spare_c18_hi_0
-disconnect spare_c18_mux2_1_1 S
-connect spare_c18_mux2_1_1 S a1_read5
-connect spare_c18_mux2_1_1 X a1_rdata5_next
+connect spare_c11_mux2_1_1 S net7236
+connect spare_c11_mux2_1_1 X a1_revision
+disconnect spare_c12_a22oi_1_0 A1
+connect spare_c12_a22oi_1_0 A1 a1_tap_2
+disconnect spare_c12_a22oi_1_0 A2
+connect spare_c12_a22oi_1_0 A2 spare_c12_sdfrbpq_1_1_Q
+disconnect spare_c12_a22oi_1_0 B1
+connect spare_c12_a22oi_1_0 B1 u_regs._0145_
+disconnect spare_c12_a22oi_1_0 B2
+connect spare_c12_a22oi_1_0 B2 spare_c12_sdfrbpq_1_0_Q
+connect spare_c12_a22oi_1_0 Y a1_read5_value_n
+disconnect spare_c12_nor3_1_0 A
+connect spare_c12_nor3_1_0 A a1_read_n
+disconnect spare_c12_nor3_1_0 B
+connect spare_c12_nor3_1_0 B a1_tap_4
+disconnect spare_c12_nor3_1_0 C
+connect spare_c12_nor3_1_0 C a1_read5_value_n
+connect spare_c12_nor3_1_0 Y a1_read5
 disconnect spare_c11_xor2_1_0 A
-connect spare_c11_xor2_1_0 A u_regs._2493_
+connect spare_c11_xor2_1_0 A u_regs._2486_
 disconnect spare_c11_xor2_1_0 B
-connect spare_c11_xor2_1_0 B a1_revision
-connect spare_c11_xor2_1_0 X a1_error_next
-disconnect spare_c19_buf_4_0 A
-connect spare_c19_buf_4_0 A a1_ones_group_5_n
-connect spare_c19_buf_4_0 X a1_ones_group_5_n_1
+connect spare_c11_xor2_1_0 B a1_revision_1
+connect spare_c11_xor2_1_0 X a1_rdata0_next
+disconnect spare_c19_mux2_1_1 A0
+connect spare_c19_mux2_1_1 A0 u_regs._2208_
+disconnect spare_c19_mux2_1_1 A1
+connect spare_c19_mux2_1_1 A1 spare_c19_hi_0
+disconnect spare_c19_mux2_1_1 S
+connect spare_c19_mux2_1_1 S a1_revision_1
+connect spare_c19_mux2_1_1 X a1_rdata7_next
+disconnect spare_c12_xor2_1_0 A
+connect spare_c12_xor2_1_0 A u_regs._2263_
+disconnect spare_c12_xor2_1_0 B
+connect spare_c12_xor2_1_0 B a1_revision_1
+connect spare_c12_xor2_1_0 X a1_rdata5_part
+disconnect spare_c12_mux2_1_0 A0
+connect spare_c12_mux2_1_0 A0 a1_rdata5_part
+disconnect spare_c12_mux2_1_0 A1
+connect spare_c12_mux2_1_0 A1 spare_c12_hi_0
+disconnect spare_c12_mux2_1_0 S
+connect spare_c12_mux2_1_0 S a1_read5
+connect spare_c12_mux2_1_0 X a1_rdata5_next
+disconnect spare_c19_xor2_1_0 A
+connect spare_c19_xor2_1_0 A net17288
+disconnect spare_c19_xor2_1_0 B
+connect spare_c19_xor2_1_0 B a1_revision_1
+connect spare_c19_xor2_1_0 X a1_error_next
+disconnect spare_c03_buf_4_0 A
+connect spare_c03_buf_4_0 A a1_addr_12_10_zero
+connect spare_c03_buf_4_0 X a1_addr_12_10_zero_1
+disconnect spare_c28_buf_4_0 A
+connect spare_c28_buf_4_0 A a1_ones_group_5_n
+connect spare_c28_buf_4_0 X a1_ones_group_5_n_1
 disconnect spare_c20_buf_4_0 A
 connect spare_c20_buf_4_0 A a1_ones_half_2
 connect spare_c20_buf_4_0 X a1_ones_half_2_1
-disconnect spare_c19_buf_2_0 A
-connect spare_c19_buf_2_0 A a1_zeros_group_1
-connect spare_c19_buf_2_0 X a1_zeros_group_1_1
-disconnect spare_c27_buf_4_0 A
-connect spare_c27_buf_4_0 A a1_zeros_group_2
-connect spare_c27_buf_4_0 X a1_zeros_group_2_1
-disconnect spare_c27_buf_2_0 A
-connect spare_c27_buf_2_0 A a1_zeros_group_3
-connect spare_c27_buf_2_0 X a1_zeros_group_3_1
-disconnect spare_c28_buf_4_0 A
-connect spare_c28_buf_4_0 A a1_zeros_half_2_n
-connect spare_c28_buf_4_0 X a1_zeros_half_2_n_1
+disconnect spare_c22_buf_4_0 A
+connect spare_c22_buf_4_0 A a1_zeros_half_1_n
+connect spare_c22_buf_4_0 X a1_zeros_half_1_n_1
+disconnect spare_c28_buf_2_0 A
+connect spare_c28_buf_2_0 A a1_zeros_group_4
+connect spare_c28_buf_2_0 X a1_zeros_group_4_1
+disconnect spare_c21_buf_4_0 A
+connect spare_c21_buf_4_0 A a1_zeros_group_6
+connect spare_c21_buf_4_0 X a1_zeros_group_6_1
+disconnect spare_c14_buf_4_0 A
+connect spare_c14_buf_4_0 A a1_limit_n
+connect spare_c14_buf_4_0 X a1_limit_n_1
+disconnect spare_c13_buf_4_0 A
+connect spare_c13_buf_4_0 A a1_limit_n_1
+connect spare_c13_buf_4_0 X a1_limit_n_2
+disconnect spare_c19_buf_4_0 A
+connect spare_c19_buf_4_0 A a1_limit_n_2
+connect spare_c19_buf_4_0 X a1_limit_n_3
 disconnect spare_c11_buf_4_0 A
-connect spare_c11_buf_4_0 A a1_limit_n
-connect spare_c11_buf_4_0 X a1_limit_n_1
-disconnect spare_c18_buf_4_0 A
-connect spare_c18_buf_4_0 A a1_limit_n_1
-connect spare_c18_buf_4_0 X a1_limit_n_2
-disconnect spare_c17_buf_4_0 A
-connect spare_c17_buf_4_0 A a1_revision_pair
-connect spare_c17_buf_4_0 X a1_revision_pair_1
-disconnect u_regs.irq_level$_DFF_PP0_ D
-connect u_regs.irq_level$_DFF_PP0_ D a1_irq_next
-disconnect u_cg_regs.u_cg GATE
-connect u_cg_regs.u_cg GATE a1_wake
+connect spare_c11_buf_4_0 A a1_revision
+connect spare_c11_buf_4_0 X a1_revision_1
+disconnect rebuffer9107 A
+connect rebuffer9107 A a1_irq_next
+disconnect u_cg_regs._10_ A
+connect u_cg_regs._10_ A a1_wake
 disconnect u_regs.resp_rdata[0]$_DFFE_PP0P_ D
 connect u_regs.resp_rdata[0]$_DFFE_PP0P_ D a1_rdata0_next
 disconnect u_regs.resp_rdata[5]$_DFFE_PP0P_ D

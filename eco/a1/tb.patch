@@ -1,7 +1,7 @@
 --- a/tb/ssw_tb.sv
 +++ b/tb/ssw_tb.sv
-@@ -1884,6 +1884,454 @@
-         table_check(0, 8);
+@@ -2161,6 +2161,454 @@
+         check_counters("enable_spiral");
      endtask
  
 +    // Time clock edges for the limit checks
@@ -455,7 +455,7 @@
      // Stop a hung run
      initial begin
          int limit_us;
-@@ -1922,6 +2370,7 @@
+@@ -2205,6 +2653,7 @@
              "tables":       test_tables();
              "wrap":         test_wrap();
              "buffers":      test_buffers();
