@@ -388,8 +388,9 @@ delay. The block divides no clock.
 
 Hold ``scan_en`` and ``test_mode`` low for the whole of functional
 operation. In ``shift``, hold both high. Every clock gate is then open, the
-SRAM enables are held low, and ``test_mode`` bypasses the reset
-synchronizers so that the tester drives ``rst_n`` and ``presetn`` directly.
+SRAM enables are held low, and ``test_mode`` bypasses the core reset
+sequencer and the APB reset synchronizer so that the tester drives ``rst_n``
+and ``presetn`` directly.
 Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, and ``scan_out`` is low
 in functional operation.
 
@@ -399,9 +400,12 @@ Resets
 ``rst_n`` is synchronized to ``clk`` for its assertion as well as its
 release, so ``clk`` must run while it is low. Hold ``rst_n`` low for at
 least four ``clk`` cycles. ``presetn`` is asserted asynchronously and
-released on ``pclk``. You can reset either domain alone, and the
-Bentbill-SSW interface specification, section Resets, gives the cycle
-timing.
+released on ``pclk``. The APB bridge learns of a core reset through a flag
+that samples ``rst_n`` on ``pclk`` through two flops, for its fall as for its
+rise, so the value of ``rst_n`` at one ``pclk`` edge shows on the flag from
+the next edge on. ``presetn`` does not clear the flag. You can reset either
+domain alone, and the Bentbill-SSW interface specification, section Resets,
+gives the cycle timing.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +415,13 @@ timing.
    * - ``rst_n``
      - The core's registers, records and counters are cleared and its
        outputs go to 0. SRAM contents are kept, except that a write in
-       flight may or may not have happened. Every APB transfer during the
-       reset ends at once with ``apb_slverr`` high.
+       flight may or may not have happened. An APB transfer ends with
+       ``apb_slverr`` high and ``apb_rdata`` 0 if ``rst_n`` is low at any
+       ``pclk`` edge of its access phase up to the edge at which the bridge
+       takes the core's response, two edges before ``apb_ready`` rises, or
+       if its access phase is first sampled at either of the first two
+       ``pclk`` edges after ``rst_n`` rises. A fall of ``rst_n`` after that
+       edge leaves the transfer to end as it would have.
    * - ``presetn``
      - Only the APB side of the bridge is cleared. An access that had
        already reached the core is completed, its response is dropped, and
@@ -460,9 +469,10 @@ Data interfaces
 two's complement, and sample 0 is the earliest. ``adc_valid`` marks a word
 of samples, and the block takes one every cycle without stall.
 
-The APB port is an APB3 slave with an 8 KB window. A transfer takes about
-eight ``pclk`` cycles, and never fewer than four, because each access
-crosses to ``clk`` and back. ``apb_irq`` is a level, synchronized into
+The APB port is an APB3 slave with an 8 KB window. A register access takes
+nine ``pclk`` cycles with its setup phase, because each access crosses to
+``clk`` and back. The interface specification, section APB transfers, gives
+the cycles of the other transfers. ``apb_irq`` is a level, synchronized into
 ``pclk``, so it rises and falls a few ``pclk`` cycles after the event or the
 clearing write. The register map is in the Bentbill-SSW interface
 specification, section Registers.

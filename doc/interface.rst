@@ -35,7 +35,8 @@ edge of their clock.
      - in
      - 1
      - clk
-     - Core reset, active low. Sampled by ``clk``, see Resets
+     - Core reset, active low. Sampled by ``clk``, and by ``pclk`` for the
+       APB side (see Resets)
    * - ``adc_data``
      - in
      - 48
@@ -138,27 +139,48 @@ Resets
 
 ``rst_n`` is sampled by ``clk`` for its assertion as well as its release, so
 ``clk`` must run while ``rst_n`` is low. Hold ``rst_n`` low for at least four
-``clk`` cycles. Let edge 0 be the first rising edge of ``clk`` at which
-``rst_n`` is high after a reset. The core leaves reset at edge 2, and the
-first word whose samples it uses is the one on ``adc_data`` at edge 3. When
-``rst_n`` falls, the SRAM enables are forced low from the next rising edge
-on, and the registers are cleared one edge later, so that no SRAM sees a
-partly cleared address with its enable still high. A write to an SRAM that
-was in flight when ``rst_n`` fell may or may not have happened. Every other
-SRAM word keeps its value through a core reset.
+``clk`` cycles, which is longer than a ``pclk`` cycle, so that the APB side
+sees every core reset. Let edge 0 be the first rising edge of ``clk`` at
+which ``rst_n`` is high after a reset. The core leaves reset at edge 2, and
+the first word whose samples it uses is the one on ``adc_data`` at edge 3.
+The edges of the assertion are numbered the same way, from edge 0, the
+first rising edge of ``clk`` at which ``rst_n`` is low. The SRAM enables are
+forced low after edge 1 and the registers are cleared after edge 2, so that
+no SRAM sees a partly cleared address with its enable still high. A write to
+an SRAM that was in flight when ``rst_n`` fell may or may not have happened.
+Every other SRAM word keeps its value through a core reset.
 
 A core reset alone clears every register of the register map to its reset
 value, empties the record pool and the trackers, clears the counters and the
 loop integrator, and drives ``wcs_freq_word``, ``wcs_freq_valid``,
 ``srv_pos_err``, ``srv_pos_spiral`` and ``srv_pos_valid`` to 0. While the core
-is in reset, ``adc_data`` and ``adc_valid`` are ignored, and every APB
-transfer ends at once with ``apb_slverr`` high and ``apb_rdata`` 0. The APB
-side learns of a core reset through a flag that ``rst_n`` sets
-asynchronously in the ``pclk`` domain and that is released two ``pclk`` edges
-after ``rst_n`` rises, so a transfer first sampled at either of the first
-two ``pclk`` edges after ``rst_n`` rises ends with ``apb_slverr``. A transfer whose request had crossed to the core when
-``rst_n`` fell also ends with ``apb_slverr`` high. After its reset, the core
-side accepts a request only once it has seen the request level low.
+is in reset, ``adc_data`` and ``adc_valid`` are ignored.
+
+The APB bridge learns of a core reset through a flag, which is ``rst_n``
+sampled on ``pclk`` through two flops, for its fall as for its rise. The
+value of ``rst_n`` at one ``pclk`` edge shows on the flag from the next edge
+on, and the bridge acts on the flag only at the edge after that. The flag
+has no reset of its own, and ``presetn`` does not clear it. At an edge at
+which the bridge sees the flag showing the core in reset, the transfer in
+its access phase is rejected: ``apb_ready`` rises at that edge with
+``apb_slverr`` high and ``apb_rdata`` 0, and the access phase ends at the
+next edge. For a transfer that reaches the core, the bridge takes the core's
+response at one edge, and ``apb_ready`` rises two edges later. The rule that
+results is this:
+
+- A transfer ends with ``apb_slverr`` high and ``apb_rdata`` 0 if ``rst_n``
+  is low at any ``pclk`` edge of its access phase up to the edge at which
+  the response is taken.
+- A transfer whose access phase is first sampled at either of the first two
+  ``pclk`` edges after ``rst_n`` rises also ends with ``apb_slverr`` high
+  and ``apb_rdata`` 0.
+- A fall of ``rst_n`` after the edge at which the response is taken leaves
+  the transfer to end as it would have. The core clears its response no
+  sooner than two ``clk`` cycles after ``rst_n`` falls, so the word taken
+  is whole.
+
+After its reset, the core side accepts a request only once it has seen the
+request level low.
 
 ``presetn`` clears the APB bridge, which is released at the second ``pclk``
 edge after ``presetn`` rises. While it is low, ``apb_ready``,
@@ -184,7 +206,8 @@ eight samples of value 0 everywhere below.
 A write to ``SAMPLE_COUNT`` loads the count. The word that the new value
 applies to lies between the start of the write's access phase and its
 ``apb_ready``, and the order against the sample stream is free. Firmware can
-find the exact alignment from ``MARK_TIME`` after a known mark.
+find the exact alignment from ``MARK_TIME`` after a known mark. Firmware
+never moves the count back before the start of an open window.
 
 Operation
 ---------
@@ -194,22 +217,30 @@ Firmware programs the registers with ``CTRL.enable`` low, then sets
 each expected spiral crossing in turn. Inside a window it searches for the
 sync mark and records the envelope of the crossing. Each mark gives a new
 frequency word, and each record is fitted by a tracker and gives a position
-error. Clearing ``CTRL.enable`` closes any open window as its last word
-would, so a window without a mark counts in ``CNT_NOMARK``. It abandons an
-open record without counting it as dropped, and stops the windows. Records already closed are still fitted and reported.
+error.
+
+Clearing ``CTRL.enable`` stops the windows at a word w, the first that the
+windows handle with the bit low. A window open at w closes at w as at its
+closing word, so its mark is still found, and a window without a mark counts
+in ``CNT_NOMARK``. The record writer works nine words behind the windows. It
+ignores the point of every interval whose last word is the ninth word before
+w or a later one, and abandons an open record without counting it as
+dropped, although the windows have seen its words. Records already closed
+are still fitted and reported.
 
 Search windows
 ~~~~~~~~~~~~~~
 
-When ``CTRL.enable`` rises, the spiral index s is 0 and its expected
-crossing count E(0) is ``WIN_FIRST``. For each word with count n, let
-d = n - E(s), taken modulo 2\ :sup:`32` as a signed 32-bit value. The word is
-inside window s when -``WIN_HALF`` <= d < ``WIN_HALF``. The first word with
-d >= ``WIN_HALF`` closes window s. From the next word on, s is (s + 1) mod
-512 and E(s) is the previous E plus ``WIN_PITCH``, modulo 2\ :sup:`32`. A
-window whose range is already past when it is reached is therefore closed by
-its first word, with no word inside it. Firmware keeps ``WIN_PITCH`` at least
-2 x ``WIN_HALF`` + 16, so that windows never overlap.
+While ``CTRL.enable`` is low, no window is open and the next window is
+window 0. When ``CTRL.enable`` rises, the spiral index s is 0 and its
+expected crossing count E(0) is ``WIN_FIRST``. For each word with count n,
+let d = n - E(s), taken modulo 2\ :sup:`32` as a signed 32-bit value. The
+word is inside window s when -``WIN_HALF`` <= d < ``WIN_HALF``. The first
+word with d >= ``WIN_HALF`` closes window s. From the next word on, s is
+(s + 1) mod 512 and E(s) is the previous E plus ``WIN_PITCH``, modulo
+2\ :sup:`32`. A window whose range is already past when it is reached is
+therefore closed by its first word, with no word inside it. Firmware keeps
+``WIN_PITCH`` at least 2 x ``WIN_HALF`` + 16, so that windows never overlap.
 
 When window s opens, the loop reads word s/2 (rounded down) of the table for
 the parity of s, ``u_tab_ram_even`` for even s and ``u_tab_ram_odd`` for odd
@@ -258,10 +289,11 @@ For each word with count n, with samples x(n) to x(n+7), the lane sums are
 Words are grouped into integration intervals. An interval ends after
 ``INTEG_LEN`` + 1 words, and also at every window edge: the word that opens a
 window starts a new interval, and so does the word after a window's last
-word. After a core reset the first word starts an interval. Outside windows,
-where the intervals fall therefore also depends on when ``INTEG_LEN`` was
-last written. An interval that holds at least one word with ``adc_valid`` high gives
-one envelope point. Its integrals AI and AQ are the sums of SI and SQ over
+word. A window with no word inside starts no interval. After a core reset
+the first word starts an interval. Outside windows, where the intervals fall
+therefore also depends on when ``INTEG_LEN`` was last written. An interval
+that holds at least one word with ``adc_valid`` high gives one envelope
+point. Its integrals AI and AQ are the sums of SI and SQ over
 the interval's words, its magnitude is
 
    M = max(\|AI\|, \|AQ\|) + floor(min(\|AI\|, \|AQ\|) / 2),
@@ -278,7 +310,7 @@ record of up to 512 points, point j in bits 16(j mod 2)+15 to 16(j mod 2) of
 word j/2. Each buffer is free, filling, queued, being fitted, or held by
 firmware. The writer looks at each point while ``CTRL.enable`` is high. It is
 armed after the enable rises, and is disarmed by a drop until a point with
-y < ``REC_LO`` arrives.
+y < ``REC_LO`` arrives. The point that rearms the writer opens no record.
 
 - An armed writer with no record open opens one at the first point with
   y >= ``REC_HI``, in the free buffer with the lowest number, as point 0. It
@@ -293,7 +325,8 @@ y < ``REC_LO`` arrives.
 A dropped crossing increments ``CNT_DROPPED``, sets ``LAST_DROP`` and
 ``IRQ_STATUS.dropped``, and disarms the writer. Drop causes are 1 (outside a
 window), 2 (second rise in a window), 3 (no free buffer), 4 (512 points
-without a close) and 5 (window closed with the record open).
+without a close) and 5 (window closed with the record open). When several
+causes apply, the lowest is reported.
 
 A closed record carries a descriptor: its spiral s, its point count N (2 to
 512), the index P of its first largest point, the integration length L =
@@ -347,6 +380,11 @@ a point. C is 0 for every other status. These values need up to 92 bits, and the
 exactly. A tracker is busy at most 450 cycles with a record, and each result
 is ready within 600 cycles of its record closing.
 
+A fit completes once its tracker has finished and its record is the oldest
+one not yet reported. Fits complete in close order, one a cycle. From the
+cycle after its completion the buffer is free, or held on a capture, and a
+valid fit's ``srv_pos_valid`` is high two cycles after that.
+
 Loop
 ~~~~
 
@@ -359,14 +397,16 @@ which is computed for all eight samples of every word. A sample passes when
 K(m) >= ``SYNC_THRESH``. A word passes when one of its samples does, and its
 best is the largest passing K, the earliest sample winning a tie. In each
 window, the first passing word w inside it is compared with the word after
-it. The mark is the best of w, unless the next word passes with a larger
-best, in which case it is that one. Its sample number is the mark time T.
-Later marks in the same window are ignored. A window that closes with no
+it, even when that word closes the window. The mark is the best of w, unless
+the next word passes with a larger best, in which case it is that one. Its
+sample number is the mark time T. Later marks in the same window are
+ignored. A window that closes with no
 mark increments ``CNT_NOMARK`` and sets ``IRQ_STATUS.nomark``.
 
 With R = E(s) + ``SYNC_OFFSET`` + tc(s) modulo 2\ :sup:`32`, the timing
 error is e\ :sub:`t` = sat16(T - R), where T - R is taken as a signed 32-bit
-value and sat16 saturates to -32768 to 32767. The loop then computes
+value and sat16 saturates to -32768 to 32767. ``SYNC_OFFSET`` is taken when
+window s opens. The loop then computes
 
    P = e\ :sub:`t` x ``LOOP_KP``,
    I = sat32(I + e\ :sub:`t` x ``LOOP_KI``),
@@ -386,12 +426,10 @@ integration length L and correction pc(s), the position error is
 
 with O taken as a signed 32-bit value and the sum formed without
 overflow. The loop drives ``srv_pos_err`` = e\ :sub:`p`, ``srv_pos_spiral``
-= s and ``srv_pos_valid`` high for one cycle. Results leave in the order in
-which their records closed, at most one a cycle, so two trackers that finish
-together are reported oldest first. An invalid fit drives no output. It
-increments ``CNT_INVALID``, sets ``IRQ_STATUS.invalid`` and updates
-``LAST_FIT``. A valid fit increments ``CNT_FITS`` and sets
-``IRQ_STATUS.fit``.
+= s and ``srv_pos_valid`` high for one cycle, at the time given in Crossing
+fit. An invalid fit drives no output. It increments ``CNT_INVALID``, sets
+``IRQ_STATUS.invalid`` and updates ``LAST_FIT``. A valid fit increments
+``CNT_FITS`` and sets ``IRQ_STATUS.fit``.
 
 **Learning.** With ``CTRL.learn_timing`` set, each mark also writes
 sat16(tc(s) + step(e\ :sub:`t`, ``LEARN_SHIFT.timing``)) into bits 15 to 0 of
@@ -401,10 +439,11 @@ writes sat16(pc(s) + step(e\ :sub:`p`, ``LEARN_SHIFT.position``)) into bits
 its half of the word. step(e, k) is 0 for e = 0 and otherwise has the sign
 of e and the magnitude max(1, \|e\| >> k).
 
-``CTRL.learn_timing`` is read when the mark's error is formed, and
-``CTRL.learn_position`` when the fit's result leaves, so a bit cleared while
-a fit is in flight stops that fit's learning write. A record captured for
-firmware still drives its position error.
+``CTRL.learn_timing`` and ``LEARN_SHIFT.timing`` are read when the mark's
+error is formed, and ``CTRL.learn_position`` and ``LEARN_SHIFT.position``
+when the fit's result leaves, so a bit cleared while a fit is in flight
+stops that fit's learning write. A record captured for firmware still drives
+its position error.
 
 **Table port.** Each table SRAM serves one access a cycle, in this order:
 the prefetch, the timing write, the position write, firmware. A request that
@@ -441,7 +480,8 @@ changes nothing, and reads 0.
      - RO
      - 0
      - [0] window open, [1] record open, [7:4] buffer i not free,
-       [24:16] spiral s
+       [24:16] spiral s of the open window, or of the next window while
+       none is open (0 while ``CTRL.enable`` is low)
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
@@ -521,12 +561,12 @@ changes nothing, and reads 0.
      - ``LOOP_KP``
      - RW
      - 0
-     - [11:0]
+     - [11:0], unsigned
    * - 0x048
      - ``LOOP_KI``
      - RW
      - 0
-     - [11:0]
+     - [11:0], unsigned
    * - 0x04C
      - ``LOOP_SHIFT``
      - RW
@@ -548,7 +588,7 @@ changes nothing, and reads 0.
      - RW
      - 0
      - write [0] capture, [1] release. Read [0] capture armed, [8] held,
-       [10:9] held buffer
+       [10:9] held buffer, the last one held while [8] is 0
    * - 0x05C
      - ``REC_DESC0``
      - RO
@@ -637,13 +677,15 @@ changes nothing, and reads 0.
 
 The counters saturate at 0xFFFF. A write to ``CNT_CLEAR`` in the same cycle
 as an event leaves that counter at 1, and a read of ``CNT_CLEAR`` returns 0
-with no error. ``LAST_FIT`` follows every fit, valid or not. ``LAST_DROP.s`` is the spiral s of the window
-that was open, or of the next window for cause 1. The descriptor registers read 0
-while firmware holds no record.
+with no error. ``LAST_FIT`` follows every fit, valid or not.
+``LAST_DROP.s`` is the spiral s of the window that was open, or for cause 1
+the next window as seen at the first valid word of the point's interval. The
+descriptor registers read 0 while firmware holds no record.
 
-Interrupt. ``apb_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
-synchronized into ``pclk``. Writing 1 to a bit of ``IRQ_STATUS`` clears it.
-An event in the same cycle as the clearing write sets the bit again.
+Interrupt. ``apb_irq`` is the OR of the bits of ``IRQ_STATUS`` that are set
+in ``IRQ_ENABLE``, synchronized into ``pclk``. Writing 1 to a bit of
+``IRQ_STATUS`` clears it. An event in the same cycle as the clearing write
+sets the bit again.
 
 Record capture. Writing ``REC_CTRL`` with bit 0 set arms a capture. The next
 record whose fit completes, valid or not, goes to firmware instead of the
@@ -667,16 +709,49 @@ The bridge is an APB3 slave. A transfer has a setup phase (``apb_sel`` high,
 high) that lasts until ``apb_ready`` is high. The bridge holds the address,
 data and direction while a request level crosses to ``clk``, the core
 performs the access, and the read data and error are held while the
-acknowledge level crosses back. A transfer takes about eight ``pclk`` cycles
-and never fewer than four. Accesses are performed in the order of their
-transfers.
+acknowledge level crosses back. Accesses are performed in the order of their
+transfers. With the clocks of the port table, a transfer takes the
+following number of ``pclk`` cycles, setup phase included:
 
-Register writes take effect in one ``clk`` cycle, which the sample stream
-does not see in a fixed place. Program ``PATTERN_STEP``, ``INTEG_LEN``,
-``ENV_SHIFT``, the thresholds, the template and the window registers while
-``CTRL.enable`` is low. A change of any of them while the block is enabled
-applies from some word during the access, and the order against the sample
-stream is free.
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ``pclk`` cycles
+   * - Register access, access to an unlisted address, write to a record
+       buffer
+     - 9
+   * - Read of a record buffer that firmware does not hold
+     - 10
+   * - Table write
+     - 10 at least
+   * - Read of the held record buffer
+     - 11
+   * - Table read
+     - 11 at least
+   * - Any transfer whose access phase is first sampled while the bridge
+       sees the core in reset
+     - 3
+
+A table access takes longer while the table port serves requests of higher
+priority (see Loop). With ``clk`` at 156.25 MHz, a read of a record buffer
+can end one cycle earlier. The first transfer after ``presetn`` rises can
+take longer, and a core reset can end a transfer early (see Resets).
+
+A register write takes effect in one ``clk`` cycle between the start of the
+access phase and ``apb_ready``, which the sample stream does not see in a
+fixed place. Program ``PATTERN_STEP``, ``INTEG_LEN``, ``ENV_SHIFT``, the
+thresholds, the template and the window registers while ``CTRL.enable`` is
+low. A setting changed while the block is enabled is applied by every
+pipeline stage that reads it to the word that the stage holds when the write
+takes effect, so a word in flight can meet the old value in one stage and
+the new value in a later one. The deepest readers, the record writer and the
+loop's integrator, handle a word ten ``clk`` cycles after the edge at which
+it is on ``adc_data`` (a point counts as the last word of its interval). In
+every stage, the first word to see the new value therefore lies between the
+third word before the one on ``adc_data`` when the access phase begins (at
+the ``pclk`` edge that samples the setup phase) and the one on ``adc_data``
+at ``apb_ready``, and the order against the sample stream is free.
 
 Firmware accesses to the tables go through the table port with the lowest
 priority (see Loop). A firmware access to a record buffer reaches the held

@@ -95,9 +95,9 @@ Nothing in the block divides a clock.
      - 1
      - 1
      - both 20 MHz (50 ns)
-     - Scan shift. Every clock gate is open, the reset synchronizers are
-       bypassed so that the tester drives both resets, and the SRAM enables
-       are held low.
+     - Scan shift. Every clock gate is open, the core reset sequencer and
+       the APB reset synchronizer are bypassed so that the tester drives
+       both resets, and the SRAM enables are held low.
 
 The SDC of each mode creates ``clk`` and ``pclk`` on their ports under the
 same names. The block has full scan in eight chains. Chains 0 to 6 are on
@@ -417,8 +417,10 @@ All registers are in the ``clk`` domain. The bridge holds the address, write
 data and direction stable while a request level crosses to ``clk`` through a
 synchronizer. The core performs the access, and the bridge holds the read
 data and error while the acknowledge level crosses back. ``apb_ready`` stays
-low until then, about eight ``pclk`` cycles and never fewer than four.
-Accesses are performed in the order of their transfers.
+low until then, which takes nine ``pclk`` cycles with the setup phase for a
+register access. The Bentbill-SSW interface specification, section APB
+transfers, gives the cycles of every kind of transfer. Accesses are
+performed in the order of their transfers.
 
 .. list-table::
    :header-rows: 1
@@ -440,13 +442,21 @@ Accesses are performed in the order of their transfers.
      - Held stable by the handshake, bounded to one core period
    * - Core reset flag
      - ``rst_n`` to ``pclk``
-     - Set asynchronously, released through a synchronizer
+     - Two flops on ``pclk`` without a reset, for the fall as for the rise.
+       The value of ``rst_n`` at one edge shows on the flag from the next
+       edge on, and the bridge's decode reads it only synchronously.
+       ``presetn`` does not clear it.
    * - Interrupt
      - ``clk`` to ``pclk``
      - Two-flop synchronizer on the level
-   * - ``rst_n``, ``presetn``
-     - port to ``clk``, ``pclk``
-     - Reset synchronizers
+   * - ``rst_n``
+     - port to ``clk``
+     - Core reset sequencer, three flops on ``clk`` for the fall as for the
+       rise
+   * - ``presetn``
+     - port to ``pclk``
+     - Reset synchronizer, asserted asynchronously and released at the
+       second edge
 
 Status, counters and interrupt bits record every event in the cycle it
 occurs, whether or not firmware is accessing the block. This is why the
@@ -467,9 +477,14 @@ Each reset alone behaves as follows.
        are kept, except that a write in flight when ``rst_n`` fell may or may
        not have happened. After the reset the core accepts a request only
        once it has seen the request level low.
-     - The bridge's core reset flag is set at once. Every transfer, and any
-       transfer whose request had already crossed, ends with ``apb_slverr``
-       high. The flag is released on ``pclk`` after ``rst_n`` rises.
+     - A transfer ends with ``apb_slverr`` high and ``apb_rdata`` 0 if
+       ``rst_n`` is low at any ``pclk`` edge of its access phase up to the
+       edge at which the bridge takes the core's response, two edges before
+       ``apb_ready`` rises, or if its access phase is first sampled at
+       either of the first two ``pclk`` edges after ``rst_n`` rises. A fall
+       after the response is taken leaves the transfer to end as it would
+       have, and the word is whole, because the core clears its response no
+       sooner than two ``clk`` cycles after ``rst_n`` falls.
    * - ``presetn`` alone
      - Nothing changes. A request that had already crossed is completed, so
        its write takes effect.
@@ -483,17 +498,18 @@ Resets
 
 ``rst_n`` is synchronized to ``clk`` for its assertion as well as its
 release, so ``clk`` must run for at least 4 cycles while ``rst_n`` is low.
-When ``rst_n`` falls, the SRAM enables are forced low at the next clock edge,
-and the registers, including those that drive the SRAMs, are cleared one
-edge later. An asynchronous clear would reach the address, data and enable
-registers of an SRAM at slightly different times, and an SRAM clock edge in
-that gap could write a wrong word. The core reset sequencer
-(``ssw_core_reset``) gives both the early SRAM hold and the register reset.
-The release timing is given in the Bentbill-SSW interface specification,
-section Resets.
+The SRAM enables are forced low after the second rising edge of ``clk`` that
+samples ``rst_n`` low, and the registers, including those that drive the
+SRAMs, are cleared after the third. An asynchronous clear would reach the
+address, data and enable registers of an SRAM at slightly different times,
+and an SRAM clock edge in that gap could write a wrong word. The core reset
+sequencer (``ssw_core_reset``) gives both the early SRAM hold and the
+register reset. The release timing is given in the Bentbill-SSW interface
+specification, section Resets.
 
 ``presetn`` is asserted asynchronously and released on ``pclk``. In the
-``shift`` mode ``test_mode`` bypasses both reset synchronizers.
+``shift`` mode ``test_mode`` bypasses the core reset sequencer and the APB
+reset synchronizer. It does not reach the bridge's core reset flag.
 
 Floorplan
 ---------

@@ -15,7 +15,7 @@ Each run of the testbench is selected by a ``+test`` plusarg, and most
 have a ``+seed`` for their stimulus. The sign-off command runs all of them
 in Verilator and takes coverage from the same runs. For mutants it repeats
 each run from a start of zeros and from a start of ones. The whole set
-takes about 4 s of simulation.
+takes about 5 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,8 @@ takes about 4 s of simulation.
        figures, and an idle stretch for the power measurement
    * - ``phases``
      - Marks at every phase and across word boundaries, ties, random
-       templates and loop gains
+       templates and loop gains, and marks taken from the word that closes
+       an even and an odd window
    * - ``learning``
      - Four passes over the 512 spirals with both tables learning
    * - ``degenerate``
@@ -37,10 +38,16 @@ takes about 4 s of simulation.
    * - ``window_close``
      - Register reset values and ``apb_irq`` after power-up, records that
        close on the last words of a window, and records left open at a
-       window close
+       window close. Then ``CTRL.enable`` cleared at eight
+       different spiral indices and set again while every point is above
+       ``REC_HI`` and window 0 is far ahead, with ``STATUS`` read while it is
+       low and ``LAST_DROP`` after the first point is dropped
    * - ``reset_core``
      - ``rst_n`` during learning writes and transfers, and accesses at the
-       first two ``pclk`` edges after it rises
+       first two ``pclk`` edges after it rises. Then ``rst_n`` falling in
+       table reads, register reads and writes at phases 0.7 ns apart, from
+       the first access cycle to one ``pclk`` cycle past ``apb_ready``, each
+       transfer also run without the reset at the same ``clk`` phase
    * - ``reset_apb``
      - ``presetn`` alone during register, table and read transfers, during
        a write just accepted, and with an interrupt pending
@@ -56,6 +63,15 @@ takes about 4 s of simulation.
        records, long integration intervals, crossings carried on the sine,
        and captures
 
+In the phase sweep of ``reset_core`` a transfer may end OKAY only if ``rst_n`` was high at the
+``pclk`` edge two before ``apb_ready`` rose, and a read must then return
+the right word. It must end OKAY if ``rst_n`` fell more than one ``pclk``
+cycle after the edge at which the run without the reset took its response.
+The margin of one cycle is needed because the simulated ``clk`` of
+7.272 ns drifts by 8 ps against ``pclk`` every 80 ns, which can move that
+edge by one between the two runs. The run fails unless some phases end each
+way and some fall in the last ``pclk`` cycle before the response is taken.
+
 You can run them as the sign-off command does with
 ``signoff run signoff/ssw.toml --only bench,coverage,mutants``. A run that
 finds a fault prints ``BENCH FAIL`` with the cycle, and its last line is
@@ -70,7 +86,9 @@ control logic, and the testbench must catch 26 and 14 of them. The default
 draw is seed 0, and ``--seed 2`` gives the second draw that was used for
 review. Each mutant is named below by its seed and its number in that draw.
 
-The table lists every mutant that survived an earlier run of either draw,
+The draws below are those of the RTL before run 36, whose record gives the
+draw of the repaired RTL. The table lists every mutant that survived an
+earlier run of either draw,
 why it lived, and what answers it now. A run name means that the run fails
 on that mutant from both start states. The mutants marked as equivalent
 cannot change any port or register, and the reason is given under
@@ -310,7 +328,9 @@ control logic equivalent, and replaced them. The bars are 26 of 30 over all
 modules and 14 of 20 in control logic. Before these checks were added,
 coverage stood at 98.8% of lines and 97.6% of branches.
 
-This testbench is the one in commit a30d5ca, and it is unchanged since. The
+The testbench of commit a30d5ca ran unchanged through run 35. With the RTL
+repairs of run 36, ``reset_core``, ``window_close`` and ``phases`` gained the
+sections described above, and the runs are still eleven. The
 sign-off's netlist simulation check (``gatesim``) runs all eleven runs of it
 on the synthesized netlist and on the final netlist, each from three random
 starts and from all ones. The whole sign-off of both revisions ran from a
