@@ -370,7 +370,9 @@ def check_srams(report, design, sizes, core):
 
 
 def inside(box, x0, y0, x1, y1):
-    return box[0] <= x0 and box[1] <= y0 and box[2] >= x1 and box[3] >= y1
+    # Allow half a database unit, since sums of micron figures carry rounding
+    slack = 0.0005
+    return box[0] <= x0 + slack and box[1] <= y0 + slack and box[2] >= x1 - slack and box[3] >= y1 - slack
 
 
 def check_blockages(report, design, sizes, placed):

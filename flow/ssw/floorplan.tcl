@@ -37,7 +37,7 @@ set core_height [expr {$core_rows * $row_height}]
 set margin_y [expr {3 * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {round($die_height * $aspect / 0.01) * 0.01}]
-set margin_x [expr {20 * $site_width}]
+set margin_x [expr {$::env(FLOORPLAN_MARGIN_SITES) * $site_width}]
 set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 set core_area [expr {$core_width * $core_height}]
 

@@ -7,6 +7,8 @@ LEVEL_SDC :=
 
 # Die: derived from the synthesized area at 54% unless a height is given
 FLOORPLAN_DIE_HEIGHT :=
+# Core margin at the east and west die edges, in sites
+FLOORPLAN_MARGIN_SITES := 20
 # Pins: placed by edge, or as a pin table has them, or copied from a layout DEF
 PINS_TABLE :=
 PINS_BASE_DEF :=

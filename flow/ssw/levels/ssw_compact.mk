@@ -8,6 +8,10 @@ LEVEL_SDC := constraints/ssw_correlated.sdc
 # 279 rows high; the die follows at 3:2, 1,581.93 x 1,054.62 um
 FLOORPLAN_DIE_HEIGHT := 1054.62
 
+# East and west core margins of 10 sites, 4.8 um, so that the core of
+# 1,572.00 x 1,031.94 um holds the repaired RTL's cells and SRAMs at 70.3%
+FLOORPLAN_MARGIN_SITES := 10
+
 # The pins of release 1.4, so that A0 keeps its abstract on the chip
 PINS_TABLE := flow/ssw/pins/ssw_compact.txt
 
