@@ -543,6 +543,11 @@ synthesized netlist and derives the core from it by the steps above::
    die area                                         = 2,181,000 um2
    utilization   1.136 mm2 / 2.117 mm2              = 53.65%
 
+The base keeps this outline. The repaired RTL of run 36 synthesizes to
+843,086 um2, which the same steps would round to 314 rows, so the base's
+level sets the die height of the outline above, and its utilization at the
+floorplan is 53.85%. Its pins stay where release 1.4 placed them.
+
 The figures below show the derivation with the planning estimate. With the
 measured core the band is 1,183.14 - 2 x 118.78 = 945.6 um high, and the west
 strip beside the SRAM rows is 1,789.44 - 1,250 - 2 x 30 = about 479 um wide.
@@ -1121,21 +1126,22 @@ Outline
 The base sizes its core from the synthesized area at its target
 utilization and rounds the height to whole rows. At 70% that gives::
 
-   standard cells, synthesis at 7.2727 ns         837,496 um2
+   standard cells, synthesis at 7.2727 ns         843,086 um2
    six SRAMs of 416.64 x 118.78 um                296,931 um2
-   core for 70%                                 1,620,610 um2
-   rows, rounded to the nearest, with margins     275 rows, die 1,692,340 um2
-   rows, rounded down, with margins               274 rows, die 1,680,316 um2
+   core for 70%                                 1,628,596 um2
+   rows, rounded to the nearest, with margins     276 rows, die 1,704,406 um2
+   rows, rounded down, with margins               275 rows, die 1,692,340 um2
 
 Both dies exceed the slot, so the level sets the die height, as the grade
 does, and the width follows at 3:2::
 
    die      279 rows = 1,054.62 um high, 1,581.93 um wide   1,668,335 um2
-   core     273 rows, 1,562.40 um of whole sites wide        1,612,303 um2
-   utilization  (837,496 + 296,931) / 1,612,303            70.36%
+   core     273 rows, 1,572.00 um of whole sites wide        1,622,210 um2
+   utilization  (843,086 + 296,931) / 1,622,210            70.28%
 
-The pin margins are the base's: three rows at the north and south edges
-and 20 sites at the east and west. The locked limits bound the die at
+The pin margins are three rows at the north and south edges and 10 sites
+at the east and west. The base's 20 sites at the east and west would leave
+a core of 1,562.40 um and 70.71%. The locked limits bound the die at
 1,670,000 um2 and the aspect ratio at 1.49 to 1.51. Utilization is a result
 of the die and the margins, and the floorplan check holds it to 70% with
 half a point either way.
@@ -1319,7 +1325,7 @@ pockets of the west strip beside the SRAM rows.
 The 38 clusters take 950 cells and 13,031 um2: 1.56% of the synthesized
 cell area and 1.0% of the 1.284 mm2 of rows that the SRAMs leave. The
 starting utilization is still the synthesized cells and SRAMs over the core
-(70.36%), and the spare area is reported beside it.
+(70.28%), and the spare area is reported beside it.
 
 Every input of a spare gate, the diode and each flop's D are tied low
 through the cluster's ``tielo`` cells, eight loads at most to a tie cell,

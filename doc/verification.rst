@@ -72,6 +72,14 @@ The margin of one cycle is needed because the simulated ``clk`` of
 edge by one between the two runs. The run fails unless some phases end each
 way and some fall in the last ``pclk`` cycle before the response is taken.
 
+Two cases are not presented. The model drops a pending mark when
+``CTRL.enable`` is cleared at the word right after a window's first passing
+word, where the specification keeps it, and no run clears the bit at that
+word, because the word at which a write takes effect is free over about 25
+words. For the same reason the marks taken from a closing word are taken
+only from windows that close by their range, not by the clearing of
+``CTRL.enable``.
+
 You can run them as the sign-off command does with
 ``signoff run signoff/ssw.toml --only bench,coverage,mutants``. A run that
 finds a fault prints ``BENCH FAIL`` with the cycle, and its last line is
@@ -86,9 +94,12 @@ control logic, and the testbench must catch 26 and 14 of them. The default
 draw is seed 0, and ``--seed 2`` gives the second draw that was used for
 review. Each mutant is named below by its seed and its number in that draw.
 
-The draws below are those of the RTL before run 36, whose record gives the
-draw of the repaired RTL. The table lists every mutant that survived an
-earlier run of either draw,
+The draws below are those of the RTL before run 36. On the repaired RTL
+the default draw caught 28 of 30 over all modules and 19 of 20 in control
+logic, and its survivors are again 0/24, 0/25 and 0/91, with coverage at
+99.1% of lines and 98.0% of branches (run 36). The second draw was not run
+again on it. The table lists every mutant that survived an earlier run of
+either draw,
 why it lived, and what answers it now. A run name means that the run fails
 on that mutant from both start states. The mutants marked as equivalent
 cannot change any port or register, and the reason is given under
