@@ -297,6 +297,22 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - 0 router violations
      - 0
      - as runs 27 and 31
+   * - 36 two RTL repairs, six levels laid out again
+     - GDS of all six
+     - +0.771, +0.771, +0.552, +0.711, +0.056, +0.774 (flow)
+     - 0
+     - +0.053, +0.074, +0.059, +0.067, +0.067, +0.066 (flow)
+     - base 3 gcell edges by 1 track, grade and low-power 2 by 2, A0 1 by 2
+     - 0 router violations
+     - base 1,020,277
+   * - 37 clean checkouts, six levels of the repaired RTL, five SIGNOFF PASS, A1 FAIL
+     - sign-off of all six
+     - +0.858, +0.858, +0.604, +0.649, -0.200 (A1 not signed off), +0.951
+     - 0
+     - +0.077, +0.068, +0.080, +0.079, +0.079, +0.075
+     - as run 36
+     - 0
+     - as run 36
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -317,8 +333,8 @@ command's, on the release 1.4 layouts. Run 34 is the sign-off command's
 DRC check with the extra rules on the low-power level's GDS, beside a
 rebuild of the six layouts on a replaced machine, and run 35 the sign-off
 command's whole sign-off of the six levels from a clean checkout there.
-``signoff.csv`` holds the figures of the base from run 7 (unchanged in runs
-11 and 16), those of stepping B from run 11, those of the grade from run 15
-those of the compact's revision A0 from run 23, those of revision A1 from
-run 26 and those of the low-power level from run 31, written by ``signoff
-run --record``.
+Run 36 reads the flow's timing of the six levels of the repaired RTL, and
+run 37 is the sign-off command's recorded whole sign-off of them from clean
+checkouts.
+``signoff.csv`` holds the figures of the six levels from run 37, written by
+``signoff run --record``.

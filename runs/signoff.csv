@@ -2,117 +2,117 @@ name,figure,value
 ssw,bench_crossing_interval_cycles,275
 ssw,bench_crossings_dropped,0
 ssw,bench_fit_latency_cycles,113
-ssw,bench_idle_end_ns,378628
-ssw,bench_idle_start_ns,356812
+ssw,bench_idle_end_ns,385863
+ssw,bench_idle_start_ns,364047
 ssw,bench_mark_to_freq_cycles,12
-ssw,cell_area_um2,1.0286e+06
+ssw,cell_area_um2,1.02028e+06
 ssw,core_area_um2,2.11716e+06
 ssw,die_area_um2,2.181e+06
-ssw,excepted_endpoints,11348
+ssw,excepted_endpoints,11110
 ssw,exceptions,12
-ssw,hold_slack_ns,0.074705
+ssw,hold_slack_ns,0.077272
 ssw,max_delays_ns,42.2
 ssw,period_ns,7.2727
-ssw,power_mw,24.3023
-ssw,setup_slack_ns,0.794366
-ssw,synth_cells,59305
-ssw,timed_endpoints,37602
-ssw,wire_length_um,3.17689e+06
+ssw,power_mw,23.3687
+ssw,setup_slack_ns,0.858146
+ssw,synth_cells,59632
+ssw,timed_endpoints,37799
+ssw,wire_length_um,3.1744e+06
 ssw_156,bench_crossing_interval_cycles,275
 ssw_156,bench_crossings_dropped,0
 ssw_156,bench_fit_latency_cycles,113
-ssw_156,bench_idle_end_ns,378628
-ssw_156,bench_idle_start_ns,356812
+ssw_156,bench_idle_end_ns,385863
+ssw_156,bench_idle_start_ns,364047
 ssw_156,bench_mark_to_freq_cycles,12
-ssw_156,cell_area_um2,1.03381e+06
+ssw_156,cell_area_um2,1.03797e+06
 ssw_156,core_area_um2,2.11716e+06
 ssw_156,die_area_um2,2.181e+06
-ssw_156,excepted_endpoints,11348
+ssw_156,excepted_endpoints,11110
 ssw_156,exceptions,12
-ssw_156,hold_slack_ns,0.093856
+ssw_156,hold_slack_ns,0.080427
 ssw_156,max_delays_ns,41.4
 ssw_156,period_ns,6.4
-ssw_156,power_mw,26.8043
-ssw_156,setup_slack_ns,0.599072
-ssw_156,synth_cells,59709
-ssw_156,timed_endpoints,37602
-ssw_156,wire_length_um,3.11211e+06
+ssw_156,power_mw,26.5329
+ssw_156,setup_slack_ns,0.60364
+ssw_156,synth_cells,60009
+ssw_156,timed_endpoints,37799
+ssw_156,wire_length_um,3.12989e+06
 ssw_compact,bench_crossing_interval_cycles,275
 ssw_compact,bench_crossings_dropped,0
 ssw_compact,bench_fit_latency_cycles,113
-ssw_compact,bench_idle_end_ns,378628
-ssw_compact,bench_idle_start_ns,356812
+ssw_compact,bench_idle_end_ns,385863
+ssw_compact,bench_idle_start_ns,364047
 ssw_compact,bench_mark_to_freq_cycles,12
-ssw_compact,cell_area_um2,1.03186e+06
-ssw_compact,core_area_um2,1.6123e+06
+ssw_compact,cell_area_um2,1.03738e+06
+ssw_compact,core_area_um2,1.62221e+06
 ssw_compact,die_area_um2,1.66834e+06
 ssw_compact,die_aspect,1.5
-ssw_compact,excepted_endpoints,11348
+ssw_compact,excepted_endpoints,11110
 ssw_compact,exceptions,12
-ssw_compact,hold_slack_ns,0.052788
+ssw_compact,hold_slack_ns,0.079058
 ssw_compact,max_delays_ns,42.2
 ssw_compact,period_ns,7.2727
-ssw_compact,power_mw,24.0935
-ssw_compact,setup_slack_ns,0.766677
-ssw_compact,synth_cells,59305
-ssw_compact,timed_endpoints,37754
-ssw_compact,wire_length_um,2.63651e+06
+ssw_compact,power_mw,23.7397
+ssw_compact,setup_slack_ns,0.649296
+ssw_compact,synth_cells,59632
+ssw_compact,timed_endpoints,37951
+ssw_compact,wire_length_um,2.66722e+06
 ssw_compact_a1,bench_crossing_interval_cycles,275
 ssw_compact_a1,bench_crossings_dropped,0
 ssw_compact_a1,bench_fit_latency_cycles,113
-ssw_compact_a1,bench_idle_end_ns,378628
-ssw_compact_a1,bench_idle_start_ns,356812
+ssw_compact_a1,bench_idle_end_ns,385863
+ssw_compact_a1,bench_idle_start_ns,364047
 ssw_compact_a1,bench_mark_to_freq_cycles,12
-ssw_compact_a1,cell_area_um2,1.03186e+06
-ssw_compact_a1,core_area_um2,1.6123e+06
+ssw_compact_a1,cell_area_um2,1.03738e+06
+ssw_compact_a1,core_area_um2,1.62221e+06
 ssw_compact_a1,die_area_um2,1.66834e+06
 ssw_compact_a1,die_aspect,1.5
-ssw_compact_a1,excepted_endpoints,11360
+ssw_compact_a1,excepted_endpoints,11122
 ssw_compact_a1,exceptions,12
-ssw_compact_a1,hold_slack_ns,0.052787
+ssw_compact_a1,hold_slack_ns,0.078794
 ssw_compact_a1,max_delays_ns,42.2
 ssw_compact_a1,period_ns,7.2727
-ssw_compact_a1,power_mw,24.0985
-ssw_compact_a1,setup_slack_ns,0.010624
-ssw_compact_a1,synth_cells,59305
-ssw_compact_a1,timed_endpoints,37762
-ssw_compact_a1,wire_length_um,2.65164e+06
+ssw_compact_a1,power_mw,23.7469
+ssw_compact_a1,setup_slack_ns,-0.199798
+ssw_compact_a1,synth_cells,59669
+ssw_compact_a1,timed_endpoints,37959
+ssw_compact_a1,wire_length_um,2.68359e+06
 ssw_lp,bench_crossing_interval_cycles,275
 ssw_lp,bench_crossings_dropped,0
 ssw_lp,bench_fit_latency_cycles,113
-ssw_lp,bench_idle_end_ns,378628
-ssw_lp,bench_idle_start_ns,356812
+ssw_lp,bench_idle_end_ns,385863
+ssw_lp,bench_idle_start_ns,364047
 ssw_lp,bench_mark_to_freq_cycles,12
-ssw_lp,cell_area_um2,1.02297e+06
+ssw_lp,cell_area_um2,1.02837e+06
 ssw_lp,core_area_um2,2.11716e+06
 ssw_lp,die_area_um2,2.181e+06
-ssw_lp,excepted_endpoints,11348
+ssw_lp,excepted_endpoints,11110
 ssw_lp,exceptions,12
-ssw_lp,hold_slack_ns,0.090247
+ssw_lp,hold_slack_ns,0.074574
 ssw_lp,max_delays_ns,42.2
 ssw_lp,period_ns,7.2727
-ssw_lp,power_mw,22.6452
-ssw_lp,setup_slack_ns,1.00873
-ssw_lp,synth_cells,59305
-ssw_lp,timed_endpoints,37602
-ssw_lp,wire_length_um,3.15257e+06
+ssw_lp,power_mw,22.4747
+ssw_lp,setup_slack_ns,0.951074
+ssw_lp,synth_cells,59632
+ssw_lp,timed_endpoints,37799
+ssw_lp,wire_length_um,3.16873e+06
 ssw_stepb,bench_crossing_interval_cycles,275
 ssw_stepb,bench_crossings_dropped,0
 ssw_stepb,bench_fit_latency_cycles,113
-ssw_stepb,bench_idle_end_ns,378628
-ssw_stepb,bench_idle_start_ns,356812
+ssw_stepb,bench_idle_end_ns,385863
+ssw_stepb,bench_idle_start_ns,364047
 ssw_stepb,bench_mark_to_freq_cycles,12
-ssw_stepb,cell_area_um2,1.03171e+06
+ssw_stepb,cell_area_um2,1.02237e+06
 ssw_stepb,core_area_um2,2.11716e+06
 ssw_stepb,die_area_um2,2.181e+06
-ssw_stepb,excepted_endpoints,11348
+ssw_stepb,excepted_endpoints,11110
 ssw_stepb,exceptions,12
-ssw_stepb,hold_slack_ns,0.070619
+ssw_stepb,hold_slack_ns,0.06841
 ssw_stepb,max_delays_ns,42.2
 ssw_stepb,period_ns,7.2727
-ssw_stepb,power_mw,24.312
-ssw_stepb,setup_slack_ns,0.792794
-ssw_stepb,synth_cells,59305
-ssw_stepb,timed_endpoints,37602
-ssw_stepb,touched_percent,0.663556
-ssw_stepb,wire_length_um,3.17973e+06
+ssw_stepb,power_mw,23.3737
+ssw_stepb,setup_slack_ns,0.858144
+ssw_stepb,synth_cells,59632
+ssw_stepb,timed_endpoints,37799
+ssw_stepb,touched_percent,0.441293
+ssw_stepb,wire_length_um,3.17612e+06

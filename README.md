@@ -8,80 +8,77 @@ each crossing's diamond envelope, and drives a frequency word to the
 write-clock synthesizer and a position error to the servo processor, both
 corrected from learned repeatable-error tables. It is one flat hard block,
 `ssw`, in IHP SG13G2 at 137.5 MHz, and at 156.25 MHz in its second grade,
-with about 59,300 synthesized cells and six 256x32 SRAMs on a 1,808.73 x
+with about 59,600 synthesized cells and six 256x32 SRAMs on a 1,808.73 x
 1,205.82 um die, or on a 1,581.93 x 1,054.62 um die in its compact
 derivative. The compact's revision A0 carries spare cells, and its revision
 A1 adds a position limit interrupt and a revision register by rewiring them.
 The low-power level `ssw_lp` takes the base's place with a clock tree built
-for power, and takes 22.6 mW on the workload against the base's 24.3 mW.
+for power, and takes 22.5 mW on the workload against the base's 23.4 mW.
 
 ![Routed layout of ssw](doc/ssw_routed.png)
 
-**Release 1.4 is commit bb12488.** It adds the low-power level `ssw_lp`
-to the levels of release 1.3 (commit db937ca), release 1.2 (commit
-15a433c), release 1.1 (commit 5bc52b2) and release 1.0 (commit a30d5ca).
-From a clean checkout of that commit, cloned beside the project so that
-the lock was compared, `make -j 3 SIGNOFF_JOBS=5 signoff` rebuilt all six
-levels side by side in 2 hours 4 minutes, and each passed the whole sign-off and every
-check of the project's own (run 32). The five released levels came out
-byte for byte as in release 1.3, and the low-power level byte for byte as
-signed off in run 31. All six passed `signoff run --release` (run 33),
-whose record check read the low-power level's figures as run 31 recorded
-them, and the kit's full DRC deck found no marker on the GDS of any of the
-six (runs 10, 15, 23, 26 and 34). Release 1.4 delivers six databases:
+**The RTL is frozen at commit 6c1d22c**, which repairs two defects of
+release 1.4's RTL: the APB bridge used its core reset flag as data, so a
+fall of `rst_n` near a `pclk` edge could end a read OKAY with a wrong word,
+and a drop right after `CTRL.enable` rose could name a spiral of the
+previous enable period in `LAST_DROP` (run 36). Every level was laid out
+again from it, and each ran its whole sign-off from a clean clone (run
+37): five pass, and revision A1 does not. Release 1.4 (commit bb12488)
+holds the layouts of the RTL before the repair. The levels are:
 
 - Stepping A, the base at 137.5 MHz: `SIGNOFF PASS ssw`, level
-  `signoff/ssw.toml`.
+  `signoff/ssw.toml`. It keeps release 1.4's outline and pins, and its
+  abstract is interchangeable with release 1.4's (215 items pass).
 - Stepping B, an ECO on the base's signed-off routed database with 60 ps
   of hold uncertainty and a 0.8 ns transition limit: `SIGNOFF PASS
-  ssw_stepb`, level `signoff/ssw_stepb.toml`. It added 421 cells and resized
-  44, none moved, which is 0.66% of the base's instances.
+  ssw_stepb`, level `signoff/ssw_stepb.toml`. It added 291 cells and resized
+  14, none moved, which is 0.44% of the base's instances.
 - The 156.25 MHz grade, built afresh from the same RTL at 6.4 ns in the
   base's outline, with the base's pins, SRAM places and supply grid and
   with stepping B's margins: `SIGNOFF PASS ssw_156`, level
   `signoff/ssw_156.toml`. Its SRAMs are clocked two tree levels ahead of
   their read registers.
 - The compact derivative's revision A0 at 137.5 MHz, built afresh from the
-  same RTL in a 3:2 slot of at most 1.67 mm2 at 70.36% starting
+  same RTL in a 3:2 slot of at most 1.67 mm2 at 70.28% starting
   utilization, with stepping B's margins: `SIGNOFF PASS ssw_compact`, level
-  `signoff/ssw_compact.toml`. It has its own outline, pins, SRAM places and
-  grid, with TopMetal1 straps at twice the base's pitch, and 38 clusters of
-  spare cells, 950 cells and 13,031 um2, fixed before global placement on a
-  staggered grid so that every point of the rows lies within 177.5 um of a
-  cluster.
-- Revision A1 of the compact, `SIGNOFF PASS ssw_compact_a1`, level
-  `signoff/ssw_compact_a1.toml`: a metal change of A0's signed-off routed
-  database that adds bit 5 (`limit`) to `IRQ_STATUS` and `IRQ_ENABLE` and
-  the `REVISION` register at 0x0FC. It uses 56 spare gates and 2 spare
-  flops in 11 clusters, adds, removes, moves and resizes no cell, fill
-  included, and routes 136 nets on Metal2 to Metal4 with every other wire
-  held. The 14 position-error register outputs that the limit decode taps
-  keep their whole A0 wiring and gain only a branch, so A1 keeps A0's base
-  layers, pins, outline, Metal5, Via4 and every layer above (run 26).
-
+  `signoff/ssw_compact.toml`. It has its own outline, release 1.4's signal
+  pins (its supply pins moved with the core's narrower margins), its own
+  SRAM places and grid, with TopMetal1 straps at twice the base's
+  pitch, and 38 clusters of spare cells, 950 cells and 13,031 um2, fixed
+  before global placement on a staggered grid so that every point of the
+  rows lies within 177.5 um of a cluster.
+- Revision A1 of the compact, **not signed off**: `SIGNOFF FAIL
+  ssw_compact_a1` on setup, -0.200 ns at one endpoint, and on the
+  parasitics of one net, both listed in `signoff/pending` (Open items). Level
+  `signoff/ssw_compact_a1.toml`: a metal change of A0's routed database that
+  adds bit 5 (`limit`) to `IRQ_STATUS` and `IRQ_ENABLE` and the `REVISION`
+  register at 0x0FC. It uses 63 spare gates and 2 spare flops in 12
+  clusters, adds, removes, moves and resizes no cell, fill included, and
+  changes 154 nets, of which 91 are routed again on Metal2 to Metal4 with
+  every other wire held. The 10 tapped nets that reach Metal5 keep their
+  whole A0 wiring and gain only a branch, so A1 keeps A0's base layers,
+  pins, outline, Metal5, Via4 and every layer above.
 - The low-power level at 137.5 MHz, `SIGNOFF PASS ssw_lp`, level
   `signoff/ssw_lp.toml`: the base's netlist and placement, in the base's
   outline with its pins, SRAM places and supply grid and with stepping B's
   margins, and a clock tree built for power. Its leaves are driven by
   `inv_2` sized for their load, the tree above them is of inverters alone,
   and the clock nets above the leaves route on Metal4 and Metal5. It takes
-  22.645 mW on the workload against the base's 24.302 mW, and 8.88% of its
-  full-load power idle (runs 30 and 31).
+  22.47 mW on the workload against the base's 23.37 mW, and 9.78% of its
+  full-load power idle.
 
-A0 replaces the compact's layout of release 1.2, which has no spare cells
-and stays buildable from commit 15a433c. A1 drops in for A0 with the same
-pins, supply pins and abstract.
+A1 drops in for A0 with the same pins, supply pins and abstract.
 
-The RTL is frozen at commit 21ec334, and every level built from it is proved
-equivalent to it. Revision A1's RTL is the frozen RTL with the patch in
-`eco/a1`, and A1 is proved equivalent to that. The block is flat, so the
-sign-off timing is the block's own. One flow builds the base, the grade,
-the compact and the low-power level (`make LEVEL=ssw`, `LEVEL=ssw_156`,
-`LEVEL=ssw_compact` or `LEVEL=ssw_lp`), with every setting's base value in
+Every level built from the frozen RTL is proved equivalent to it. Revision
+A1's RTL is the frozen RTL with the patch in `eco/a1`, and A1 is proved
+equivalent to that. The block is flat, so the sign-off timing is the
+block's own. One flow builds the base, the grade, the compact and the
+low-power level (`make LEVEL=ssw`, `LEVEL=ssw_156`, `LEVEL=ssw_compact` or
+`LEVEL=ssw_lp`), with every setting's base value in
 `flow/ssw/levels/defaults.mk` and each level's own values beside it. The
 low-power level takes the base's placed database and builds from its clock
-tree on. Stepping B and A1 are stages on the final
-databases of the base and of A0 (`make eco`, `make LEVEL=ssw_compact a1`).
+tree on. Stepping B and A1 are stages on the final databases of the base
+and of A0 (`make eco`, `make LEVEL=ssw_compact a1`).
 
 ![Routed layout of the grade ssw_156](doc/ssw_156_routed.png)
 
@@ -92,54 +89,54 @@ databases of the base and of A0 (`make eco`, `make LEVEL=ssw_compact a1`).
 ## Targets and results
 
 Slow corner 1.08 V, 125 C, with 5% OCV; hold also at the fast corner. The
-figures come from run 32 (`runs/32_clean_signoff.rst`), the clean-checkout
-`make -j 3 signoff` of commit bb12488, from the sign-off command unless the
-last column names a check of the project's own. Its layouts are byte for
-byte those of runs 21 (stepping A, stepping B, the grade), 23 (A0), 26 (A1)
-and 31 (the low-power level). The limits of stepping B, the grade, A0, A1
-and the low-power level are those of the base except where the table gives
-them.
+figures come from run 37 (`runs/37_clean_signoff.rst`), the sign-off of
+clean clones of commits 73d9e31 (stepping A, stepping B, the grade and the
+low-power level) and 39492a5 (A0 and A1), from the sign-off command unless
+the last column names a check of the project's own. The later commits
+rebuild the first four byte for byte. The limits of stepping B, the grade,
+A0, A1 and the low-power level are those of the base except where the
+table gives them.
 
 | Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact A0 `ssw_compact` | Compact A1 `ssw_compact_a1` | Low-power `ssw_lp` | Measured by |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | Core clock | 7.2727 ns (grade 6.4 ns) | 7.2727 ns | 7.2727 ns | 6.4 ns | 7.2727 ns | 7.2727 ns | 7.2727 ns | sign-off, clocks |
-| Setup WNS, func and shift, every corner | >= 0 ns | +0.794 ns | +0.793 ns | +0.599 ns | +0.767 ns | +0.011 ns | +1.009 ns | sign-off, slack |
-| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact, low-power 60 ps) | +0.075 ns | +0.071 ns | +0.094 ns | +0.053 ns | +0.053 ns | +0.090 ns | sign-off, slack |
-| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.058 ns | met, 0.058 ns | met, 0.066 ns | met, 0.052 ns | met, 0.054 ns | met, 0.112 ns | sign-off, slack and clocks |
-| Max transition, slow corner | <= 1.2 ns (B, grade, compact, low-power 0.8 ns) | 0.916 ns | 0.731 ns | 0.779 ns | 0.597 ns | 0.778 ns | 0.547 ns | sign-off, electrical; worst pin by `make slew-record` |
-| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.142 ns | 0.142 ns | 0.283 ns | 0.194 ns | 0.196 ns | 0.240 ns | `make clock-tree` |
-| Clock insertion, clk | <= 2.7 ns | 2.349 ns | 2.349 ns | 2.271 ns | 2.239 ns | 2.241 ns | 2.223 ns | `make clock-tree` |
-| Flops behind clock gates | >= 85% | 95.9% | 95.9% | 95.9% | 95.9% | 95.9% | 95.9% | `make clock-gating` |
-| Hold buffers | < 8% of cell area | 1.22% | 1.51% | 1.34% | 1.29% | 1.29% | 1.68% | `make hold-buffers` |
-| Static IR drop | <= 3% per rail | 0.059% | 0.059% | 0.049% | 0.146% | 0.146% | 0.037% | sign-off, ir |
-| Idle power over full-load power | <= 12% | 10.60% | 10.60% | 10.22% | 11.05% | 11.05% | 8.88% | `make idle-power` |
-| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.58% | same floorplan | 53.67% | 70.36%, spare cells 1.26% of the cells beside it | A0's | the base's floorplan, 53.58% | `make utilization` |
+| Setup WNS, func and shift, every corner | >= 0 ns | +0.858 ns | +0.858 ns | +0.604 ns | +0.649 ns | **-0.200 ns, pending** | +0.951 ns | sign-off, slack |
+| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact, low-power 60 ps) | +0.077 ns | +0.068 ns | +0.080 ns | +0.079 ns | +0.079 ns | +0.075 ns | sign-off, slack |
+| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.050 ns | met, 0.050 ns | met, 0.086 ns | met, 0.048 ns | met, 0.045 ns | met, 0.184 ns | sign-off, slack and clocks |
+| Max transition, slow corner | <= 1.2 ns (B, grade, compact, low-power 0.8 ns) | 0.799 ns | 0.742 ns | 0.689 ns | 0.615 ns | within 0.8 ns; the record lacks 3 drivers' parasitics | 0.624 ns | sign-off, electrical; worst pin by `make slew-record` |
+| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.161 ns | 0.161 ns | 0.334 ns | 0.187 ns | 0.187 ns | 0.343 ns | `make clock-tree` |
+| Clock insertion, clk | <= 2.7 ns | 2.169 ns | 2.169 ns | 2.509 ns | 2.211 ns | 2.213 ns | 2.352 ns | `make clock-tree` |
+| Flops behind clock gates | >= 85% | 95.3% | 95.3% | 95.3% | 95.3% | 95.3% | 95.3% | `make clock-gating` |
+| Hold buffers | < 8% of cell area | 1.15% | 1.36% | 1.44% | 1.22% | 1.22% | 1.64% | `make hold-buffers` |
+| Static IR drop | <= 3% per rail | 0.047% | 0.047% | 0.049% | 0.119% | 0.119% | 0.040% | sign-off, ir |
+| Idle power over full-load power | <= 12% | 10.19% | 10.19% | 11.32% | 11.16% | 11.17% | 9.78% | `make idle-power` |
+| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.85%, the outline at RTL freeze | same floorplan | 53.97% | 70.28%, spare cells 1.26% of the cells beside it | A0's | the base's floorplan, 53.85% | `make utilization` |
 | Die | 1,808.73 x 1,205.82 um (compact <= 1,670,000 um2, aspect 1.49 to 1.51) | 2,181,003 um2 | frozen | the base's | 1,581.93 x 1,054.62 um, 1,668,335 um2 | frozen | the base's | sign-off, goals and frozen |
-| Global route overflow | none before detailed routing |  |  |  | 3 edges by 1 track on Metal2 | changed nets only, none | none | router's report (runs 23, 26) |
-| Pins, pin order, outline | the base's (compact: edges only; A1: A0's) |  | frozen | frozen, 205 pins | 205 pins on the planned edges | frozen | frozen, 205 pins | sign-off, frozen; `make check-floorplan` |
+| Global route overflow | none before detailed routing | 3 edges by 1 track | the base's | 2 edges by 2 tracks | 1 edge by 2 tracks | changed nets only, none | 2 edges by 2 tracks | router's report (run 36) |
+| Pins, pin order, outline | the base's (compact: edges only; A1: A0's) | release 1.4's, 205 pins | frozen | frozen, 205 pins | release 1.4's, 205 pins | frozen | frozen, 205 pins | sign-off, frozen; `make check-floorplan` |
 | SRAM places and supply grid | the base's (compact: its own) |  | 6 SRAMs, 41,586 shapes equal | 6 SRAMs, 41,586 shapes equal | own rows, TopMetal1 at 151.2 um | frozen | 6 SRAMs, 41,586 shapes equal | `make check-frozen-layout`; `make check-floorplan`; sign-off, frozen |
 | Scan chain ends | nearest their pins (compact) |  |  |  | 8 of 8 chains | 8 of 8 chains |  | `make check-floorplan` |
-| Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 950 in 38 clusters, 177.5 um, all unused | 58 used in 11 clusters, 664 left (74 flops), 27 clusters untouched |  | `make check-floorplan` |
+| Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 950 in 38 clusters, 177.5 um, all unused | 67 used (2 flops), 655 left (74 flops), 24 clusters untouched |  | `make check-floorplan` |
 | Metal-only change | no cell added, removed, moved or resized; Metal5 and above kept (A1) |  |  |  |  | cells, base layers, pins, outline, Metal5 and every layer above kept, 10 of 10 items |  | sign-off, frozen; `make a1-route` |
-| Abstract against the base's | interchangeable (compact: not required; A1: against A0) |  | 215 items pass | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | interchangeable with the base's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
-| Instances touched by the ECO | <= 4% |  | 0.66% |  |  | 0 cells |  | sign-off, frozen and goals; `make eco-report` |
+| Abstract against the base's | interchangeable (compact: not required; A1: against A0) | release 1.4's, 215 items pass | 215 items pass | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | interchangeable with the base's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
+| Instances touched by the ECO | <= 4% |  | 0.44% |  |  | 0 cells |  | sign-off, frozen and goals; `make eco-report` |
 | Fit latency | <= 600 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | bench `workload` |
 | Crossings dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 | bench `workload` |
 | Crossing interval presented | <= 300 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | bench `workload` |
 | Sync mark to frequency word | <= 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench `workload` |
-| Cells | <= 64,000 | 59,305 | 59,305 | 59,709 | 59,305 | 59,305 (A1 synthesis) | 59,305 (the base's netlist) | sign-off, size |
-| Power on the workload, typical corner | <= 23.0 mW (low-power level only) | 24.30 mW | 24.31 mW | 26.80 mW at 6.4 ns | 24.09 mW | 24.10 mW | 22.65 mW | sign-off, power |
-| Clock-pin slew, typical corner | <= 150 ps | 66.8 ps | 66.8 ps | 60.0 ps | 62.1 ps | 62.1 ps | 114.1 ps | sign-off, clocks |
+| Cells | <= 64,000 | 59,632 | 59,632 | 60,009 | 59,632 | 59,669 (A1 synthesis) | 59,632 (the base's netlist) | sign-off, size |
+| Power on the workload, typical corner | <= 23.0 mW (low-power level only) | 23.37 mW | 23.37 mW | 26.53 mW at 6.4 ns | 23.74 mW | 23.75 mW | 22.47 mW | sign-off, power |
+| Clock-pin slew, typical corner | <= 150 ps | 68.0 ps | 68.0 ps | 67.6 ps | 67.2 ps | 67.2 ps | 106.2 ps | sign-off, clocks |
 
-Power on the workload at the typical corner is 24.3 mW in both revisions,
-26.8 mW in the grade, whose workload runs at 6.4 ns, 24.1 mW in the
-compact's A0 and A1, and 22.6 mW in the low-power level. Coverage reaches
-99.1% of lines and 97.9% of branches, and the mutants 93% over all modules
+Power on the workload at the typical corner is 23.4 mW in both revisions,
+26.5 mW in the grade, whose workload runs at 6.4 ns, 23.7 mW in the
+compact's A0 and A1, and 22.5 mW in the low-power level. Coverage reaches
+99.1% of lines and 98.0% of branches, and the mutants 93% over all modules
 and 95% in control logic, on the frozen RTL with its bench and on the A1
 RTL with its patched bench (`doc/verification.rst` answers every
 survivor). The kit's full DRC deck, extra rules included, found no marker
-on the GDS of the base, stepping B, the grade, A0, A1 and the low-power
-level (runs 10, 15, 23, 26 and 34).
+on the GDS of every level of release 1.4 (runs 10, 15, 23, 26 and 34); on
+the layouts of the repaired RTL only the deck without the extra rules ran.
 
 The compact's congestion and placement density maps at global route are
 in `runs/19_congestion.png` and `runs/19_density.png` (`make
@@ -147,65 +144,59 @@ LEVEL=ssw_compact route-maps`).
 
 ## Open items
 
-- The low-power level's tree above the leaves came out at 1.520 mW and
-  497 cells against the plan's estimate of about 0.9 mW. The tree builder
+- Revision A1 is not signed off. Its setup misses by 0.200 ns at one
+  endpoint, `u_regs.resp_rdata[0]`, on the read of the register file from
+  `u_apb_bridge.hold_addr[11]`, a crossing bounded at 7.2 ns whose A0 path
+  arrives at about 5.9 ns. The A1 read values are spliced at the read data
+  registers, and the clusters round them hold three free `mux2` and `xor2`
+  cells between them for four splices, so some splice gates stand 190 to
+  260 um away. Three attempts on the generator's placement of those gates
+  (run 36) gave the flow +0.086, +0.075 and +0.056 ns, and the sign-off
+  reads about 0.3 ns less on these paths. A spare cluster beside the read
+  data registers in A0's base layers would give the room. The same run's
+  extraction leaves one tapped net, `net13970`, partly without parasitics
+  although routing and LVS pass, and the project's transition record finds
+  three drivers without parasitics. Both are rows of `signoff/pending`.
+- Release 1.4's six layouts stay the released ones: on the layouts of the
+  repaired RTL, `signoff run --release` and the kit's DRC deck with its
+  extra rules were not run.
+- The low-power level's tree above the leaves came out at 1.541 mW and
+  499 cells against the plan's estimate of about 0.9 mW. The tree builder
   pads every gated branch to the insertion of the longest, about 1.8 ns,
   and keeps that padding at any skew limit that the clock tree measure
-  allows (run 30). The goal of 23.0 mW holds at 22.645 mW, with 0.355 mW
+  allows (run 30). The goal of 23.0 mW holds at 22.475 mW, with 0.525 mW
   in hand.
-- The low-power level's power record estimates up to 17.4 mW of enable
-  gating in flops that are clocked while their value holds (run 29). It is
+- The low-power level's power record estimates up to 16.7 mW of enable
+  gating in flops that are clocked while their value holds (run 37). It is
   an upper bound, with no cost counted for the enable logic, and it needs
   an RTL revision, which this level does not make.
-
-- A1's setup margin is +0.011 ns, on the read of bit 5 (run 26). Its
-  splice stands in c18, 255 um from `u_regs.resp_rdata[5]`, beside the
-  status and enable flops of bit 5 that it reads. The spare grid puts every
-  point of the rows within 177.5 um of a cluster, and the register lies
-  98 um from c11, but c11's two `mux2` and its `xor2` make the splices of
-  bits 0 and 7 and of `resp_error`, and the next clusters, c03 and c04,
-  lie farther than c18. The bound is on the distance to the nearest
-  cluster, not to the nearest cluster with the cells that a change needs.
-  So an A0 `nand3_1` beside the register drives 55.6 fF out to c18 at
-  0.78 ns of transition, the layout's worst, and a spare `mux2` drives
-  56.8 fF back. The layout that routed the tapped nets again had
-  +0.079 ns there (run 25). Both pass, but the margin rests on this one
-  routing of the splice; a spare cluster nearer the read data registers
-  would widen it in a later revision's base layers.
-- The route of A1's changed nets counts apart a minimum-area marker of a
-  tapped net that lies wholly on the scratch port, where A0's own metal
-  stands (one marker in run 26). The sign-off's DRC of the final GDS then
-  judges that metal with A0's wiring in place.
-- A0's idle ratio rose from 9.83% to 11.05% against 12%. The spare flops
-  stop at idle, but the part of the `clk` tree ahead of the clock gates has
-  17 more buffers (run 23).
-- A0's global route ended with 3 gcell edges on Metal2 one track over, at
-  the west end of the south SRAM row near (260, 120) um. Detailed routing
-  closed with no violation. The tightest area is 104% over 0.1% of the die.
+- The global route of the base ends with 3 gcell edges one track over
+  their adjusted capacity, the grade's and the low-power level's with 2
+  edges two tracks over and A0's with 1, all with free tracks. Detailed
+  routing closed every level with no violation.
+- A0's idle ratio is 11.16% against 12%. The spare flops stop at idle, but
+  the part of the `clk` tree ahead of the clock gates has more buffers
+  than the base's (run 23).
 - The A1 patch's placement rests on the generator's estimates of reach and
-  wire. The flow's timing read the first A1 layout 0.4 ns better than the
-  sign-off, and two rounds of routed trials named two A0 nets in
-  `eco/a1/staged_nets.txt` and eight spares whose pins A0's wiring shuts in
-  (`eco/a1/blocked_spares.txt`). A later metal change would need the same
-  rounds.
+  wire, and the routed trials of run 36 named three spares whose pins A0's
+  wiring shuts in (`eco/a1/blocked_spares.txt`). A later metal change
+  would need the same rounds.
 - Density rules were not run on any level. The block carries no metal
   fill, so the chip's fill step must cover it.
 - Eight mutants of the two draws survive and are argued equivalent at the
   ports rather than caught (`doc/verification.rst`). One of them holds the
   record writer's clock enable open, which changes only the idle power,
-  and no bench check can see it.
-- The sign-off's `rtl` check proved 6,356 of the grade's 7,040 registers'
-  next states, 6,361 of A0's 7,040 and 6,359 of A1's 7,042, and covered the
-  rest, in the trackers' multipliers, with 64 random runs of 20,000 cycles.
-  For the low-power level it rests 685 of 22,126 compare points, in the
-  same multipliers, on 20,000 random cycles (run 31).
-  The project's own equivalence proofs of the final netlists (`make
-  equiv-gpl`, `make equiv-a1-final`) and the sign-off's `equiv` check
-  against each synthesized netlist are full proofs.
-- The grade's worst transition, 0.779 ns against 0.8 ns, stays as
-  released, on the scan input hop of chain 5, where the hold repair at
-  global route made a delay cell of a slew buffer. The grade's layout is
-  kept bit for bit.
+  and no bench check can see it. The second draw was not run again on the
+  repaired RTL.
+- The model drops a pending mark when `CTRL.enable` is cleared at the word
+  right after a window's first passing word, where the specification keeps
+  it. No run presents that case (`doc/verification.rst`).
+- The sign-off's `rtl` check proves every level's outputs, clocks, resets
+  and macro inputs, and rests 679 to 687 of 22,258 compare points, in the
+  trackers' multipliers, on 64 random runs of 20,000 cycles (A1 684 of
+  22,264). The project's own equivalence proofs of the final netlists
+  (`make equiv-gpl`, `make equiv-a1-final`) and the sign-off's `equiv`
+  check against each synthesized netlist are full proofs.
 - The congestion map's capacity model leaves out the TopMetal1 via stacks,
   so it reads Metal2 and Metal4 a few points low, and it reads the north
   SRAM row's pin edges at up to 125% on Metal2 where the router reports no
@@ -237,11 +228,9 @@ side:
   from the base's placement, with the equivalence proof of that netlist,
   its early sign-off and its floorplan check against the base.
 
-From a clean clone with an empty HOME it took 14.3 minutes at commit
-3471892, beside two release runs and a DRC run of the project's checkout,
-and 9.2 minutes at commit a56df22 on a replaced machine, beside one
-layout build (run 34); at release 1.3 the same checks, one after another,
-took 26 to 28 minutes.
+From a clean clone with an empty HOME it took 9.2 minutes at commit
+a56df22 beside one layout build (run 34), and 14.3 minutes at commit
+39492a5 beside two sign-off runs (run 37).
 
 The whole sign-off of every level:
 
@@ -255,14 +244,12 @@ the low-power level, the comparisons of the grade's and the low-power
 level's SRAMs, grid and abstract with the base's, and the views. Every
 level runs to its end; the verdict of each is kept in
 `build/signoff/status/` and its log in `build/signoff/LEVEL.log`, and the
-target fails if any check of any level failed. From a
-clean clone of commit bb12488 with an empty HOME it took 2 hours 4
-minutes (run 32), each level 50 to 66 minutes, and the machine's memory
-in use peaked at about 38 GB of 47 with a release run and a DRC run beside
-it. A first attempt with two more sign-off runs beside it ran out of
-memory. From a clean clone of commit e7fcda8 on a replaced machine it took
-2 hours 11 minutes (run 35), all six passing with every layout byte for
-byte. `make -n` on a level target prints its sign-off without running it.
+target fails if any check of any level failed. From a clean clone with
+an empty HOME it took 2 hours 11 minutes at commit e7fcda8 (run 35), each
+level 50 to 66 minutes. Run more than three whole sign-offs at once only
+with more than 47 GB of memory. `make -n` on a level target prints its
+sign-off without running it. `make signoff-level-LEVEL` runs one level's
+target alone, as run 37 did for the compact and A1.
 
 | Target | What it does |
 |---|---|
@@ -309,7 +296,7 @@ changes.
 | `eco/` | the stepping B ECO stages, and in `eco/a1/` revision A1: RTL, model and testbench patches, the connection patch and its generator, and the metal change's stages |
 | `tools/` | tool-specific scripts and command lines |
 | `scripts/` | the project's own checks, measures and records |
-| `signoff/` | sign-off configuration of the six levels and the locked limits; no item is pending |
+| `signoff/` | sign-off configuration of the six levels, the locked limits, and `pending` with A1's two open checks |
 | `doc/` | plan, interface specification, verification, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that show each own check failing |
