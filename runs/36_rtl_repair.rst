@@ -107,8 +107,8 @@ terms had no net below Metal5 within the fanout limit, the address bits
 reach Metal5 only, and a buffered copy of an error bit was a port net. It now taps the valid register's output like the error outputs,
 splices at the input of a buffer, or of an OR gate for a splice that ORs a
 term in, builds a missing term from spare gates, taps a term net on Metal5
-where it has no other, and keeps ports out of the taps. Three routed rounds named seven spares whose
-pins A0's wiring shuts in (``eco/a1/blocked_spares.txt``). The first routed
+where it has no other, and keeps ports out of the taps. Routed rounds named
+the spares whose pins A0's wiring shuts in. The first routed
 A1 left pins at 0.80 to 0.83 ns of transition on the flow's extraction:
 the term ``addr_7_not_6`` on a ``nor4_1`` tapped 75 um away, ``word_2`` on
 a ``nor2_1`` with seven loads, and the new ``revision`` net, a ``mux2_1``
@@ -116,11 +116,13 @@ driving four splices 473 um of wire apart. The generator now leaves a term
 whose driver reaches less than a tap's length to the spares, takes the net
 whose driver has the most reach to spare, prefers a ``mux2`` on the spliced
 read data, and buffers a new net by its wire past every load. No net needs
-a stage of its own, so ``eco/a1/staged_nets.txt`` names none.
+a stage of its own, so ``eco/a1/staged_nets.txt`` names none. On the
+compact with its narrower margins, three routed rounds named three blocked
+spares, which ``eco/a1/blocked_spares.txt`` now holds.
 
-The patch uses 63 spare gates and 2 spare flops in 12 of the 38 clusters,
-changes 154 nets and routes 91 of them again, and 10 tapped nets keep their
-whole A0 wiring with a branch. It derives again byte for byte (``make
+The committed patch (after the attempts below) uses 65 spare gates and 2
+spare flops in 14 of the 38 clusters, changes 153 nets and routes 88 of
+them again, and 15 tapped nets keep their whole A0 wiring with a branch. It derives again byte for byte (``make
 LEVEL=ssw_compact a1-derive``) and is proved equal to the A1 RTL (``make
 LEVEL=ssw_compact equiv-a1``, PASS). The route had 0 violations and 0
 antenna violations on the changed nets, and the held-wire comparison

@@ -52,10 +52,10 @@ holds the layouts of the RTL before the repair. The levels are:
   parasitics of one net, both listed in `signoff/pending` (Open items). Level
   `signoff/ssw_compact_a1.toml`: a metal change of A0's routed database that
   adds bit 5 (`limit`) to `IRQ_STATUS` and `IRQ_ENABLE` and the `REVISION`
-  register at 0x0FC. It uses 63 spare gates and 2 spare flops in 12
+  register at 0x0FC. It uses 65 spare gates and 2 spare flops in 14
   clusters, adds, removes, moves and resizes no cell, fill included, and
-  changes 154 nets, of which 91 are routed again on Metal2 to Metal4 with
-  every other wire held. The 10 tapped nets that reach Metal5 keep their
+  changes 153 nets, of which 88 are routed again on Metal2 to Metal4 with
+  every other wire held. The 15 tapped nets that reach Metal5 keep their
   whole A0 wiring and gain only a branch, so A1 keeps A0's base layers,
   pins, outline, Metal5, Via4 and every layer above.
 - The low-power level at 137.5 MHz, `SIGNOFF PASS ssw_lp`, level
