@@ -3,6 +3,7 @@
   "files": [
     "rtl/ssw_clock_gate.sv",
     "rtl/ssw_sync_cell.sv",
+    "rtl/ssw_sync_flag.sv",
     "rtl/ssw_reset_sync.sv",
     "rtl/ssw_core_reset.sv",
     "rtl/ssw_sram_256x32.sv",

@@ -49,16 +49,15 @@ module ssw_apb_bridge (
     logic [31:0] resp_rdata;
     logic        resp_error;
 
-    // Core reset flag: rst_n sampled on pclk through two flops, for its fall as for its rise, so that
-    // the decode below and every flop it feeds see it only synchronously: the value of rst_n at one
-    // pclk edge shows on the flag from the next edge on. It has no reset of its own, so that presetn
-    // leaves it showing the core as it is.
-    logic core_flag_meta;
-
-    always_ff @(posedge pclk) begin
-        core_flag_meta <= rst_n;
-        core_up <= core_flag_meta;
-    end
+    // Core reset flag: rst_n sampled on pclk through a two-flop synchronizer, for its fall as for its
+    // rise, so that the decode below and every flop it feeds see it only synchronously: the value of
+    // rst_n at one pclk edge shows on the flag from the next edge on. The synchronizer has no reset,
+    // so that presetn leaves the flag showing the core as it is.
+    ssw_sync_flag u_core_flag_sync (
+        .clk (pclk),
+        .d   (rst_n),
+        .q   (core_up)
+    );
 
     ssw_sync_cell u_ack_sync (
         .clk   (pclk),

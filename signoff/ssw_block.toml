@@ -44,7 +44,7 @@ reason = "address, data and direction are held while the request stands, read da
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_apb_bridge.core_flag_meta"]
+to = ["u_core_reset.stage1", "u_apb_bridge.u_core_flag_sync.meta_q"]
 modes = ["func"]
 reason = "the core reset is sampled as data, for its fall as for its rise, by the core's reset sequencer on clk and by the bridge's core flag on pclk"
 

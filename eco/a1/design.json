@@ -3,6 +3,7 @@
   "files": [
     "build/ssw_compact_a1/src/rtl/ssw_clock_gate.sv",
     "build/ssw_compact_a1/src/rtl/ssw_sync_cell.sv",
+    "build/ssw_compact_a1/src/rtl/ssw_sync_flag.sv",
     "build/ssw_compact_a1/src/rtl/ssw_reset_sync.sv",
     "build/ssw_compact_a1/src/rtl/ssw_core_reset.sv",
     "build/ssw_compact_a1/src/rtl/ssw_sram_256x32.sv",
