@@ -97,7 +97,8 @@ foreach inst [spare_insts] {
   $inst setDoNotTouch 1
 }
 
-# Find the clock nets of the flops that a net reaches, through buffers
+# Find the clock nets of the flops that a net reaches, through buffers and
+# inverters, which the repairs put on the SRAM outputs in pairs
 proc capture_clocks {net} {
   set clocks {}
   foreach load [$net getITerms] {
@@ -106,6 +107,8 @@ proc capture_clocks {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf* $master]} {
       set clocks [concat $clocks [capture_clocks [[$inst findITerm X] getNet]]]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set clocks [concat $clocks [capture_clocks [[$inst findITerm Y] getNet]]]
     } elseif {[[$load getMTerm] getName] eq "D"} {
       lappend clocks [[$inst findITerm CLK] getNet]
     }

@@ -34,6 +34,12 @@ if {$::env(PAD_MASTERS) ne ""} {
 global_placement -timing_driven {*}$::env(PLACE_OPTIONS) -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
+# Fix the register clusters of a level that carries them where global
+# placement put their registers
+if {$::env(SPARE_REGISTER_CLUSTERS) > 0} {
+  place_register_clusters $::env(SPARE_REGISTER_CLUSTERS) $::env(SPARE_REGISTERS) $::env(SPARE_MIX)
+}
+
 # Report timing at the spread placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -63,6 +63,10 @@ TRUNK_BLOCKAGE_SIZE := 60
 # Spare cell clusters: columns and rows of the grid over the core, empty
 # for none, and the masters of one cluster with their counts
 SPARE_GRID :=
+# Clusters of the same mix placed after global placement beside the
+# registers that these name patterns match, for none 0
+SPARE_REGISTER_CLUSTERS := 0
+SPARE_REGISTERS :=
 SPARE_MIX := sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 \
   sg13g2_o21ai_1 1 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_buf_4 1 sg13g2_buf_2 1 sg13g2_inv_4 1 \
   sg13g2_inv_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_antennanp 1 sg13g2_tielo 5 sg13g2_tiehi 1

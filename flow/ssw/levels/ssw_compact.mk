@@ -34,7 +34,7 @@ UTILIZATION_BOUND := --target 70 --tolerance 0.5
 
 # Hold the floorplan check to the level's die, target and chain ends, and
 # count the spare cells, which no step may use, remove or resize
-SPARE_CHECK_ARGS = --spares spare_ --spare-clusters 38 --spare-mix '$(SPARE_MIX)' --spare-distance 200
+SPARE_CHECK_ARGS = --spares spare_ --spare-clusters 40 --spare-mix '$(SPARE_MIX)' --spare-distance 200
 FLOORPLAN_CHECK_ARGS = --utilization 0.70 --tolerance 0.005 --die-height 1054.62 --max-die-area 1670000 --chain-ends \
   $(SPARE_CHECK_ARGS) --spares-unused
 
@@ -47,3 +47,10 @@ TRUNK_DENSITY := 50
 # between rows, so that every point of the rows lies within about 180 um of
 # one
 SPARE_GRID := 7 5
+
+# Two more clusters beside the read data registers, where a metal revision
+# splices the read value of each new register: the grid leaves at most
+# three mux2 and xor2 cells within reach of them, and the read data paths
+# from the bridge's held address take most of their 7.2 ns bound
+SPARE_REGISTER_CLUSTERS := 2
+SPARE_REGISTERS := u_regs.resp_rdata* u_regs.resp_error*
