@@ -184,6 +184,20 @@ a1-hold-selftest:
 	  else \
 	    echo "a1-hold-selftest: a1_tap_moved was not caught (exit $$status)"; exit 1; \
 	  fi
+	@$(A1_TAP_COMPARE) --after $(A1_TAP_CASES)/a1_tap_island.def > $(A1_BUILD)/hold_case_tap_island.log 2>&1; \
+	  status=$$?; cat $(A1_BUILD)/hold_case_tap_island.log; \
+	  if [ $$status -eq 1 ] && grep -q "FAIL: tapped net .* lands on A0 metal off its wiring at (926400 584300) on Metal2" \
+	       $(A1_BUILD)/hold_case_tap_island.log; then \
+	    echo "a1-hold-selftest: a1_tap_island was caught"; \
+	  else \
+	    echo "a1-hold-selftest: a1_tap_island was not caught (exit $$status)"; exit 1; \
+	  fi
+	@python3 -B eco/a1/hold_wires.py splice --def $(A1_TAP_CASES)/patched.def --routed $(A1_TAP_CASES)/routed_island.def \
+	  --changed $(A1_TAP_CASES)/changed.txt --base $(A1_TAP_CASES)/a0.def --out $(A1_BUILD)/hold_case_joined.def \
+	  > $(A1_BUILD)/hold_case_joined.log 2>&1 && $(A1_TAP_COMPARE) --after $(A1_BUILD)/hold_case_joined.def \
+	  >> $(A1_BUILD)/hold_case_joined.log 2>&1 && grep -q "1 joins inside A0 metal" $(A1_BUILD)/hold_case_joined.log \
+	  || { cat $(A1_BUILD)/hold_case_joined.log; echo "a1-hold-selftest: the branch on a patch was not joined"; exit 1; }
+	@echo "a1-hold-selftest: the branch on a patch was joined inside the A0 metal and passed"
 	@mkdir -p $(A1_BUILD)
 	@python3 -B eco/a1/hold_wires.py compare --before $(A1_HOLD_CASES)/patched.def --after $(A1_HOLD_CASES)/a1_routed.def \
 	  --changed $(A1_HOLD_CASES)/changed.txt > $(A1_BUILD)/hold_case_routed.log 2>&1 \

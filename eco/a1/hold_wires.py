@@ -176,10 +176,11 @@ def read_changed(path):
     return names
 
 
-def parse_wiring(text, design, rule=None):
+def parse_wiring(text, design, rule=None, lines=None):
     """Metal rectangles, vias and segment lengths of a regular net's wiring,
     as the router reads them: a wire extends past each end point by half its
-    width, or by the rule's or the point's own extension."""
+    width, or by the rule's or the point's own extension. A list given as
+    lines gains each wire's centre line, (layer, x1, y1, x2, y2)."""
     tokens = text.replace("(", " ( ").replace(")", " ) ").split()
     rects = []
     vias = []
@@ -222,6 +223,8 @@ def parse_wiring(text, design, rule=None):
             if last is not None and not virtual:
                 rects.append((layer, *segment_box(last, point, width)))
                 segments.append((layer, abs(point[0] - last[0]) + abs(point[1] - last[1])))
+                if lines is not None:
+                    lines.append((layer, last[0], last[1], point[0], point[1]))
             last = point
             continue
 
@@ -272,10 +275,10 @@ def segment_box(start, end, width):
     raise HoldError(f"diagonal wire from ({x1} {y1}) to ({x2} {y2})")
 
 
-def net_shapes(design, name, header, wiring):
+def net_shapes(design, name, header, wiring, lines=None):
     rule = NONDEFAULT.search(header)
     try:
-        return parse_wiring(wiring, design, rule.group(1) if rule else None)
+        return parse_wiring(wiring, design, rule.group(1) if rule else None, lines)
     except (HoldError, IndexError, ValueError) as error:
         raise HoldError(f"net {name}: cannot read its wiring ({error})") from None
 
@@ -444,23 +447,144 @@ def tapped_nets(design, base, changed):
     return taps
 
 
+def via_metal(design, vias):
+    """The metal rectangles of vias"""
+    boxes = []
+    for _, via, x, y in vias:
+        if via not in design.tech.via_rects:
+            raise HoldError(f"via {via} has no shapes in the technology LEF")
+        for layer, x1, y1, x2, y2 in design.tech.via_rects[via]:
+            if layer in design.tech.widths:
+                boxes.append((layer, x + round(x1 * design.units), y + round(y1 * design.units),
+                              x + round(x2 * design.units), y + round(y2 * design.units)))
+    return boxes
+
+
+# A branch joins the wiring of its net where one of its wires or vias ends on
+# a centre line or at a via of that wiring, on the same metal. The
+# extraction builds a net's wire graph from those points: a branch that only
+# overlaps the net's metal elsewhere, on a patch or a via's enclosure, is an
+# island of the graph although the metal is connected, and the net reads as
+# partly extracted.
+
+class Graph:
+    """The points and centre lines of a net's wiring, by metal"""
+
+    def __init__(self, design, lines, vias):
+        self.points = defaultdict(set)
+        self.lines = defaultdict(list)
+        self.vias = []
+        for layer, x1, y1, x2, y2 in lines:
+            self.lines[layer].append((x1, y1, x2, y2))
+            self.points[layer] |= {(x1, y1), (x2, y2)}
+        for _, via, x, y in vias:
+            metals = tuple(layer for layer in design.via_layers[via] if layer in design.tech.widths)
+            self.vias.append((metals, (x, y)))
+            for layer in metals:
+                self.points[layer].add((x, y))
+
+    def holds(self, layer, point):
+        """Whether a point lies on the graph on a metal"""
+        if point in self.points[layer]:
+            return True
+        x, y = point
+        return any(min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2)
+                   for x1, y1, x2, y2 in self.lines[layer])
+
+    def nearest(self, layer, point):
+        """Points of the graph on a metal in line with a point, nearest
+        first: its points, and the feet of the point on its centre lines"""
+        x, y = point
+        found = set(self.points[layer])
+        for x1, y1, x2, y2 in self.lines[layer]:
+            found.add((min(max(x, min(x1, x2)), max(x1, x2)), min(max(y, min(y1, y2)), max(y1, y2))))
+        return sorted((q for q in found if q[0] == x or q[1] == y), key=lambda q: (abs(q[0] - x) + abs(q[1] - y), q))
+
+    def pieces(self):
+        """The connected pieces of the graph, each a sorted list of
+        (layer, point)"""
+        nodes = sorted((layer, point) for layer, points in self.points.items() for point in points)
+        parent = {node: node for node in nodes}
+
+        def root(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for layer, lines in self.lines.items():
+            for x1, y1, x2, y2 in lines:
+                for point in self.points[layer]:
+                    if min(x1, x2) <= point[0] <= max(x1, x2) and min(y1, y2) <= point[1] <= max(y1, y2):
+                        parent[root((layer, point))] = root((layer, (x1, y1)))
+        for metals, point in self.vias:
+            for layer in metals[1:]:
+                parent[root((layer, point))] = root((metals[0], point))
+        pieces = defaultdict(list)
+        for node in nodes:
+            pieces[root(node)].append(node)
+        return [pieces[key] for key in sorted(pieces)]
+
+
+def islands(base_graph, branch_graph):
+    """The pieces of a branch that join its net's A0 graph nowhere: no point
+    of the piece lies on the A0 graph, and no A0 point on the piece's lines"""
+    left = []
+    for piece in branch_graph.pieces():
+        nodes = set(piece)
+        if any(base_graph.holds(layer, point) for layer, point in piece):
+            continue
+        lines = [(layer, line) for layer, layer_lines in branch_graph.lines.items() for line in layer_lines
+                 if (layer, line[:2]) in nodes]
+        if any(min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2)
+               for layer, (x1, y1, x2, y2) in lines for x, y in base_graph.points.get(layer, ())):
+            continue
+        left.append(piece)
+    return left
+
+
+def on_metal(layer, point, boxes):
+    return any(box[0] == layer and box[1] <= point[0] <= box[3] and box[2] <= point[1] <= box[4] for box in boxes)
+
+
+def join_branch(design, name, base_shapes, branch_shapes):
+    """Wires that join each piece of a branch to its net's A0 graph where
+    the piece lands on A0 metal off that graph, each inside the metal
+    already there, so that no shape changes. base_shapes and branch_shapes
+    are (rects, vias, lines)."""
+    base_graph = Graph(design, base_shapes[2], base_shapes[1])
+    branch_graph = Graph(design, branch_shapes[2], branch_shapes[1])
+    base_metal = base_shapes[0] + via_metal(design, base_shapes[1])
+    metal = base_metal + branch_shapes[0] + via_metal(design, branch_shapes[1])
+    joins = []
+    for piece in islands(base_graph, branch_graph):
+        join = None
+        for layer, point in piece:
+            if not on_metal(layer, point, base_metal) or layer not in design.tech.widths:
+                continue
+            width = round(design.tech.widths[layer] * design.units)
+            for target in base_graph.nearest(layer, point):
+                if covered((layer, *segment_box((*point, 0), (*target, 0), width)), metal):
+                    join = f"{layer} ( {point[0]} {point[1]} 0 ) ( {target[0]} {target[1]} 0 )"
+                    break
+            if join:
+                break
+        if join is None:
+            layer, point = piece[0]
+            raise HoldError(f"tapped net {name}: a piece of the branch at ({point[0]} {point[1]}) on {layer} joins its "
+                            f"A0 wiring nowhere, and no wire inside the metal joins it")
+        joins.append(join)
+    return joins
+
+
 def tap_shapes(design, rects, vias, near):
     """The A0 shapes of a tapped net, split into the scratch port and the
     held shapes. The router wires every piece of a port, so the port is one
     piece: the shapes on one layer of the change that touch each other,
     nearest to the new pins' cells at the point near."""
-    shapes = set(rects)
-    for _, via, x, y in vias:
-        if via not in design.tech.via_rects:
-            raise HoldError(f"via {via} has no shapes in the technology LEF")
-        for layer, x1, y1, x2, y2 in design.tech.via_rects[via]:
-            box = (layer, x + round(x1 * design.units), y + round(y1 * design.units),
-                   x + round(x2 * design.units), y + round(y2 * design.units))
-            # A special net takes no rectangle on a cut layer: the cut stays
-            # covered by its metal on both sides, which new wires keep apart
-            if layer in design.tech.widths:
-                shapes.add(box)
-    shapes = sorted(shapes)
+    # A special net takes no rectangle on a cut layer: the cut stays covered
+    # by its metal on both sides, which new wires keep apart
+    shapes = sorted(set(rects) | set(via_metal(design, vias)))
 
     # Join the shapes on each layer of the change that touch into pieces
     parent = list(range(len(shapes)))
@@ -593,9 +717,17 @@ def splice(arguments):
                 raise HoldError(f"tapped net {name} has no branch to its new pins")
             net_shapes(design, name, routed_header, wiring)
             kept, dropped = branch_wiring(wiring, port)
-            _, base_wiring = base.split(name)
-            replaced[design.entries[name][0]] = f"{header}\n      {base_wiring}\n      NEW " + "\n      NEW ".join(kept) + " ;\n"
-            log(f"tapped net {name}: A0 wiring kept, {len(kept)} branch shapes added, {dropped} patches over A0 metal left out")
+            base_header, base_wiring = base.split(name)
+            base_lines, branch_lines = [], []
+            base_rects, base_vias, _ = net_shapes(base, name, base_header, base_wiring, base_lines)
+            branch_rects, branch_vias, _ = net_shapes(design, name, routed_header,
+                                                      "+ ROUTED " + " NEW ".join(kept), branch_lines)
+            joins = join_branch(design, name, (base_rects, base_vias, base_lines),
+                                (branch_rects, branch_vias, branch_lines))
+            replaced[design.entries[name][0]] = f"{header}\n      {base_wiring}\n      NEW " + \
+                "\n      NEW ".join(kept + joins) + " ;\n"
+            log(f"tapped net {name}: A0 wiring kept, {len(kept)} branch shapes added, {dropped} patches over A0 metal "
+                f"left out, {len(joins)} joins inside A0 metal")
             continue
         if pins_of(header) != pins_of(routed_header):
             raise HoldError(f"the router changed the pins of net {name}")
@@ -687,6 +819,18 @@ def compare(arguments):
                 faults.append(f"tapped net {name} has no branch after its A0 wiring")
                 continue
             wiring = "+ ROUTED " + branch[4:]
+            base_header, base_wiring = base.split(name)
+            base_lines, branch_lines = [], []
+            base_rects, base_vias, _ = net_shapes(base, name, base_header, base_wiring, base_lines)
+            branch_rects, branch_vias, _ = net_shapes(after, name, header, wiring, branch_lines)
+            left = islands(Graph(after, base_lines, base_vias), Graph(after, branch_lines, branch_vias))
+            base_metal = base_rects + via_metal(after, base_vias)
+            for piece in left[:3]:
+                landed = [f"({x} {y}) on {layer}" for layer, (x, y) in piece if on_metal(layer, (x, y), base_metal)]
+                where = f"lands on A0 metal off its wiring at {landed[0]}" if landed else "does not reach its A0 metal"
+                layer, (x, y) = piece[0]
+                faults.append(f"tapped net {name}: the branch piece at ({x} {y}) on {layer} {where}, an island of "
+                              f"the extraction's wire graph")
         rects, vias, segments = net_shapes(after, name, header, wiring)
         for layer, *_ in rects:
             if layer not in ECO_METALS:
