@@ -33,18 +33,35 @@ link_design ssw
 read_spef $spef
 say "read $netlist and $spef in [expr {[clock seconds] - $started}] s"
 
-# Check that every driver with a load carries extracted wires. The two
-# unread address bits (apb_addr[1:0]) have no wire at all.
+# Check that every driver with a load carries extracted wires, whole. The
+# two unread address bits (apb_addr[1:0]) and the tie cells of spares whose
+# every load a metal revision took have no load and no wire. A driver's own
+# pin is no load.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found \d+ unannotated drivers\.(.*)Found \d+ partially} $annotation -> listed]} {
+if {![regexp {Found \d+ unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} $annotation \
+      -> listed partial_count partial]} {
   fail "cannot read the parasitic annotation"
+}
+set partial_drivers {}
+foreach line [split $partial "\n"] {
+  if {[regexp {^ (\S+)$} $line -> name]} { lappend partial_drivers $name }
+}
+if {[llength $partial_drivers] != $partial_count} { fail "cannot read the $partial_count partially annotated drivers" }
+proc driver_net {name} {
+  if {[llength [get_ports -quiet $name]]} { return [get_nets -quiet $name] }
+  return [get_nets -quiet -of_objects [get_pins $name]]
 }
 set bare {}
 foreach name $listed {
-  set net [expr {[llength [get_ports -quiet $name]] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 0} { lappend bare $name }
+  set net [driver_net $name]
+  if {![llength $net]} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] > 0 || ([llength [get_ports -quiet $name]] == 0 && [llength [get_ports -quiet -of_objects $net]] > 0)} {
+    lappend bare $name
+  }
 }
 if {[llength $bare] > 0} { fail "[llength $bare] loaded drivers have no parasitics from $spef, first [lindex $bare 0]" }
+if {$partial_count > 0} { fail "$partial_count drivers have partial parasitics from $spef, first [lindex $partial_drivers 0]" }
 
 # Read the mode's constraints with the tree built. The SPEF is read again
 # because the port budgets ask for arrivals, after which the timer keeps the
