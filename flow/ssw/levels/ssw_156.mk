@@ -13,3 +13,8 @@ SRAM_CLOCK_ADVANCE := 2
 
 # Bound the floorplan's utilization, a result of the grade's synthesis
 UTILIZATION_BOUND := --maximum 60
+
+# Repair slew after the hold repair on the global routes, as the compact
+# does: at the grade's 0.8 ns limit the extracted wires of a long scan hop
+# took a buf_1 to 0.86 ns, which the placement estimate had met
+LATE_SLEW_REPAIR := 1
