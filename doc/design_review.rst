@@ -265,7 +265,7 @@ The bench runs named here are runs of the top-level testbench.
        repair keep don't-touch cells. The floorplan check counts them by
        master and cluster after placement and on the final database.
      - Floorplan check of A0's placed and final layouts in CI and in run
-       23 (950 of 950 spares), with the failing case ``damaged_spares.def``
+       39 (1,000 of 1,000 spares), with the failing case ``damaged_spares.def``
        (a removed and a resized buffer among nine faults)
    * - M3
      - A1's ``[frozen]`` table kept only base layers, pins and outline.

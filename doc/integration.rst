@@ -284,8 +284,9 @@ the base's 0.058 ns, within the same budgets (run 31).
 Revisions A0 and A1 of the compact
 ----------------------------------
 
-The compact's first mask set is revision A0, ``ssw_compact``: the layout of
-run 23, with 38 clusters of spare cells in its base layers. It supersedes
+The compact's first mask set is revision A0, ``ssw_compact``, with 40
+clusters of spare cells in its base layers, two of them beside the
+register file's read data registers. It supersedes
 the compact's layout of release 1.2, which has no spare cells and stays
 buildable from that release's commit. Revision A1, ``ssw_compact_a1``, is
 a metal change of A0 that adds the position limit interrupt and the

@@ -166,7 +166,9 @@ Units
 
 Every SRAM, clock gate and synchronizer is instantiated through its wrapper:
 ``ssw_sram_256x32``, ``ssw_clock_gate`` (on ``sg13g2_slgcp_1``),
-``ssw_sync_cell`` and ``ssw_reset_sync``, which ``test_mode`` bypasses.
+``ssw_sync_cell``, ``ssw_sync_flag`` and ``ssw_reset_sync``. ``ssw_sync_flag``
+is the two-flop synchronizer without a reset, used for the bridge's core
+reset flag. ``test_mode`` bypasses ``ssw_reset_sync`` alone.
 
 Choosing TRACKERS
 ~~~~~~~~~~~~~~~~~
@@ -442,7 +444,8 @@ performed in the order of their transfers.
      - Held stable by the handshake, bounded to one core period
    * - Core reset flag
      - ``rst_n`` to ``pclk``
-     - Two flops on ``pclk`` without a reset, for the fall as for the rise.
+     - Two-flop synchronizer without a reset (``ssw_sync_flag`` instance
+       ``u_apb_bridge.u_core_flag_sync``), for the fall as for the rise.
        The value of ``rst_n`` at one edge shows on the flag from the next
        edge on, and the bridge's decode reads it only synchronously.
        ``presetn`` does not clear it.
@@ -1279,17 +1282,31 @@ release's commit.
 Spare cells
 ~~~~~~~~~~~
 
-The clusters are placed and fixed in the SRAM stage, before global
-placement, on a staggered grid: five rows of clusters, alternately 8 and 7,
-223 um apart in a row and 224 um from row to row, the rows of 7 offset by
-half a pitch and the outer rows 0.3 of a pitch in from the core's edges.
-Such a diamond lattice covers Manhattan distance with the fewest clusters.
-A grid point on an SRAM or its halo, or on a blockage, moves to the nearest
-place where the cluster lies on rows, which puts twelve clusters along the
-band's edges beside the SRAM rows. The floorplan check measures the worst
-distance from any point of the rows to the nearest cluster: 177.5 um (west
-core edge at y = 238 um). A plain grid of 8 by 5 reached 214.9 um, in the
-pockets of the west strip beside the SRAM rows.
+The compact carries 40 spare clusters. Thirty-eight of them are placed and
+fixed in the SRAM stage, before global placement, on a staggered grid: five
+rows of clusters, alternately 8 and 7, 223 um apart in a row and 224 um from
+row to row, the rows of 7 offset by half a pitch and the outer rows 0.3 of a
+pitch in from the core's edges. Such a diamond lattice covers Manhattan
+distance with the fewest clusters. A grid point on an SRAM or its halo, or
+on a blockage, moves to the nearest place where the cluster lies on rows,
+which puts twelve clusters along the band's edges beside the SRAM rows. The
+floorplan check measures the worst distance from any point of the rows to
+the nearest cluster: 177.5 um (west core edge at y = 238 um). A plain grid
+of 8 by 5 reached 214.9 um, in the pockets of the west strip beside the SRAM
+rows.
+
+Two more clusters of the same mix stand beside the read data registers of
+the register file (``u_regs.resp_rdata*`` and ``u_regs.resp_error``). A
+metal revision splices the read value of every new register at those
+registers' D inputs, and the read paths from the bridge's held address
+(``u_apb_bridge.hold_addr``) take most of their 7.2 ns crossing bound, so the
+splice and decode gates must stand beside the registers. The grid alone
+leaves only about three free ``mux2`` and ``xor2`` cells within reach of
+them. The two clusters are therefore placed after global placement, as near
+as they fit to the centre of those 33 registers, and fixed there, and
+detailed placement then moves the cells under them. The compact's level
+file sets ``SPARE_REGISTER_CLUSTERS`` to 2 and ``SPARE_REGISTERS`` to
+``u_regs.resp_rdata* u_regs.resp_error*``.
 
 .. list-table::
    :header-rows: 1
@@ -1322,10 +1339,12 @@ pockets of the west strip beside the SRAM rows.
      - 25
      - 342.9
 
-The 38 clusters take 950 cells and 13,031 um2: 1.56% of the synthesized
-cell area and 1.0% of the 1.284 mm2 of rows that the SRAMs leave. The
-starting utilization is still the synthesized cells and SRAMs over the core
-(70.28%), and the spare area is reported beside it.
+The 40 clusters take 1,000 cells and about 13,717 um2, which is 1.6% of the
+synthesized cell area and 1.1% of the 1.284 mm2 of rows that the SRAMs
+leave. The starting utilization is still the synthesized cells and SRAMs
+over the core (70.28%), and the spare area of the grid (13,031 um2) is
+reported beside it. The two register clusters add 686 um2 after global
+placement.
 
 Every input of a spare gate, the diode and each flop's D are tied low
 through the cluster's ``tielo`` cells, eight loads at most to a tie cell,
@@ -1340,8 +1359,8 @@ after placement and on the final database, with their ties, chains and use.
 The spare flops join the clock net of the nearest flop behind a clock gate
 of ``clk`` after global placement, so the tree builder hangs them on a
 gated leaf beside that flop, and they stop at idle with their neighbours.
-Ungated, the 76 spare flops would cost about 0.65 mW at idle, 8.6 uW each,
-and take the idle ratio from 9.83% to about 11.8% against 12%. They are
+Ungated, the 80 spare flops would cost about 0.69 mW at idle, 8.6 uW each,
+and take the idle ratio from 9.83% to about 11.9% against 12%. They are
 stitched into their chains by place like every other scan flop, so every
 chain stays whole after a spare flop is used. Measured on A0, the spare
 flops add nothing at idle, but the idle ratio rose from 9.83% to 11.05%:
@@ -1373,26 +1392,27 @@ and at the clock gate's enable:
        with ``srv_pos_valid``
      - 20 gates (``nand3``, ``nor3``, ``nand2``, ``nor2``, AOI and OAI
        with tied inputs, ``mux2``)
-     - c19, c20, c26, c27, c28 above ``u_loop``'s output registers, and
-       c11
+     - c13, c14, c20, c21, c22 and c28 round ``u_loop``'s output registers
    * - Status and enable bit 5: set, clear by writing 1, write
-     - 2 flops, 5 gates
-     - c17 and c18 beside ``u_regs``, and c09 for a copy of write data
-       bit 5
+     - 2 flops, 6 gates
+     - c38 beside the read data registers, c12, and c10 for a copy of
+       write data bit 5
    * - ``irq_level`` and the wake, spliced at the flop's D and the gate's
        enable
      - 3 gates
-     - c17, c19
+     - c12, c39
    * - ``REVISION`` decode, bit 5 read, and the splices at ``resp_rdata``
        and ``resp_error``
-     - 11 gates
-     - c10, c11, c17, c18
-   * - Repeaters of new nets, and stages for far taps of weak A0 drivers
-     - 17 cells: buffers and inverter pairs
-     - on the way, and c01 beside one A0 driver
+     - 16 gates
+     - c38 and c39 for the read select and the four splices, c02, c03,
+       c10 and c11 for the address decode
+   * - Repeaters of new nets, and stages for far taps of A0 nets
+     - 21 cells: buffers and inverter pairs
+     - on the way, and c02, c12, c20, c21 and c22 beside the tapped
+       drivers
    * - In all
-     - 56 gates and 2 flops, 56 nets created
-     - 11 of 38 clusters
+     - 66 gates and 2 flops, 66 nets created
+     - 13 of 40 clusters
 
 The generator ``eco/a1/derive_patch.py`` finds every A0 net that it uses
 by its function, by random simulation of A0's netlist, so a net that the
@@ -1404,32 +1424,32 @@ puts a spare buffer beside a gate whose output runs beyond its reach
 through repeaters every 300 um, and gives a tap of a weak A0 driver, or a
 net of A0 tapped from several clusters, a spare buffer or an inverter pair
 near its driver. Nets whose taps still took them over 0.7 ns in a routed
-trial are named in ``eco/a1/staged_nets.txt`` and get such a stage too. It writes
+trial are named in ``eco/a1/staged_nets.txt`` and get such a stage too. Where a spliced pin's net reaches Metal5, the generator splices at an
+input of the buffer, OR gate or NAND gate behind it, but only through a net
+that has no load besides the way to the pin. It writes
 the committed patch ``eco/a1/connections.patch``, one line per connection
 (``create_net``, ``disconnect``, ``connect``), and ``make a1-derive`` shows
 that the committed patch is the derived one.
 
-The status and enable flops use spare flops of c18 and c17, which already
-sit on leaves of the register file's gated clock (``clknet_leaf_64`` and
-``clknet_leaf_22``), so their clocks stay. Their resets move to two of the register file's reset
-nets with room for a load. The wake is spliced at ``u_cg_regs``'s enable
-through a spare ``mux2`` and is timed as the gate's clock-gating check.
+The status and enable flops use spare flops of c38 and c12, which already
+sit on leaves of the register file's gated clock (``clknet_leaf_46`` and
+``clknet_leaf_62``), so their clocks stay. Their resets move to two of the
+register file's reset nets with room for a load. The enable of ``u_cg_regs``
+and the nets behind it reach Metal5, and the OR gate behind it also feeds
+the record writer's clock gate, so the wake is spliced one gate further
+back, at an input of the NAND gate that forms the enable. There a spare
+``mux2`` ANDs the inverted limit term into that input, which ORs the limit
+into the enable and into nothing else. It is timed as the gate's
+clock-gating check.
 
-The limit decode taps the error register's outputs, on the register side
-of the port buffers. In A0, 14 of those 16 nets run on Metal5 for part of
-their way, since they also reach the learning logic and the port buffers
-at the east edge, and no other net carries their value. Each of them
-therefore keeps its whole A0 wiring, Metal5 and Via4 included, and gains
-only a branch on Metal2 to Metal4 from its new pins to the piece of that
-wiring nearest them. The patch names these nets in ``# tap`` lines.
-
-Four other ways came first (run 24). Routing the 14 nets again below
-Metal5 closed, but gave up their Metal5 and Via4 shapes, and A1's sign-off
-ended open on those two layers (run 25). A branch to a held net's old pin
-found no access point under the net's own held shapes, and the old wiring
-kept as regular wiring was rewired by the router. A flag registered from
-the registers' inputs, which stay on Metal1 to Metal4, missed setup by
-about 2 ns, because those inputs have only 1.0 ns to spare.
+The limit decode and the address decode tap nets of A0 that run on Metal5
+for part of their way, such as the error register's outputs, which also
+reach the learning logic and the port buffers at the east edge, and the
+bridge's held address bits. Each such net keeps its whole A0 wiring,
+Metal5 and Via4 included, and gains only a branch on Metal2 to Metal4 from
+its new pins to the piece of that wiring nearest them. The patch names
+these 10 nets in ``# tap`` lines. Routing them again below Metal5 would
+give up their Metal5 and Via4 shapes, which the base layers must keep.
 
 ECO procedure
 ~~~~~~~~~~~~~
@@ -1454,10 +1474,15 @@ stages, with no cell added, removed, moved or resized:
    counted apart and named in the log.
 #. ``8_4_route`` splices the new wiring into the patched DEF. A tapped net
    keeps its A0 wiring word for word and gains its branch, without the
-   patches that the router laid over the port. The stage then proves every
-   other net's wiring unchanged against A0, byte for byte, every tapped
-   net's A0 wiring whole and named in the patch, and no new wiring on
-   Metal5 or above.
+   patches that the router laid over the port. The extraction builds a
+   net's wire graph from the points and centre lines of its wires and
+   vias, so a branch that lands on a patch or a via's enclosure of the A0
+   wiring, and meets neither, would be an island of that graph. The splice
+   joins such a branch with a wire from its landing point to the nearest
+   point of the A0 graph, inside the metal already there. The stage then
+   proves every other net's wiring unchanged against A0, byte for byte,
+   every tapped net's A0 wiring whole and named in the patch, every branch
+   joined to the A0 graph, and no new wiring on Metal5 or above.
 
 The final stage writes the database, DEF and netlist and reports timing on
 the extracted wires. Before any layout work, ``make equiv-a1`` proves A0's
@@ -1467,30 +1492,23 @@ Timing of the new nets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The limit net starts at a NAND beside ``u_loop``'s valid register and runs
-781 um west to the register file through three repeaters, with a branch to
-the wake's mux near the trunk. It starts from registers and a decode of
-five gate levels, so the status flop's input has most of the cycle left.
-The clock gate's enable, which must settle before the gate's early clock,
-had +0.859 ns at the slow corner in A1's sign-off, on a path of A0's own
-wake terms rather than the limit.
+670 um to the register file through three repeaters, with a branch to the
+wake's mux in c39. It starts from registers and a decode of five gate
+levels, so the status flop's input has most of the cycle left. The clock
+gate's enable must settle before the gate's early clock, and is timed as
+the gate's clock-gating check.
 
 The tightest new paths are the reads of ``REVISION`` and of bit 5: the
 address leaves the bridge's ``pclk`` registers under the 7.2 ns bound of
-the crossing, and the splices at ``resp_rdata`` add a gate and their wire
-to paths that had 1.0 ns to spare in A0. The splice of ``resp_rdata[5]``
-stands in c18, 255 um from the register, beside the status and enable
-flops of bit 5 that it reads. Every point of the rows lies within 177.5 um
-of a cluster, and the register lies 98 um from c11, but c11's two ``mux2``
-and its ``xor2`` make the splices of bits 0 and 7 and of ``resp_error``,
-and the next clusters, c03 and c04, lie farther than c18. The read
-multiplexer's last gate, a ``nand3_1`` of A0 beside the register, therefore
-drives 55 fF out to c18 and the splice's ``mux2`` as much back. A1's sign-off
-read +0.011 ns there, with the worst transition of the layout, 0.778 ns at
-the ``xor2`` in c18 (run 26), and +0.079 ns in the layout of run 25, whose
-changed nets ran otherwise. The flow's own extraction read the same paths
-about 0.3 to 0.4 ns better than the sign-off, so the ECO was judged against
-the sign-off's ``slack`` and ``electrical`` checks before the whole run
-(runs 24 and 26).
+the crossing and takes about 5.9 ns of it in A0, and the splices at
+``resp_rdata`` and ``resp_error`` add a gate and its wire. A0's two read
+data clusters stand at the centre of those registers, and the four splice
+gates and the bit 5 read select stand among them. The
+decode of word 0x03F stands in c11 and c02, beside the address bits that
+it taps, and its ``revision`` net runs 223 um to the splices. The flow's
+own extraction reads these paths about 0.2 to 0.4 ns better than the
+sign-off, so the ECO is judged against the sign-off's ``slack`` and
+``electrical`` checks.
 
 Low-power level
 ---------------

@@ -91,125 +91,99 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and the testbench must catch 26 and 14 of them. The default
-draw is seed 0, and ``--seed 2`` gives the second draw that was used for
-review. Each mutant is named below by its seed and its number in that draw.
+draw is seed 0, and ``--seed 2`` gives a second draw. Each mutant is named
+below by its seed and its number in that draw.
 
-The draws below are those of the RTL before run 36. On the repaired RTL
-the default draw caught 28 of 30 over all modules and 19 of 20 in control
-logic, and its survivors are again 0/24, 0/25 and 0/91, with coverage at
-99.1% of lines and 98.0% of branches (run 36). The second draw was not run
-again on it. The table lists every mutant that survived an earlier run of
-either draw,
-why it lived, and what answers it now. A run name means that the run fails
-on that mutant from both start states. The mutants marked as equivalent
-cannot change any port or register, and the reason is given under
-Equivalent mutants.
+On the current RTL the default draw leaves 0/25, 0/26 and 0/91, which are
+equivalent at the ports, and its figures are given under Results. The
+second draw has not been run on the current RTL, and this is an open point.
+Its mutants are named as drawn on the RTL of release 1.4, where 2/15, 2/20,
+2/30, 2/92 and 2/101 survived.
+
+The table lists the mutants that a specific check catches and those that
+are argued equivalent. A run name means that the run fails on that mutant
+from both start states. The mutants marked as equivalent cannot change any
+port or register, and the reason is given under Equivalent mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 32 30
+   :widths: 8 36 56
 
    * - Mutant
      - Mutation
-     - Why it lived
-     - Answer
+     - Check
    * - 0/10
      - ``test_mode`` stuck at 1 in the ``presetn`` synchronizer, so the
        bridge leaves reset as soon as ``presetn`` rises
-     - No check looked at the APB outputs in the first two ``pclk`` cycles
-       after ``presetn`` rose. ``apb_irq`` was only checked six edges later.
      - ``reset_apb``. With an interrupt pending, ``apb_irq`` must still be
-       low just after the second ``pclk`` edge, because the bridge is
-       released at that edge.
-   * - 0/24
-     - ``u_loop.ready_firmware`` never reset
-     - Equivalent
-     - Argument E1
+       low just after the second ``pclk`` edge after ``presetn`` rises,
+       because the bridge is released at that edge.
    * - 0/25
+     - ``u_loop.ready_firmware`` never reset
+     - Equivalent, argument E1
+   * - 0/26
      - ``u_record_writer.enable_q`` never reset
-     - Equivalent
-     - Argument E2
+     - Equivalent, argument E2
    * - 0/91
      - ``u_sync_detect.best_pass`` never reset
-     - Equivalent
-     - Argument E3
+     - Equivalent, argument E3
    * - 2/10
      - ``meta_q`` of the core flag never reset, so the flag is released one
        ``pclk`` edge early
-     - No transfer had its access phase at the second ``pclk`` edge after
-       ``rst_n`` rose.
-     - ``reset_core``. A transfer first sampled at that edge must end at
-       once with ``apb_slverr``.
+     - ``reset_core``. A transfer whose access phase is first sampled at the
+       second ``pclk`` edge after ``rst_n`` rises must end at once with
+       ``apb_slverr``.
    * - 2/15
      - ``recram_last`` inverted in the record writer's clock enable, so its
        clock never stops
-     - Equivalent at the ports
-     - Argument E4
+     - Equivalent at the ports, argument E4
    * - 2/20
      - ``fetch_valid`` of tracker 1 never reset
-     - Equivalent
-     - Argument E5
+     - Equivalent, argument E5
    * - 2/26
      - Bit 42 of the falling-flank term A in tracker 1 stuck at 0
-     - Tracker 1 only fitted short records, whose A stays below
-       2\ :sup:`42`. Long records all went to tracker 0.
-     - ``buffers``. A record of about 480 points keeps tracker 0 busy, and
-       a 250-point diamond of equal cosine and sine levels, chosen so that
-       A has bit 42 set, closes meanwhile and goes to tracker 1. Its
-       position error is lost as an invalid fit.
+     - ``buffers``. Short records keep A below 2\ :sup:`42`, so a record of
+       about 480 points keeps tracker 0 busy while a 250-point diamond of
+       equal cosine and sine levels, chosen so that A has bit 42 set, closes
+       and goes to tracker 1. Its position error is lost as an invalid fit.
    * - 2/30
      - ``u_sync_detect.half_sum`` never reset
-     - Equivalent
-     - Argument E3
+     - Equivalent, argument E3
    * - 2/31
      - The test ``h <= 24`` stuck at 0 in the sine lane, so the sine of
        indices 25 to 31 reads 0
-     - Every crossing used ``PATTERN_STEP`` 16384, which reaches table
-       indices 0, 8, 16 and 24 only.
-     - ``buffers``. Crossings at random steps and two crossings carried on
-       the sine alone, at steps 6400 and 2048, change their points, fits
-       and held records.
+     - ``buffers``. A ``PATTERN_STEP`` of 16384 reaches table indices 0, 8,
+       16 and 24 only. Crossings at random steps and two crossings carried
+       on the sine alone, at steps 6400 and 2048, change their points, fits
+       and held records. With ``+keep_going`` the two sine crossings alone
+       also fail.
    * - 2/92
      - ``u_demod.point_inside`` never reset
-     - Equivalent
-     - Argument E6
+     - Equivalent, argument E6
    * - 2/96
      - The OR of enabled interrupt bits stuck at 1
-     - ``apb_irq`` was never compared while nothing was pending.
      - ``window_close`` and ``reset_core``. ``apb_irq`` is compared with
-       the model after power-up and after each core reset.
+       the model after power-up and after each core reset, while nothing is
+       pending.
    * - 2/100
      - The ``live`` flag of the demodulator's first stage stuck at 0, so the
        pipeline can stop with a word in it
-     - A window-end flag waits in the pipeline until the next valid word,
-       but every window closed while valid words were still arriving.
-     - ``window_close``. A record is left open over idle words up to the
+     - ``window_close``. A window-end flag waits in the pipeline until the
+       next valid word. A record is left open over idle words up to the
        window close, and ``LAST_DROP``, ``STATUS`` and ``CNT_DROPPED`` must
        show the drop shortly after the close.
    * - 2/101
      - ``grant_prefetch[1]`` stuck at 0 where it loads the odd prefetch tag
-     - Equivalent at the ports
-     - Argument E7
+     - Equivalent at the ports, argument E7
    * - 2/106
      - ``accept`` inverted where it loads ``hold_addr``, so the held address
        follows ``apb_addr``
-     - APB keeps the address steady through a transfer, and the core takes
-       it within the transfer.
      - ``reset_apb``. ``presetn`` falls 6 to 15 ns after the edge that
        accepts a write, and the address moves while it is low. The write
        may land or not, but the moved address must keep its value.
    * - 2/108
      - ``u_regs.irq_level`` stuck at 1
      - As 2/96
-     - As 2/96
-
-Each new check was seen to fail on its mutant. The mutated design of each
-draw was built with the new testbench, and every run was repeated with that
-mutant switched on, from zeros and from ones. 0/10 failed in ``reset_apb``,
-2/26 and 2/31 in ``buffers``, 2/100 in ``window_close``, and 2/106 in
-``reset_apb``. With ``+keep_going``, the two sine crossings alone also fail
-on 2/31. The mutants argued below passed every run from zeros and from ones, and
-two ``reset_core`` runs (seeds 3 and 11) from six random starts each.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
@@ -217,7 +191,9 @@ Equivalent mutants
 Every unit runs on its own gated clock, and a register without a reset
 keeps its old value through a core reset until its unit's clock next runs.
 The mutants below lose a reset or change a clock enable, but the stale or
-extra value never reaches a port or a register.
+extra value never reaches a port or a register. E1 to E3 answer the
+survivors of the default draw on the current RTL. E4 to E7 answer those of
+the second draw and are argued on the RTL of release 1.4.
 
 E1
    ``ready_firmware`` is only read together with ``read_ready``, which is
@@ -309,55 +285,24 @@ E7
 Results
 -------
 
-These are the figures of the final runs, on the testbench of this document.
-Each run is named after its output folder.
-
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 17 17
 
-   * - Run
+   * - Draw
      - All modules
      - Control logic
      - Lines
      - Branches
-   * - ``final_seed0``, mutants seed 0, all eleven runs
+   * - Default draw (seed 0), all eleven runs, current RTL (run 39)
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
      - 99.1%
-     - 97.9%
-   * - ``final_seed2``, mutants seed 2, all eleven runs
-     - 27 of 30 (90%)
-     - 18 of 20 (90%)
-     - 99.1%
-     - 97.9%
+     - 98.0%
 
-In both draws the survivors are exactly the mutants argued above (0/24,
-0/25 and 0/91, and 2/15, 2/20, 2/30, 2/92 and 2/101). In the second draw the
-sign-off command proved three mutants over all modules and four in
-control logic equivalent, and replaced them. The bars are 26 of 30 over all
-modules and 14 of 20 in control logic. Before these checks were added,
-coverage stood at 98.8% of lines and 97.6% of branches.
-
-The testbench of commit a30d5ca ran unchanged through run 35. With the RTL
-repairs of run 36, ``reset_core``, ``window_close`` and ``phases`` gained the
-sections described above, and the runs are still eleven. The
-sign-off's netlist simulation check (``gatesim``) runs all eleven runs of it
+The sign-off's netlist simulation check (``gatesim``) runs all eleven runs
 on the synthesized netlist and on the final netlist, each from three random
-starts and from all ones. The whole sign-off of both revisions ran from a
-clean checkout of that commit (run 11), and again as release runs on the
-same layouts (run 12), and both gave SIGNOFF PASS at both levels. Their
-records quote only the verdict lines, so they show that ``gatesim`` passed
-only through the verdict, which every check must pass. Run 15, the grade's
-whole sign-off, quotes the check itself::
-
-   PASS  gatesim      22 of 22 items passed
-
-and run 16 gives the ``gatesim`` line of each of the three levels.
-
-Run 20, the compact's whole sign-off, gives the same line for its
-synthesized and final netlists, which run the same eleven runs against the
-same bench goals.
+starts and from all ones. It passed at every level in run 39.
 
 Revision A1
 -----------
@@ -392,12 +337,19 @@ clear beating a set in the same cycle, and with the event one cycle late.
 Those five variants were built by hand from the A1 RTL and are not part of
 the sign-off's mutant draw.
 
+The bench does not catch every wrong splice. A patch whose wake splice
+also opened the record writer's clock gate at each limit event passed
+every run of the bench on its final netlist, and only the equivalence
+proofs of the patch (``make equiv-a1``, ``make equiv-a1-final``) found
+it (run 38). The test command runs the first, and A1's sign-off target
+the second.
+
 ``signoff run signoff/ssw_compact_a1.toml --only design,bench,coverage,mutants``
-passed on the A1 RTL in A1's whole sign-offs (runs 25 and 26): all twelve runs,
-99.1% of lines and 97.9% of branches, and 28 of 30 mutants over all modules
-and 19 of 20 in control logic, and ``gatesim`` ran the twelve runs on A1's
-synthesized and final netlists (24 of 24). The two mutants drawn in the A1 logic (the limit event
-stuck at 1, ``irq_level`` stuck at 0) were caught. The survivors are the
-lost resets of ``u_loop.ready_firmware``, ``u_record_writer.enable_q`` and
-``u_sync_detect.best_pass``, the same as A0's and answered above. The A0
-bench is the unpatched one and still passes on A0.
+runs the twelve runs on the A1 RTL, and ``gatesim`` runs them on A1's
+synthesized and final netlists. In A1's whole sign-off (run 39) they gave
+99.1% of lines and 98.0% of branches, 28 of 30 mutants over all modules
+and 19 of 20 in control logic, and 24 of 24 ``gatesim`` items. The
+survivors are the lost resets of ``u_loop.ready_firmware``,
+``u_record_writer.enable_q`` and ``u_sync_detect.best_pass``, the same as
+A0's and answered above. The A0 bench is the unpatched one and passes on
+A0.
