@@ -231,13 +231,13 @@ The supply pins are 10 ``VDD`` and 11 ``VSS`` straps on TopMetal1, running
 the core's height, with short TopMetal1 pieces of the SRAM grid beside
 them. The straps stand twice as far apart as in the base, which frees
 routing tracks under them. The chip's TopMetal2 grid can still cross every
-strap. The block's own static drop is 0.15% per rail with ideal supplies at
-these pins in revision A0 (run 23).
+strap. The block's own static drop is 0.10% per rail with ideal supplies at
+these pins in revisions A0 and A1 (run 39).
 
 Use the compact's own SDC, Liberty, SPEF and netlist. Its constraints are
 stepping B's: the base's modes with 60 ps of hold uncertainty and the
 0.8 ns transition limit.
-Power on the workload is 24.1 mW at the typical corner (run 23), close to
+Power on the workload is 23.8 mW at the typical corner (run 39), close to
 the base's, since the function and clock are the same and the wires are
 shorter.
 
@@ -277,9 +277,8 @@ from the base's.
 To swap the base for the low-power level, replace every view but the LEF,
 and time the chip with the level's SDC, which carries stepping B's margins.
 The floorplan, the chip's straps over the block and the routing to its pins
-stay. The block's port registers see their clock about 0.19 ns earlier than
-in the base, and the port skew at the block's registers is 0.112 ns against
-the base's 0.058 ns, within the same budgets (run 31).
+stay. The port skew at the block's registers is 0.156 ns against the
+base's 0.079 ns, within the same budgets (run 39).
 
 Revisions A0 and A1 of the compact
 ----------------------------------
@@ -342,9 +341,10 @@ The block's static IR drop limit is 3% per rail, measured from its
 TopMetal1 pins. That is the block's own share. At the chip level the drops of
 the package, the chip grid and the block add, so the chip must share out its
 total budget and keep the drop at the block's pins within what remains. The
-sign-off measured the block's own drop at 0.059% on the workload, in both
-revisions (run 11), at 0.049% in the grade (run 15) and at 0.15% in the
-compact's revision A0 (run 23), with the supplies ideal at the pins.
+sign-off measured the block's own drop on the workload at 0.038% in the
+base, 0.041% in stepping B, 0.050% in the grade, 0.103% in the compact's
+A0 and A1 and 0.048% in the low-power level (run 39), with the supplies
+ideal at the pins.
 
 Clocks and modes
 ----------------
@@ -481,13 +481,11 @@ specification, section Registers.
 Power
 -----
 
-On the sign-off's workload at the typical corner the block takes 24.3 mW
-in either revision (run 11) and 26.8 mW in the grade at 156.25 MHz (run
-15). With the block enabled between search windows and no samples, the
-standard cells take 10.6% of their full-load power in both revisions
-(``make idle-power``, run 11) and 10.2% in the grade (run 16). The
-compact's revision A0 takes 24.1 mW on the workload, and 11.1% of it idle
-(run 23), where its spare flops stop but the ungated part of its clock
-tree is larger than in release 1.2. The low-power level takes 22.6 mW on
-the workload and 8.9% of its full-load power idle (run 31). The README
-gives each database's figures with the run that made them.
+On the sign-off's workload at the typical corner the block takes 23.6 mW
+in either revision, 26.3 mW in the grade at 156.25 MHz, 23.8 mW in the
+compact's A0 and A1, and 22.6 mW in the low-power level (run 39). With the
+block enabled between search windows and no samples, the standard cells
+take 10.8% of their full-load power in both revisions, 11.0% in the grade,
+10.3% in A0 and A1 and 10.1% in the low-power level (``make idle-power``,
+run 39). The README gives each database's figures with the run that made
+them.

@@ -95,10 +95,12 @@ draw is seed 0, and ``--seed 2`` gives a second draw. Each mutant is named
 below by its seed and its number in that draw.
 
 On the current RTL the default draw leaves 0/25, 0/26 and 0/91, which are
-equivalent at the ports, and its figures are given under Results. The
-second draw has not been run on the current RTL, and this is an open point.
-Its mutants are named as drawn on the RTL of release 1.4, where 2/15, 2/20,
-2/30, 2/92 and 2/101 survived.
+equivalent at the ports, and the second draw leaves 2/8, 2/16, 2/21, 2/31,
+2/92, 2/101 and 2/110 (run 40). Five of the second draw's survivors are
+argued equivalent below. 2/8 and 2/110 are not answered yet: no check
+catches them and no argument is written, and both are open items. The
+caught mutants whose numbers carry "(1.4)" are named as drawn on the RTL of
+release 1.4, where they survived until the check beside them was added.
 
 The table lists the mutants that a specific check catches and those that
 are argued equivalent. A run name means that the run fails on that mutant
@@ -127,29 +129,29 @@ port or register, and the reason is given under Equivalent mutants.
    * - 0/91
      - ``u_sync_detect.best_pass`` never reset
      - Equivalent, argument E3
-   * - 2/10
+   * - 2/10 (1.4)
      - ``meta_q`` of the core flag never reset, so the flag is released one
        ``pclk`` edge early
      - ``reset_core``. A transfer whose access phase is first sampled at the
        second ``pclk`` edge after ``rst_n`` rises must end at once with
        ``apb_slverr``.
-   * - 2/15
+   * - 2/16
      - ``recram_last`` inverted in the record writer's clock enable, so its
        clock never stops
      - Equivalent at the ports, argument E4
-   * - 2/20
+   * - 2/21
      - ``fetch_valid`` of tracker 1 never reset
      - Equivalent, argument E5
-   * - 2/26
+   * - 2/26 (1.4)
      - Bit 42 of the falling-flank term A in tracker 1 stuck at 0
      - ``buffers``. Short records keep A below 2\ :sup:`42`, so a record of
        about 480 points keeps tracker 0 busy while a 250-point diamond of
        equal cosine and sine levels, chosen so that A has bit 42 set, closes
        and goes to tracker 1. Its position error is lost as an invalid fit.
-   * - 2/30
+   * - 2/31
      - ``u_sync_detect.half_sum`` never reset
      - Equivalent, argument E3
-   * - 2/31
+   * - 2/31 (1.4)
      - The test ``h <= 24`` stuck at 0 in the sine lane, so the sine of
        indices 25 to 31 reads 0
      - ``buffers``. A ``PATTERN_STEP`` of 16384 reaches table indices 0, 8,
@@ -157,15 +159,18 @@ port or register, and the reason is given under Equivalent mutants.
        on the sine alone, at steps 6400 and 2048, change their points, fits
        and held records. With ``+keep_going`` the two sine crossings alone
        also fail.
+   * - 2/8
+     - ``u_window.spiral`` never reset
+     - Not answered (open item)
    * - 2/92
      - ``u_demod.point_inside`` never reset
      - Equivalent, argument E6
-   * - 2/96
+   * - 2/96 (1.4)
      - The OR of enabled interrupt bits stuck at 1
      - ``window_close`` and ``reset_core``. ``apb_irq`` is compared with
        the model after power-up and after each core reset, while nothing is
        pending.
-   * - 2/100
+   * - 2/100 (1.4)
      - The ``live`` flag of the demodulator's first stage stuck at 0, so the
        pipeline can stop with a word in it
      - ``window_close``. A window-end flag waits in the pipeline until the
@@ -175,15 +180,19 @@ port or register, and the reason is given under Equivalent mutants.
    * - 2/101
      - ``grant_prefetch[1]`` stuck at 0 where it loads the odd prefetch tag
      - Equivalent at the ports, argument E7
-   * - 2/106
+   * - 2/110
+     - ``u_apb_reset.meta_q`` never reset, so after a ``presetn`` pulse in
+       operation the bridge may leave reset one ``pclk`` edge early
+     - Not answered (open item)
+   * - 2/106 (1.4)
      - ``accept`` inverted where it loads ``hold_addr``, so the held address
        follows ``apb_addr``
      - ``reset_apb``. ``presetn`` falls 6 to 15 ns after the edge that
        accepts a write, and the address moves while it is low. The write
        may land or not, but the moved address must keep its value.
-   * - 2/108
+   * - 2/108 (1.4)
      - ``u_regs.irq_level`` stuck at 1
-     - As 2/96
+     - As 2/96 (1.4)
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
@@ -192,8 +201,10 @@ Every unit runs on its own gated clock, and a register without a reset
 keeps its old value through a core reset until its unit's clock next runs.
 The mutants below lose a reset or change a clock enable, but the stale or
 extra value never reaches a port or a register. E1 to E3 answer the
-survivors of the default draw on the current RTL. E4 to E7 answer those of
-the second draw and are argued on the RTL of release 1.4.
+survivors of the default draw on the current RTL. E3 to E7 answer five of
+the second draw's survivors. E4 to E7 were written on the RTL of release
+1.4 for the same mutations, and were not checked again against the
+current RTL.
 
 E1
    ``ready_firmware`` is only read together with ``read_ready``, which is
@@ -299,6 +310,11 @@ Results
      - 19 of 20 (95%)
      - 99.1%
      - 98.0%
+   * - Second draw (seed 2), all eleven runs, current RTL (run 40)
+     - 26 of 30 (86.7%), 3 more proved equivalent
+     - 17 of 20 (85%), 4 more proved equivalent
+     - as above
+     - as above
 
 The sign-off's netlist simulation check (``gatesim``) runs all eleven runs
 on the synthesized netlist and on the final netlist, each from three random

@@ -313,6 +313,22 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - as run 36
      - 0
      - as run 36
+   * - 38 core reset flag wrapper, read data spare clusters, A1 joins and wake splice
+     - GDS of all six
+     - +0.919, +0.919, +0.487, +0.807, +0.566, +0.891 (flow)
+     - 0
+     - +0.075, +0.074, +0.039, +0.082, +0.082, +0.078 (flow)
+     - as run 36
+     - 0 router violations
+     - base 1,021,344
+   * - 39 clean checkouts, six levels, SIGNOFF PASS
+     - sign-off of all six
+     - +1.004, +0.900, +0.567, +0.843, +0.645, +0.976
+     - 0
+     - +0.063, +0.077, +0.052, +0.074, +0.077, +0.083
+     - as run 38
+     - 0
+     - as run 38
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -335,6 +351,9 @@ rebuild of the six layouts on a replaced machine, and run 35 the sign-off
 command's whole sign-off of the six levels from a clean checkout there.
 Run 36 reads the flow's timing of the six levels of the repaired RTL, and
 run 37 is the sign-off command's recorded whole sign-off of them from clean
-checkouts.
-``signoff.csv`` holds the figures of the six levels from run 37, written by
+checkouts. Run 38 reads the flow's timing of the six levels of the frozen
+RTL and the sign-off command's crossing, slack, electrical and parasitics
+checks, and run 39 is the sign-off command's recorded whole sign-off of
+them from clean checkouts.
+``signoff.csv`` holds the figures of the six levels from run 39, written by
 ``signoff run --record``.
