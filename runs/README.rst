@@ -329,6 +329,14 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - as run 38
      - 0
      - as run 38
+   * - 40 release runs, SIGNOFF PASS, extra DRC rules on five levels
+     - release sign-off of all six
+     - as run 39
+     - 0
+     - as run 39
+     - as run 38
+     - 0, extra rules included (not on ``ssw_lp``)
+     - as run 38
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own
 extraction). Runs 6, 7, 9 to 12 and 15 to 17 are the sign-off command's,
@@ -354,6 +362,8 @@ run 37 is the sign-off command's recorded whole sign-off of them from clean
 checkouts. Run 38 reads the flow's timing of the six levels of the frozen
 RTL and the sign-off command's crossing, slack, electrical and parasitics
 checks, and run 39 is the sign-off command's recorded whole sign-off of
-them from clean checkouts.
+them from clean checkouts. Run 40 holds the sign-off command's release
+runs of the same layouts, its DRC check with the extra rules and its
+second mutant draw.
 ``signoff.csv`` holds the figures of the six levels from run 39, written by
 ``signoff run --record``.

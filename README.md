@@ -13,26 +13,29 @@ with about 59,600 synthesized cells and six 256x32 SRAMs on a 1,808.73 x
 derivative. The compact's revision A0 carries spare cells, and its revision
 A1 adds a position limit interrupt and a revision register by rewiring them.
 The low-power level `ssw_lp` takes the base's place with a clock tree built
-for power, and takes 22.5 mW on the workload against the base's 23.4 mW.
+for power, and takes 22.6 mW on the workload against the base's 23.6 mW.
 
 ![Routed layout of ssw](doc/ssw_routed.png)
 
-**The RTL is frozen at commit 6c1d22c**, which repairs two defects of
-release 1.4's RTL: the APB bridge used its core reset flag as data, so a
+**The RTL is frozen at commit 906f694.** Against release 1.4's RTL it
+repairs two defects: the APB bridge used its core reset flag as data, so a
 fall of `rst_n` near a `pclk` edge could end a read OKAY with a wrong word,
 and a drop right after `CTRL.enable` rose could name a spiral of the
-previous enable period in `LAST_DROP` (run 36). Every level was laid out
-again from it, and each ran its whole sign-off from a clean clone (run
-37): five pass, and revision A1 does not. Release 1.4 (commit bb12488)
-holds the layouts of the RTL before the repair. The levels are:
+previous enable period in `LAST_DROP` (run 36). The bridge samples `rst_n`
+through the synchronizer wrapper `ssw_sync_flag`, which has no reset (run
+38). Every level was laid out or derived again from it, and each passes
+its whole sign-off and every own check from a clean clone (run 39) and the
+release bars (run 40). Release 1.4 (commit bb12488) holds the layouts of
+the RTL before the repair. The levels are:
 
 - Stepping A, the base at 137.5 MHz: `SIGNOFF PASS ssw`, level
-  `signoff/ssw.toml`. It keeps release 1.4's outline and pins, and its
-  abstract is interchangeable with release 1.4's (215 items pass).
+  `signoff/ssw.toml`. It keeps release 1.4's outline, and places its pins
+  from release 1.4's pin table. Its abstract was last compared with
+  release 1.4's in run 36 (215 items pass), not on this layout.
 - Stepping B, an ECO on the base's signed-off routed database with 60 ps
   of hold uncertainty and a 0.8 ns transition limit: `SIGNOFF PASS
-  ssw_stepb`, level `signoff/ssw_stepb.toml`. It added 291 cells and resized
-  14, none moved, which is 0.44% of the base's instances.
+  ssw_stepb`, level `signoff/ssw_stepb.toml`. It added 317 cells and resized
+  26, none moved, which is 0.50% of the base's instances.
 - The 156.25 MHz grade, built afresh from the same RTL at 6.4 ns in the
   base's outline, with the base's pins, SRAM places and supply grid and
   with stepping B's margins: `SIGNOFF PASS ssw_156`, level
@@ -44,18 +47,18 @@ holds the layouts of the RTL before the repair. The levels are:
   `signoff/ssw_compact.toml`. It has its own outline, release 1.4's signal
   pins (its supply pins moved with the core's narrower margins), its own
   SRAM places and grid, with TopMetal1 straps at twice the base's
-  pitch, and 38 clusters of spare cells, 950 cells and 13,031 um2, fixed
-  before global placement on a staggered grid so that every point of the
-  rows lies within 177.5 um of a cluster.
-- Revision A1 of the compact, **not signed off**: `SIGNOFF FAIL
-  ssw_compact_a1` on setup, -0.200 ns at one endpoint, and on the
-  parasitics of one net, both listed in `signoff/pending` (Open items). Level
-  `signoff/ssw_compact_a1.toml`: a metal change of A0's routed database that
+  pitch, and 40 clusters of spare cells, 1,000 cells and 13,717 um2: 38
+  fixed before global placement on a staggered grid, so that every point
+  of the rows lies within 177.5 um of a cluster, and two fixed after it
+  beside the read data registers, where a metal revision splices its new
+  read values.
+- Revision A1 of the compact: `SIGNOFF PASS ssw_compact_a1`, level
+  `signoff/ssw_compact_a1.toml`, a metal change of A0's routed database that
   adds bit 5 (`limit`) to `IRQ_STATUS` and `IRQ_ENABLE` and the `REVISION`
-  register at 0x0FC. It uses 65 spare gates and 2 spare flops in 14
-  clusters, adds, removes, moves and resizes no cell, fill included, and
-  changes 153 nets, of which 88 are routed again on Metal2 to Metal4 with
-  every other wire held. The 15 tapped nets that reach Metal5 keep their
+  register at 0x0FC. It uses 66 spare gates and 2 spare flops in 13 of the
+  40 clusters, adds, removes, moves and resizes no cell, fill included, and
+  changes 151 nets, of which 85 are routed again on Metal2 to Metal4 with
+  every other wire held. The 10 tapped nets that reach Metal5 keep their
   whole A0 wiring and gain only a branch, so A1 keeps A0's base layers,
   pins, outline, Metal5, Via4 and every layer above.
 - The low-power level at 137.5 MHz, `SIGNOFF PASS ssw_lp`, level
@@ -64,7 +67,7 @@ holds the layouts of the RTL before the repair. The levels are:
   margins, and a clock tree built for power. Its leaves are driven by
   `inv_2` sized for their load, the tree above them is of inverters alone,
   and the clock nets above the leaves route on Metal4 and Metal5. It takes
-  22.47 mW on the workload against the base's 23.37 mW, and 9.78% of its
+  22.64 mW on the workload against the base's 23.57 mW, and 10.11% of its
   full-load power idle.
 
 A1 drops in for A0 with the same pins, supply pins and abstract.
@@ -89,54 +92,55 @@ and of A0 (`make eco`, `make LEVEL=ssw_compact a1`).
 ## Targets and results
 
 Slow corner 1.08 V, 125 C, with 5% OCV; hold also at the fast corner. The
-figures come from run 37 (`runs/37_clean_signoff.rst`), the sign-off of
-clean clones of commits 73d9e31 (stepping A, stepping B, the grade and the
-low-power level) and 39492a5 (A0 and A1), from the sign-off command unless
-the last column names a check of the project's own. The later commits
-rebuild the first four byte for byte. The limits of stepping B, the grade,
+figures come from run 39 (`runs/39_clean_signoff.rst`), the sign-off of
+clean clones of commits 291f4d8 (stepping A, stepping B, A0 and the
+low-power level), e3b0be7 (the grade) and 572590b (A1), from the sign-off
+command unless the last column names a check of the project's own. The
+later commits rebuild every one of these layouts byte for byte. The limits of stepping B, the grade,
 A0, A1 and the low-power level are those of the base except where the
 table gives them.
 
 | Target | Limit (A) | Stepping A | Stepping B | Grade `ssw_156` | Compact A0 `ssw_compact` | Compact A1 `ssw_compact_a1` | Low-power `ssw_lp` | Measured by |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | Core clock | 7.2727 ns (grade 6.4 ns) | 7.2727 ns | 7.2727 ns | 6.4 ns | 7.2727 ns | 7.2727 ns | 7.2727 ns | sign-off, clocks |
-| Setup WNS, func and shift, every corner | >= 0 ns | +0.858 ns | +0.858 ns | +0.604 ns | +0.649 ns | **-0.200 ns, pending** | +0.951 ns | sign-off, slack |
-| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact, low-power 60 ps) | +0.077 ns | +0.068 ns | +0.080 ns | +0.079 ns | +0.079 ns | +0.075 ns | sign-off, slack |
-| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.050 ns | met, 0.050 ns | met, 0.086 ns | met, 0.048 ns | met, 0.045 ns | met, 0.184 ns | sign-off, slack and clocks |
-| Max transition, slow corner | <= 1.2 ns (B, grade, compact, low-power 0.8 ns) | 0.799 ns | 0.742 ns | 0.689 ns | 0.615 ns | within 0.8 ns; the record lacks 3 drivers' parasitics | 0.624 ns | sign-off, electrical; worst pin by `make slew-record` |
-| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.161 ns | 0.161 ns | 0.334 ns | 0.187 ns | 0.187 ns | 0.343 ns | `make clock-tree` |
-| Clock insertion, clk | <= 2.7 ns | 2.169 ns | 2.169 ns | 2.509 ns | 2.211 ns | 2.213 ns | 2.352 ns | `make clock-tree` |
-| Flops behind clock gates | >= 85% | 95.3% | 95.3% | 95.3% | 95.3% | 95.3% | 95.3% | `make clock-gating` |
-| Hold buffers | < 8% of cell area | 1.15% | 1.36% | 1.44% | 1.22% | 1.22% | 1.64% | `make hold-buffers` |
-| Static IR drop | <= 3% per rail | 0.047% | 0.047% | 0.049% | 0.119% | 0.119% | 0.040% | sign-off, ir |
-| Idle power over full-load power | <= 12% | 10.19% | 10.19% | 11.32% | 11.16% | 11.17% | 9.78% | `make idle-power` |
-| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.85%, the outline at RTL freeze | same floorplan | 53.97% | 70.28%, spare cells 1.26% of the cells beside it | A0's | the base's floorplan, 53.85% | `make utilization` |
+| Setup WNS, func and shift, every corner | >= 0 ns | +1.004 ns | +0.900 ns | +0.567 ns | +0.843 ns | +0.645 ns | +0.976 ns | sign-off, slack |
+| Hold WNS, every corner | >= 0 ns at 40 ps (B, grade, compact, low-power 60 ps) | +0.063 ns | +0.077 ns | +0.052 ns | +0.074 ns | +0.077 ns | +0.083 ns | sign-off, slack |
+| Port budgets (2.9, 3.3, 3.6, 8 ns) | met | met, port skew 0.079 ns | met, 0.079 ns | met, 0.060 ns | met, 0.062 ns | met, 0.068 ns | met, 0.156 ns | sign-off, slack and clocks |
+| Max transition, slow corner | <= 1.2 ns (B, grade, compact, low-power 0.8 ns) | 0.859 ns | 0.745 ns | 0.605 ns | 0.617 ns | 0.778 ns | 0.575 ns | sign-off, electrical; worst pin by `make slew-record` |
+| Clock skew, clk, with SRAM clock pins | <= 0.6 ns | 0.115 ns | 0.116 ns | 0.314 ns | 0.162 ns | 0.162 ns | 0.271 ns | `make clock-tree` |
+| Clock insertion, clk | <= 2.7 ns | 2.144 ns | 2.144 ns | 2.292 ns | 2.204 ns | 2.204 ns | 2.578 ns | `make clock-tree` |
+| Flops behind clock gates | >= 85% | 95.3% | 95.3% | 95.3% | 95.4% | 95.4% | 95.3% | `make clock-gating` |
+| Hold buffers | < 8% of cell area | 1.15% | 1.37% | 1.14% | 1.28% | 1.28% | 1.67% | `make hold-buffers` |
+| Static IR drop | <= 3% per rail | 0.038% | 0.041% | 0.050% | 0.103% | 0.103% | 0.048% | sign-off, ir |
+| Idle power over full-load power | <= 12% | 10.84% | 10.84% | 11.00% | 10.28% | 10.28% | 10.11% | `make idle-power` |
+| Utilization at floorplan | 54% (grade <= 60%, compact 70% +- 0.5) | 53.85%, the outline at RTL freeze | same floorplan | 53.97% | 70.28%, spare cells 1.32% of the cells beside it | A0's | the base's floorplan, 53.85% | `make utilization` |
 | Die | 1,808.73 x 1,205.82 um (compact <= 1,670,000 um2, aspect 1.49 to 1.51) | 2,181,003 um2 | frozen | the base's | 1,581.93 x 1,054.62 um, 1,668,335 um2 | frozen | the base's | sign-off, goals and frozen |
-| Global route overflow | none before detailed routing | 3 edges by 1 track | the base's | 2 edges by 2 tracks | 1 edge by 2 tracks | changed nets only, none | 2 edges by 2 tracks | router's report (run 36) |
-| Pins, pin order, outline | the base's (compact: edges only; A1: A0's) | release 1.4's, 205 pins | frozen | frozen, 205 pins | release 1.4's, 205 pins | frozen | frozen, 205 pins | sign-off, frozen; `make check-floorplan` |
+| Global route overflow | none before detailed routing | none | the base's | 4 edges by 5 tracks | 6 edges by 9 tracks | changed nets only, 6 edges by 6 tracks | 3 edges by 3 tracks | router's report (run 39) |
+| Pins, pin order, outline | the base's (compact: edges only; A1: A0's) | release 1.4's pin table, 205 pins | frozen | frozen, 205 pins | release 1.4's pin table, 205 pins | frozen | frozen, 205 pins | sign-off, frozen; `make check-floorplan` |
 | SRAM places and supply grid | the base's (compact: its own) |  | 6 SRAMs, 41,586 shapes equal | 6 SRAMs, 41,586 shapes equal | own rows, TopMetal1 at 151.2 um | frozen | 6 SRAMs, 41,586 shapes equal | `make check-frozen-layout`; `make check-floorplan`; sign-off, frozen |
 | Scan chain ends | nearest their pins (compact) |  |  |  | 8 of 8 chains | 8 of 8 chains |  | `make check-floorplan` |
-| Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 950 in 38 clusters, 177.5 um, all unused | 67 used (2 flops), 655 left (74 flops), 24 clusters untouched |  | `make check-floorplan` |
+| Spare cells | about 40 clusters, every row point within about 200 um (compact) |  |  |  | 1,000 in 40 clusters, 177.5 um, all unused | 68 used (2 flops), 692 left (78 flops), 27 clusters untouched |  | `make check-floorplan` |
 | Metal-only change | no cell added, removed, moved or resized; Metal5 and above kept (A1) |  |  |  |  | cells, base layers, pins, outline, Metal5 and every layer above kept, 10 of 10 items |  | sign-off, frozen; `make a1-route` |
-| Abstract against the base's | interchangeable (compact: not required; A1: against A0) | release 1.4's, 215 items pass | 215 items pass | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | interchangeable with the base's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
-| Instances touched by the ECO | <= 4% |  | 0.44% |  |  | 0 cells |  | sign-off, frozen and goals; `make eco-report` |
+| Abstract against the base's | interchangeable (compact: not required; A1: against A0) | not compared in run 39 | not compared in run 39 | 215 items pass | own abstract | interchangeable with A0's, 215 items pass | interchangeable with the base's, 215 items pass | `make views-all`, `make views-grade`, `make views-a1` |
+| Instances touched by the ECO | <= 4% |  | 0.50% |  |  | 0 cells |  | sign-off, frozen and goals; `make eco-report` |
 | Fit latency | <= 600 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | 113 cycles | bench `workload` |
 | Crossings dropped | 0 | 0 | 0 | 0 | 0 | 0 | 0 | bench `workload` |
 | Crossing interval presented | <= 300 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | 275 cycles | bench `workload` |
 | Sync mark to frequency word | <= 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench `workload` |
 | Cells | <= 64,000 | 59,632 | 59,632 | 60,009 | 59,632 | 59,669 (A1 synthesis) | 59,632 (the base's netlist) | sign-off, size |
-| Power on the workload, typical corner | <= 23.0 mW (low-power level only) | 23.37 mW | 23.37 mW | 26.53 mW at 6.4 ns | 23.74 mW | 23.75 mW | 22.47 mW | sign-off, power |
-| Clock-pin slew, typical corner | <= 150 ps | 68.0 ps | 68.0 ps | 67.6 ps | 67.2 ps | 67.2 ps | 106.2 ps | sign-off, clocks |
+| Power on the workload, typical corner | <= 23.0 mW (low-power level only) | 23.57 mW | 23.58 mW | 26.29 mW at 6.4 ns | 23.80 mW | 23.80 mW | 22.64 mW | sign-off, power |
+| Clock-pin slew, typical corner | <= 150 ps | 65.5 ps | 65.5 ps | 60.3 ps | 57.6 ps | 58.5 ps | 115.6 ps | sign-off, clocks |
 
-Power on the workload at the typical corner is 23.4 mW in both revisions,
-26.5 mW in the grade, whose workload runs at 6.4 ns, 23.7 mW in the
-compact's A0 and A1, and 22.5 mW in the low-power level. Coverage reaches
-99.1% of lines and 98.0% of branches, and the mutants 93% over all modules
-and 95% in control logic, on the frozen RTL with its bench and on the A1
-RTL with its patched bench (`doc/verification.rst` answers every
-survivor). The kit's full DRC deck, extra rules included, found no marker
-on the GDS of every level of release 1.4 (runs 10, 15, 23, 26 and 34); on
-the layouts of the repaired RTL only the deck without the extra rules ran.
+Power on the workload at the typical corner is 23.6 mW in both revisions,
+26.3 mW in the grade, whose workload runs at 6.4 ns, 23.8 mW in the
+compact's A0 and A1, and 22.6 mW in the low-power level. Coverage reaches
+99.1% of lines and 98.0% of branches, and the default mutant draw 93% over
+all modules and 95% in control logic, on the frozen RTL with its bench and
+on the A1 RTL with its patched bench (`doc/verification.rst` answers its
+survivors). The kit's full DRC deck, extra rules included, found no
+marker on the GDS of the base, stepping B, the grade, A0 and A1 (run 40).
+On the low-power level's GDS it did not run to its end in run 40, and it
+last passed there on release 1.4's layout (run 34).
 
 The compact's congestion and placement density maps at global route are
 in `runs/19_congestion.png` and `runs/19_density.png` (`make
@@ -144,57 +148,57 @@ LEVEL=ssw_compact route-maps`).
 
 ## Open items
 
-- Revision A1 is not signed off. Its setup misses by 0.200 ns at one
-  endpoint, `u_regs.resp_rdata[0]`, on the read of the register file from
-  `u_apb_bridge.hold_addr[11]`, a crossing bounded at 7.2 ns whose A0 path
-  arrives at about 5.9 ns. The A1 read values are spliced at the read data
-  registers, and the clusters round them hold three free `mux2` and `xor2`
-  cells between them for four splices, so some splice gates stand 190 to
-  260 um away. Three attempts on the generator's placement of those gates
-  (run 36) gave the flow +0.086, +0.075 and +0.056 ns, and the sign-off
-  reads about 0.3 ns less on these paths. A spare cluster beside the read
-  data registers in A0's base layers would give the room. The same run's
-  extraction leaves one tapped net, `net13970`, partly without parasitics
-  although routing and LVS pass, and the project's transition record finds
-  three drivers without parasitics. Both are rows of `signoff/pending`.
-- Release 1.4's six layouts stay the released ones: on the layouts of the
-  repaired RTL, `signoff run --release` and the kit's DRC deck with its
-  extra rules were not run.
-- The low-power level's tree above the leaves came out at 1.541 mW and
-  499 cells against the plan's estimate of about 0.9 mW. The tree builder
-  pads every gated branch to the insertion of the longest, about 1.8 ns,
-  and keeps that padding at any skew limit that the clock tree measure
-  allows (run 30). The goal of 23.0 mW holds at 22.475 mW, with 0.525 mW
-  in hand.
+- The kit's DRC deck with its extra rules has not run to its end on the
+  low-power level's layout of the frozen RTL (run 40): a first run was
+  stopped for memory, and on release 1.4's layout it took 2.8 hours
+  (run 34). Every other check of that layout, the release bars included,
+  passes.
+- The low-power level's tree above the leaves came out at 1.535 mW and
+  437 cells against the plan's estimate of about 0.9 mW (run 39). The tree
+  builder pads every gated branch to the insertion of the longest, about
+  1.8 ns, and keeps that padding at any skew limit that the clock tree
+  measure allows (run 30). The goal of 23.0 mW holds at 22.640 mW, with
+  0.36 mW in hand.
 - The low-power level's power record estimates up to 16.7 mW of enable
-  gating in flops that are clocked while their value holds (run 37). It is
+  gating in flops that are clocked while their value holds (run 39). It is
   an upper bound, with no cost counted for the enable logic, and it needs
   an RTL revision, which this level does not make.
-- The global route of the base ends with 3 gcell edges one track over
-  their adjusted capacity, the grade's and the low-power level's with 2
-  edges two tracks over and A0's with 1, all with free tracks. Detailed
-  routing closed every level with no violation.
-- A0's idle ratio is 11.16% against 12%. The spare flops stop at idle, but
-  the part of the `clk` tree ahead of the clock gates has more buffers
-  than the base's (run 23).
+- The global routes of the grade, A0 and the low-power level end with 4,
+  6 and 3 gcell edges over their adjusted capacity, and the route of A1's
+  changed nets with 6, against the target of none; the base's ends with
+  none (run 39). Detailed routing closed every level with no violation.
 - The A1 patch's placement rests on the generator's estimates of reach and
-  wire, and the routed trials of run 36 named three spares whose pins A0's
-  wiring shuts in (`eco/a1/blocked_spares.txt`). A later metal change
-  would need the same rounds.
+  wire, and its first routed round named six spares whose pins A0's
+  wiring shuts in (`eco/a1/blocked_spares.txt`, run 38). A later metal
+  change would need the same rounds.
+- The A1 bench passed every run on the final netlist of a patch whose wake
+  splice also opened the record writer's clock gate at each limit event.
+  Only the equivalence proofs of the patch and of A1's final netlist found
+  it (run 38), so a metal change is signed off on those proofs, not on the
+  bench alone.
+- The abstracts of the base and of stepping B were not compared on these
+  layouts, with release 1.4's or with each other (`make views-all`). The
+  grade's, A1's and the low-power level's were (215 items pass, run 39).
 - Density rules were not run on any level. The block carries no metal
   fill, so the chip's fill step must cover it.
-- Eight mutants of the two draws survive and are argued equivalent at the
-  ports rather than caught (`doc/verification.rst`). One of them holds the
-  record writer's clock enable open, which changes only the idle power,
-  and no bench check can see it. The second draw was not run again on the
-  repaired RTL.
+- Mutants that survive are argued equivalent at the ports rather than
+  caught (`doc/verification.rst`): the default draw's three, and five of
+  the second draw's seven on the current RTL (run 40). One of them holds
+  the record writer's clock enable open, which changes only the idle
+  power, and no bench check can see it. The arguments for the second
+  draw's were written on release 1.4's RTL and not checked again. Two of
+  its survivors are not answered: 2/8 (`u_window.spiral` never reset) and
+  2/110 (`u_apb_reset.meta_q` never reset, which can release the bridge
+  one `pclk` edge early after a `presetn` pulse in operation, a case that
+  the `reset_apb` run does not check). Each needs a check in the bench or
+  an argument.
 - The model drops a pending mark when `CTRL.enable` is cleared at the word
   right after a window's first passing word, where the specification keeps
   it. No run presents that case (`doc/verification.rst`).
 - The sign-off's `rtl` check proves every level's outputs, clocks, resets
-  and macro inputs, and rests 679 to 687 of 22,258 compare points, in the
+  and macro inputs, and rests 678 to 687 of 22,258 compare points, in the
   trackers' multipliers, on 64 random runs of 20,000 cycles (A1 684 of
-  22,264). The project's own equivalence proofs of the final netlists
+  22,264, run 39). The project's own equivalence proofs of the final netlists
   (`make equiv-gpl`, `make equiv-a1-final`) and the sign-off's `equiv`
   check against each synthesized netlist are full proofs.
 - The congestion map's capacity model leaves out the TopMetal1 via stacks,
@@ -228,13 +232,12 @@ side:
   from the base's placement, with the equivalence proof of that netlist,
   its early sign-off and its floorplan check against the base.
 
-From a clean clone with an empty HOME it took 9.2 minutes at commit
-a56df22 beside one layout build (run 34), and 14.3 minutes at commit
-39492a5 beside two sign-off runs (run 37).
+From a clean clone with an empty HOME it took 6 minutes at commit
+d04c64e, beside two release runs and three DRC runs (run 40).
 
 The whole sign-off of every level:
 
-    make -j 3 SIGNOFF_JOBS=5 signoff
+    make -j 3 SIGNOFF_JOBS=4 signoff
 
 It builds the base's and the compact's layouts and views once, and then
 runs the six level targets side by side, three at a time, each in its own
@@ -245,11 +248,13 @@ level's SRAMs, grid and abstract with the base's, and the views. Every
 level runs to its end; the verdict of each is kept in
 `build/signoff/status/` and its log in `build/signoff/LEVEL.log`, and the
 target fails if any check of any level failed. From a clean clone with
-an empty HOME it took 2 hours 11 minutes at commit e7fcda8 (run 35), each
-level 50 to 66 minutes. Run more than three whole sign-offs at once only
-with more than 47 GB of memory. `make -n` on a level target prints its
+an empty HOME it took 54 minutes at commit 291f4d8 (run 39), each level
+25 to 27 minutes. A whole sign-off takes about 8 GB and a DRC run with
+the kit's extra rules about 7 GB, so keep the sum within the machine's
+memory: run 39's first A1 sign-off was killed for memory beside three
+sign-offs and two such DRC runs. `make -n` on a level target prints its
 sign-off without running it. `make signoff-level-LEVEL` runs one level's
-target alone, as run 37 did for the compact and A1.
+target alone, as run 39 did for the grade and A1.
 
 | Target | What it does |
 |---|---|
@@ -296,7 +301,7 @@ changes.
 | `eco/` | the stepping B ECO stages, and in `eco/a1/` revision A1: RTL, model and testbench patches, the connection patch and its generator, and the metal change's stages |
 | `tools/` | tool-specific scripts and command lines |
 | `scripts/` | the project's own checks, measures and records |
-| `signoff/` | sign-off configuration of the six levels, the locked limits, and `pending` with A1's two open checks |
+| `signoff/` | sign-off configuration of the six levels, the locked limits, and `pending`, which is empty |
 | `doc/` | plan, interface specification, verification, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that show each own check failing |
