@@ -96,9 +96,9 @@ below by its seed and its number in that draw.
 
 On the current RTL the default draw leaves 0/25, 0/26 and 0/91, which are
 equivalent at the ports, and the second draw leaves 2/8, 2/16, 2/21, 2/31,
-2/92, 2/101 and 2/110 (run 40). Five of the second draw's survivors are
-argued equivalent below. 2/8 and 2/110 are not answered yet: no check
-catches them and no argument is written, and both are open items. The
+2/92, 2/101 and 2/110 (run 40). Six of the second draw's survivors are
+argued equivalent below. 2/110 is not answered yet: no check catches it,
+it is not equivalent, and it is an open item. The
 caught mutants whose numbers carry "(1.4)" are named as drawn on the RTL of
 release 1.4, where they survived until the check beside them was added.
 
@@ -161,7 +161,7 @@ port or register, and the reason is given under Equivalent mutants.
        also fail.
    * - 2/8
      - ``u_window.spiral`` never reset
-     - Not answered (open item)
+     - Equivalent, argument E8
    * - 2/92
      - ``u_demod.point_inside`` never reset
      - Equivalent, argument E6
@@ -201,7 +201,7 @@ Every unit runs on its own gated clock, and a register without a reset
 keeps its old value through a core reset until its unit's clock next runs.
 The mutants below lose a reset or change a clock enable, but the stale or
 extra value never reaches a port or a register. E1 to E3 answer the
-survivors of the default draw on the current RTL. E3 to E7 answer five of
+survivors of the default draw on the current RTL. E3 to E8 answer six of
 the second draw's survivors. E4 to E7 were written on the RTL of release
 1.4 for the same mutations, and were not checked again against the
 current RTL.
@@ -292,6 +292,19 @@ E7
    the tag stuck, an odd record still takes ``pc_odd`` when it opens, which
    is the value the design stores. Only the writer's clock enable stays high
    while the record is open.
+
+E8
+   After a core reset, ``CTRL.enable`` and the scheduler's ``active`` and
+   ``open`` are low, so no word is inside a window, opens one or closes
+   one until ``enable`` has risen and ``active`` has followed a cycle
+   later. The edge at which ``enable`` is high and ``active`` low loads
+   ``spiral`` with 0, so every word registered from the next edge on
+   carries the same ``word_spiral`` with and without the reset. The words
+   registered before carry the stale value, but the loop reads
+   ``word_spiral`` only with ``word_opens``, and the sync detector gives
+   it out only with a mark, which needs a word inside a window or the word
+   after one, or with a no-mark, which needs a closing word. The tag
+   spiral ``word_tag_spiral`` is 0 while ``active`` is low in both cases.
 
 Results
 -------

@@ -72,8 +72,11 @@ equivalent). Seven mutants survived::
 
 Five are the mutations that survived the same draw on release 1.4's RTL
 and are argued equivalent in the verification document. 2/8 and 2/110 are
-new and are not answered. 2/110 keeps the first flop of the APB reset
-synchronizer set through a ``presetn`` pulse in operation, so the bridge
-can leave reset one ``pclk`` edge early, and the ``reset_apb`` run checks
-``apb_irq`` only up to the second edge after ``presetn`` rises. Neither
-was given a check or an argument in this run.
+new. 2/8 was argued equivalent afterwards (argument E8): the stale spiral
+after a core reset is overwritten at the edge where ``CTRL.enable`` rises,
+before any word that a consumer takes. 2/110 keeps the first flop of the
+APB reset synchronizer set through a ``presetn`` pulse in operation, so the
+bridge can leave reset one ``pclk`` edge early, and the ``reset_apb`` run
+checks ``apb_irq`` only up to the second edge after ``presetn`` rises. It
+was given no check in this run, since a change of the bench would have
+called for every level's sign-off again.

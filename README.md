@@ -182,16 +182,15 @@ LEVEL=ssw_compact route-maps`).
 - Density rules were not run on any level. The block carries no metal
   fill, so the chip's fill step must cover it.
 - Mutants that survive are argued equivalent at the ports rather than
-  caught (`doc/verification.rst`): the default draw's three, and five of
+  caught (`doc/verification.rst`): the default draw's three, and six of
   the second draw's seven on the current RTL (run 40). One of them holds
   the record writer's clock enable open, which changes only the idle
-  power, and no bench check can see it. The arguments for the second
-  draw's were written on release 1.4's RTL and not checked again. Two of
-  its survivors are not answered: 2/8 (`u_window.spiral` never reset) and
-  2/110 (`u_apb_reset.meta_q` never reset, which can release the bridge
-  one `pclk` edge early after a `presetn` pulse in operation, a case that
-  the `reset_apb` run does not check). Each needs a check in the bench or
-  an argument.
+  power, and no bench check can see it. Four of the second draw's
+  arguments were written on release 1.4's RTL and not checked again. The
+  seventh, 2/110 (`u_apb_reset.meta_q` never reset), is not answered: it
+  can release the bridge one `pclk` edge early after a `presetn` pulse in
+  operation, a case that the `reset_apb` run does not check, and it needs
+  a check in the bench.
 - The model drops a pending mark when `CTRL.enable` is cleared at the word
   right after a window's first passing word, where the specification keeps
   it. No run presents that case (`doc/verification.rst`).
