@@ -48,11 +48,10 @@ the grade's GDS was killed by the kernel for memory after 2,761 s
 runs, and was started again alone with A1's. A1's run above is on its final
 GDS (04d78bd0). The deck had also passed on the A1 layout of commit
 5b37cdc, whose wake splice run 38 mends, and a first run on the final GDS
-was stopped by hand for memory. On the low-power level's GDS the deck did
-not run to its end: a first run was stopped by hand for memory after 20
-minutes, beside four other such runs and A1's whole sign-off, and a second
-run, started at 22:56, had not ended when this record was written. Density
-was not checked on any level.
+was stopped by hand for memory. On the low-power level's GDS a first run
+was stopped by hand for memory after 20 minutes, beside four other such
+runs and A1's whole sign-off, and the second, started alone at 22:56,
+passed with 0 markers in 4,022 s. Density was not checked on any level.
 
 The second mutant draw ran on the base's RTL and bench::
 

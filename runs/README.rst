@@ -329,13 +329,13 @@ except where the stage has ideal clocks. Area is standard-cell area.
      - as run 38
      - 0
      - as run 38
-   * - 40 release runs, SIGNOFF PASS, extra DRC rules on five levels
+   * - 40 release runs, SIGNOFF PASS, extra DRC rules on all six levels
      - release sign-off of all six
      - as run 39
      - 0
      - as run 39
      - as run 38
-     - 0, extra rules included (not on ``ssw_lp``)
+     - 0, extra rules included
      - as run 38
 
 Runs 1 to 5 read the flow's own timing (the router's timer and its own

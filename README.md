@@ -138,9 +138,7 @@ compact's A0 and A1, and 22.6 mW in the low-power level. Coverage reaches
 all modules and 95% in control logic, on the frozen RTL with its bench and
 on the A1 RTL with its patched bench (`doc/verification.rst` answers its
 survivors). The kit's full DRC deck, extra rules included, found no
-marker on the GDS of the base, stepping B, the grade, A0 and A1 (run 40).
-On the low-power level's GDS it did not run to its end in run 40, and it
-last passed there on release 1.4's layout (run 34).
+marker on the GDS of every level (run 40).
 
 The compact's congestion and placement density maps at global route are
 in `runs/19_congestion.png` and `runs/19_density.png` (`make
@@ -148,11 +146,6 @@ LEVEL=ssw_compact route-maps`).
 
 ## Open items
 
-- The kit's DRC deck with its extra rules has not run to its end on the
-  low-power level's layout of the frozen RTL (run 40): a first run was
-  stopped for memory, and on release 1.4's layout it took 2.8 hours
-  (run 34). Every other check of that layout, the release bars included,
-  passes.
 - The low-power level's tree above the leaves came out at 1.535 mW and
   437 cells against the plan's estimate of about 0.9 mW (run 39). The tree
   builder pads every gated branch to the insertion of the longest, about
